@@ -1,0 +1,65 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 230000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal2"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 8
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "ctrl_clk"
+modes = ["func"]
+period_ns = 16
+uncertainty_ns = [0.05, 0.5]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 50
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "ctrl_clk"
+modes = ["shift"]
+period_ns = 50
+uncertainty_ns = [0.05, 0.5]
+optional = true
+
+[[timing.port]]
+name = ["upd_*"]
+modes = ["func"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = ["pl_*"]
+modes = ["func"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = ["s_axi_*", "irq"]
+modes = ["func"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[goal]]
+figure = "die_area_um2"
+max = 7000000
+
+[[goal]]
+figure = "bench_lane_throughput"
+min = 0.2
+
+[[goal]]
+figure = "bench_max_planner_latency"
+max = 8
