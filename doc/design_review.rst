@@ -1,0 +1,203 @@
+Benitoite-EDT design review
+===========================
+
+Before design work, the Benitoite-EDT plan was checked against the
+specification's requirements by working concrete cases through it: area and
+pins against the floorplan, timing budgets across boundaries and corners, the
+clock and power plans, and the design's own hazards. Each row below is a fault
+shown by a failing case, with its severity, the fix now in the plan or the
+reason for none, and the testbench run (``+test=NAME``), model or report that
+covers it. Rows O1 to O5 concern ordinary operation, L1 to L5 limits, errors
+and mode changes, B1 to B5 budgets, R1 to R3 a second check of the fixed plan,
+and M1 onward the counterexamples found by the reference model and the Murphi
+models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - O1
+     - A pop of a bucket reads the head slot, a push to the same bucket then
+       links a new head to it, and the pop's captured link overwrites the new
+       head. The pushed entry is lost, or a freed slot stays linked. Most lane
+       pushes go to the bucket being popped.
+     - high
+     - A push to a list with a pop in flight waits until the popped link is
+       captured. A slot returns to the free bitmap only after its entry is
+       captured.
+     - ``review_cases`` (push and pop on one list in every relative cycle),
+       occupancy check in every run
+   * - O2
+     - A window is released while one of its writes still waits behind a
+       planner read and an update write. Another lane takes the overlapping
+       window, reads the old record and overwrites the improvement with a
+       worse one.
+     - high
+     - A window is released only after every write of its pop is granted.
+       Waiting lane writes go ahead of lane reads at each bank.
+     - lane-pipeline Murphi model, ``bank_hog``
+   * - O3
+     - 49 obstacles on a 7 x 7 grid of pitch 18 after reset. At radius 8 the
+       wave fronts hold about 2,460 entries against 2,048, and dropped pushes
+       leave the map wrong. The high-water mark holds back only inserts.
+     - high
+     - A push into a full queue marks its 4 x 4-cell group in the overflow
+       map, and a sweep pushes the marked groups again below the low mark.
+     - ``o3_scene``, settled map equal to the model's
+   * - O4
+     - Four lanes come to about 105,000 cells and five to about 119,000, so
+       the sizing rule picks five as nearer 115,000. The banks then cap a lane
+       at about 0.24 pops per cycle before lock conflicts, with no margin.
+     - medium
+     - ``LANES`` is the count nearest 115,000 among those whose bank and queue
+       budgets leave 20% over 0.2 and whose model estimate passes. The
+       planned size follows the measured count.
+     - reference model cycle estimate at 4 and 5 lanes, ``workload``
+   * - O5
+     - Pop counters on the control clock. A lane popping in core cycles 0 to
+       3 and 9 to 12 (0.44 per cycle) reads as 0.28, because two pops in one
+       control period count once and the cycle counter counts control cycles.
+     - medium
+     - Every counter counts on ``clk``. A snapshot write copies them all at one
+       ``clk`` edge for AXI to read.
+     - ``regs`` (cycle counter against the testbench's own count between two
+       snapshots), ``workload``
+   * - L1
+     - ``ctrl_rst_n`` falling just before a ``clk`` edge clears the curve
+       inside the setup window of the planner's decay registers, and
+       ``rst_n`` falling during an AXI read clears the flops behind RDATA while
+       they are sampled. A curve written word by word is used with new
+       breakpoints and old slopes.
+     - high
+     - Each reset asserts and releases at its own domain's edges. Each domain
+       sees the other's reset through a registered flag, which also decides
+       SLVERR. The core keeps its own copy of the curve, marks and control
+       bits, loaded at one ``clk`` edge by COMMIT.
+     - ``reset_core``, ``reset_ctrl``, ``reset_both``,
+       ``reset_in_transfer``, ``curve_commit``
+   * - L2
+     - Counters lose events, as in O5.
+     - high
+     - As O5.
+     - ``regs``, ``workload``
+   * - L3
+     - Two lanes with disjoint windows both need banks 0 to 3. With all four
+       reads granted together and each bank on its own rotation, each lane
+       gets two banks every cycle and neither proceeds. A planner reading one
+       tile at every edge holds its bank for ever.
+     - high
+     - Each bank grants one access per cycle and a lane collects its reads
+       bank by bank. The interface states the planner rate up to which lane
+       throughput holds, and that lanes needing the planner's bank wait above
+       it.
+     - lane-pipeline Murphi model (no deadlock), ``bank_hog``
+   * - L4
+     - With ``clk`` and ``ctrl_clk`` on two ports, the SoC's divider puts
+       0.13 to 0.45 ns between their arrivals, which the 0.05 ns hold
+       uncertainty does not cover.
+     - medium
+     - One clock port. The control clock is ``clk`` gated by ``ctrl_phase``,
+       a branch of the same tree.
+     - sign-off clock-domain crossing check, hold at the fast corner
+   * - L5
+     - The limits gave ``upd_ready`` no output budget, would need a declared
+       relation between two port clocks, and let synthesis reach 345,000
+       cells.
+     - medium
+     - ``upd_*`` has 3.6 ns out. The clock relation goes with L4. The cell
+       limit stays a ceiling at twice the estimate, because synthesis settings
+       alone move the count by half, and the planned size is held by the
+       sizing rule of O4.
+     - limits validation, constraint check
+   * - B1
+     - Every 3 x 3 read takes one bank of each pair, and two random reads are
+       disjoint one time in eight. With all four reads granted together, four
+       lanes reach 0.23 to 0.25 pops per lane per cycle and five lanes 0.20.
+     - high
+     - Reads are granted bank by bank and collected (as L3). ``LANES``
+       follows O4.
+     - reference model bank-load estimate, ``workload``
+   * - B2
+     - The seed of an insert and its eight neighbors share tiles and refuse
+       each other. The first 25 pops of a lone insert run at about 0.2 pops
+       per cycle for the whole block.
+     - medium
+     - A refused pop waits in a retry buffer while the lane takes the next.
+       The workload spreads churn over the map, and the model measures the
+       refusal rate.
+     - reference model refusal estimate, ``workload``
+   * - B3
+     - The queue macro's ``DOUT`` arrives up to 7.2 ns after its clock with
+       the derate, leaving about 0.5 ns, and a macro on its own clock branch loses about
+       0.45 ns to the derates. The pop loop from the corner bank through a
+       central arbiter and a 128-to-1 head multiplexer back to ``B_ADDR``
+       takes about 6.9 ns with 5 mm of wire.
+     - medium
+     - Every macro is clocked 0.3 to 0.6 ns early from the branch of its
+       capture registers. Each queue bank registers its lowest non-empty
+       bucket.
+     - routed timing of the capture and pop-loop paths
+   * - B4
+     - From a west-edge port, ``clk`` reaches its farthest sinks after 4 to
+       4.5 ns and ``ctrl_clk`` at the west end after 0.7 ns, which costs setup
+       one way and about 2 ns of hold delay per bit the other way.
+     - medium
+     - One tree (L4), entered at the middle of the south edge.
+     - clock tree report, flat timing at both corners
+   * - B5
+     - The size limit is twice the required size.
+     - medium
+     - Kept as a ceiling, for the reason given in L5.
+     - as L5
+   * - R1
+     - A cell names obstacle A while all its neighbors name other obstacles,
+       which ties and the 8-neighbor propagation allow. When A is cleared, the
+       raise wave travels only through cells that name A and never reaches
+       it, so the cell keeps A and later spreads it again.
+     - high
+     - The clear table holds every cleared obstacle until a full sweep of
+       the map after its clear has turned each record naming it into a raise.
+       A lane treats a record naming an entry as a raise, and a lower
+       overwrites such a neighbor.
+     - ``review_cases``, ``random``, reference model
+   * - R2
+     - A clear for a cell that is no longer an obstacle, whose record is a
+       pending raise of a neighboring obstacle A, is written blindly as a
+       raise of the cell itself. The reference to A is lost there, and cells
+       beyond it keep A.
+     - high
+     - The update unit reads the record under its tile lock and ignores a
+       clear of a cell that is not an obstacle. The clear table and its sweep
+       catch any reference left over.
+     - ``review_cases``
+   * - R3
+     - Under a steady update stream the occupancy never falls below the low
+       mark, so the overflow sweep never runs and the marked groups never
+       settle.
+     - high
+     - ``upd_ready`` stays low from the first diverted push until the
+       occupancy has drained to the low mark and the overflow map is empty.
+     - ``o3_scene``, ``review_cases``
+   * - M1
+     - Obstacles (10,7), (13,0), (18,0), (18,1), (23,5), (27,6) and (32,11)
+       are settled, and (23,0) holds (18,0) on the tie with (23,5). After a
+       clear of (18,0), the lower wave of (18,1) reaches (23,0) ahead of the
+       raise wave and overwrites it with (18,1) at d2 26. Its neighbors
+       holding (23,5) at d2 25 are never pushed again, and the settled map
+       breaks the relaxation property.
+     - high
+     - A lower step writes a neighbor that names an obstacle in the clear
+       table as a raise, pushed at bucket 0, instead of overwriting it.
+     - reference model race scene, ``review_cases``
+
+The results of the Murphi models are not recorded here yet.
+
+The following were recomputed and close: macro area (1.803 mm2), row width
+(4.659 mm), channel height (about 785 um), the pins on each edge, hold into the
+SRAMs, static IR drop, and the 7 mm2 limit (6.3 to 6.5 mm2 at 60%
+utilization).

@@ -1,0 +1,535 @@
+Benitoite-EDT plan
+==================
+
+Benitoite-EDT is the navigation SoC's incremental Euclidean distance transform
+and costmap inflation unit. It keeps a 128 x 128-cell local costmap as a
+dynamic distance map. Obstacle inserts and clears from the perception block
+are applied to a banked cell store and start lower and raise waves, which
+propagation lanes carry out of a bucketed priority queue. The path planner
+reads 2 x 2 tiles of 8-bit inflated cost at a fixed latency of seven cycles.
+
+The block is one flat level, ``benitoite_edt``, on IHP SG13G2, closed at
+125 MHz at the slow corner (1.08 V, 125 C). Because there is no hierarchy,
+flat timing of the block is the sign-off timing itself. The ports, registers,
+record formats and the outcome of every concurrent request are specified in
+the Benitoite-EDT interface. This document gives the structure, clocking,
+budgets and floorplan behind them.
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Module
+     - Job
+   * - ``benitoite_edt``
+     - Top level, with the parameter ``LANES`` (2 to 5, planned 4, set after
+       the first synthesis).
+   * - ``edt_update_in``
+     - Update stream slave. Applies one command at a time in stream order as
+       a read-modify-write of one record under a one-tile lock, then pushes
+       the cell at bucket 0. Holds the eight-entry clear table and runs its
+       sweep over all 4096 tiles.
+   * - ``edt_queue``
+     - Bucketed priority queue over the four queue macros. A central arbiter
+       picks the lowest of the four banks' registered lowest non-empty
+       buckets and fills a pop buffer for the lanes. Keeps the occupancy,
+       holds the update stream at the high-water mark, and keeps the 1024-bit
+       overflow map with its sweep.
+   * - ``edt_queue_bank``
+     - One per queue macro, placed beside it. 128 bucket lists as linked
+       entries, head pointers and non-empty flags in flops, a 512-bit free
+       bitmap and a registered lowest non-empty bucket. Port A writes pushes,
+       port B reads pops.
+   * - ``edt_lane``
+     - Propagation lane, ``LANES`` copies, each with up to four pops in
+       flight. Reads the 3 x 3 neighborhood as four tiles, bank by bank, runs
+       lower or raise, writes changed records with masks and pushes
+       neighbors. A refused pop waits in a retry buffer while the lane takes
+       the next one.
+   * - ``edt_tile_lock``
+     - Checks and grants the window requests of all lanes and of the update
+       unit in one cycle, against every held window and against each other.
+       A window is released only after every write of its pop is granted.
+   * - ``edt_bank_xbar``
+     - Bank crossbar. Each bank grants one access per cycle, in the order
+       planner, update unit, waiting lane writes (oldest first), lane reads in
+       rotation, clear sweep. Request registers and return multiplexers.
+   * - ``edt_bank_slice``
+     - One per cell-store macro, along its pin edge. The macro wrapper and the
+       read-data capture register.
+   * - ``edt_planner_port``
+     - Planner request, one bank read, squared distance of four records,
+       piecewise-linear decay and response register. Also serves the raw map
+       read.
+   * - ``edt_regs``
+     - AXI4-Lite slave and register file on ``ctrl_clk``. The core's copy of
+       the curve, marks and lane enables, the counters and their snapshot
+       registers are in the ``clk`` domain.
+   * - ``edt_sram_sp512x64``, ``edt_sram_tp512x32``
+     - Macro wrappers. BIST inputs are tied off and ``A_DLY``/``B_DLY`` are
+       tied to 1.
+   * - ``edt_clock_gate``
+     - Clock gate wrapper on ``sg13g2_slgcp_1``, one per lane and one for the
+       control clock. The test enable opens it in scan.
+   * - ``edt_reset_sync``
+     - Two-stage reset synchronizer with a scan bypass.
+
+The clock of each lane is gated while the lane has nothing in flight and no
+pop offered to it.
+
+
+Memories and cell format
+------------------------
+
+The figures below are from the kit's LEF abstracts and slow-corner Liberty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 22 14 24
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (mm2)
+     - ``CLK`` to ``DOUT``, slow
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 8
+     - 784.48 x 191.34
+     - 0.150
+     - 6.31 to 6.73 ns
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 4
+     - 685.49 x 219.77
+     - 0.151
+     - 6.45 to 6.86 ns
+
+The queue macros are 0.151 mm2 each, not the 0.1 mm2 first assumed. Macro
+area is 8 x 0.1501 + 4 x 0.1507 = 1.803 mm2.
+
+The cell store holds the map in the eight single-port macros. One 64-bit word
+holds one 2 x 2 tile of four 16-bit records (x, y and a two-bit state). Tile
+(tx, ty) lies in bank ``{tx[1]^ty[1], ty[0], tx[0]}`` at address
+``{ty[5:1], tx[5:2]}``, so the four tiles under any 3 x 3 neighborhood fall in
+four distinct banks, one of each pair {0, 4}, {1, 5}, {2, 6}, {3, 7}. Distance
+is recomputed from the coordinates, never stored. After the core reset every
+word is written to zero, eight banks at once, in 512 cycles.
+
+The queue uses the four two-port macros. An entry holds the cell index
+(14 bits) and the next link (9 bits), so the capacity is 2048 entries. Pushes
+are spread over the four banks in rotation. The update stream is held at the
+high-water mark (1536 at reset). A lane push into a full queue marks its
+4 x 4-cell group in the overflow map, and the groups are pushed again once
+the occupancy falls below the low mark (1024 at reset). Pushing a cell again
+is harmless, because a lane acts on the record it reads under its lock and
+never on the queue entry.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 10 18 30
+
+   * - Clock
+     - Source
+     - Period
+     - Uncertainty (setup, hold)
+     - Use
+   * - ``clk``
+     - port ``clk``
+     - 8.0 ns
+     - 0.25 ns, 0.05 ns
+     - Everything except the register file.
+   * - ``ctrl_clk``
+     - output of the control clock gate, ``clk`` divided by 2
+     - 16.0 ns
+     - 0.5 ns, 0.05 ns
+     - AXI4-Lite slave, register file, ``irq``.
+
+The block has one clock port. The SoC's AXI4-Lite master runs on its own
+62.5 MHz clock, divided from the same source, and sends its phase on
+``ctrl_phase``. The block gates ``clk`` with it, so the control domain is a
+branch of the ``clk`` tree and every path between the two clocks is an
+ordinary timed path. The generated clock is defined on the gate's output.
+With two clock ports the SoC's divider would put 0.13 to 0.45 ns between
+their arrivals, more than the hold uncertainty covers.
+
+``rst_n`` and ``ctrl_rst_n`` each pass through a synchronizer on their own
+clock, so each domain enters and leaves reset at its own clock edges. A reset
+of one domain leaves the other running, and each domain sees the other's reset
+through a registered in-reset flag. The minimum lengths (4 ``clk`` cycles and
+4 ``ctrl_clk`` cycles) and the behavior of each reset are given in the
+Benitoite-EDT interface, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Mode
+     - Clock on ``clk``
+     - Settings
+   * - ``func``
+     - 125 MHz
+     - ``scan_en`` and ``scan_mode`` low.
+   * - ``shift``
+     - 20 MHz (50 ns)
+     - ``scan_en`` and ``scan_mode`` high. Every clock gate is open, so the
+       control registers shift on ``clk``. Reset synchronizers are bypassed.
+
+No timing exceptions are planned beyond the mode settings.
+
+
+Pipeline and timing budgets
+---------------------------
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The SRAM read path sets the clock. With the 5% derate, ``CLK`` to ``DOUT``
+reaches 6.73 x 1.05 = 7.07 ns for the cell-store macro and
+6.86 x 1.05 = 7.20 ns for the queue macro, against 8.0 - 0.25 = 7.75 ns.
+That leaves 0.68 ns and 0.55 ns for wire and capture setup. Every ``DOUT``
+bit is therefore captured by a register beside its pin, in
+``edt_bank_slice`` or ``edt_queue_bank``, with no logic in between. Each
+macro is clocked 0.3 to 0.6 ns ahead of its capture registers from the same
+local clock branch, so that the derates apply only to the last stages and the
+capture gains that much time.
+
+The cell-store inputs (address, data, mask) have more than 5 ns of slack, so
+requests go from the central request registers straight to the macro pins. The
+queue's pop loop stays local: each ``edt_queue_bank`` registers its lowest
+non-empty bucket, and the central arbiter compares only the four registered
+candidates.
+
+Lane and planner stages
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stage below takes one cycle when no bank is contended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Path
+     - Stages
+   * - Lane
+     - pop, lock, bank request, SRAM access, capture, return, evaluate, build
+       writes, write, release (10)
+   * - Planner
+     - accept, bank request, SRAM access, capture, return, distance, decay,
+       response (7 edges from the accepting edge to ``pl_rsp_valid``)
+
+A pop takes at least ten cycles, so four pops in flight give a lane at most
+0.4 pops per cycle, twice the 0.2 required. The planner latency of seven
+cycles is one cycle inside the specification's limit of eight. The planner
+wins its bank in every cycle, so its latency never varies.
+
+The lock loop (requests from all lanes and the update unit, compare, grant,
+register) completes in one cycle and is placed in the center of the channel,
+within about 0.5 mm.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 18 40
+
+   * - Interface
+     - Clock
+     - Outside delay
+     - Left inside the block
+   * - Update stream
+     - ``clk``
+     - 3.6 ns
+     - 8.0 - 3.6 - 0.25 = 4.15 ns, in and out
+   * - Planner
+     - ``clk``
+     - 3.2 ns
+     - 8.0 - 3.2 - 0.25 = 4.55 ns, in and out
+   * - AXI4-Lite, ``irq``
+     - ``ctrl_clk``
+     - 8.0 ns
+     - 16.0 - 8.0 - 0.5 = 7.5 ns, in and out
+
+Every port is registered next to its pin window, so these paths hold only a
+pin wire and one register.
+
+
+Throughput and size budgets
+---------------------------
+
+Every 3 x 3 read takes one bank of each pair, so two reads can run in the same
+cycle only when they take opposite banks of every pair. Reads are therefore
+granted bank by bank and collected by the lane. A pop costs four reads and
+about 2.5 masked writes. With the planner at one request in four cycles
+(0.25 accesses per cycle) the bank load is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 30 25
+
+   * - ``LANES``
+     - Pops per cycle
+     - Bank accesses per cycle
+     - Load of 8 banks
+   * - 4, at 0.2
+     - 0.8
+     - 0.8 x 6.5 + 0.25 = 5.45
+     - 68%
+   * - 4, at 0.24
+     - 0.96
+     - 0.96 x 6.5 + 0.25 = 6.49
+     - 81%
+   * - 5, at 0.2
+     - 1.0
+     - 1.0 x 6.5 + 0.25 = 6.75
+     - 84%
+   * - 5, at 0.24
+     - 1.2
+     - 1.2 x 6.5 + 0.25 = 8.05
+     - 101%
+
+The queue gives at most 4/3 pops per cycle (one per bank per three-cycle list
+turnaround) and four pushes per cycle. At 0.96 pops per cycle this is a load
+of 72%.
+
+Neighboring pops share tiles, so the pops of one wave front refuse each other.
+The workload keeps many unrelated waves running, with obstacle churn spread
+over the map and the planner reading random tiles at one request in four
+cycles. The reference model estimates the refusal rate and bank load on that
+workload. Lane throughput holds up to a planner request rate set by the
+reference model's cycle estimate. Above it, lanes that need the planner's
+banks wait.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Unit
+     - Estimated cells at ``LANES`` = 4
+   * - Lanes
+     - 44,000
+   * - Crossbar
+     - 16,000
+   * - Queue
+     - 26,000
+   * - Lock table
+     - 4,000
+   * - Planner port
+     - 7,000
+   * - Update unit, registers and the rest
+     - 10,000
+   * - Total
+     - 107,000
+   * - Synthesized
+     - not measured yet
+
+One more lane adds about 14,000 cells. ``LANES`` is set after the first
+synthesis to the count nearest 115,000 cells among those whose bank and queue
+budgets leave at least 20% over 0.2 pops per lane per cycle (that is, at
+0.24), and the reference model's cycle estimate must pass at that count. By
+the table above, five lanes fail the bank budget at 0.24, so the rule gives
+four. The planned size is then corrected to the measured count.
+
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 4:1 rectangle sized for 60% utilization of the core by
+standard cells and macros, and at most 7 mm2. With A the outline area,
+A_std the synthesized standard-cell area and 1.803 mm2 of macros:
+
+   A = (A_std + 1.803) / 0.6,  W = 2 sqrt(A),  H = W / 4
+
+The 7 mm2 cap allows A_std up to 7 x 0.6 - 1.803 = 2.397 mm2, and W up to
+5.29 mm. The first estimate was A = 6.0 mm2, W = 4.90 mm and H = 1.225 mm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Synthesized cells
+     - not measured yet
+   * - Standard-cell area A_std
+     - not measured yet
+   * - Outline W x H
+     - not measured yet (estimate 4.90 x 1.225 mm)
+
+Rows
+~~~~
+
+The macros stand in two rows on the long edges of the core, so that no signal
+crosses a macro row. The macros block Metal1 to Metal4, and Metal5 carries
+their supply straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Row
+     - West to east
+     - Orientation
+   * - North
+     - Q0, B0, B1, update pin window, B2, B3, Q1
+     - R0, pins face south
+   * - South
+     - Q2, B4, B5, planner pin window, B6, B7, Q3
+     - MX, pins face north
+
+A row needs 4 x 784.48 + 2 x 685.49 + 150 = 4658.9 um for the macros and a
+150 um pin window, plus the gaps between macros, whose sides have no pins. At
+W = 4.90 mm that leaves 241 um for the six gaps and the core margins. If the
+synthesized area gives a narrower outline, the width is set by the rows and
+the utilization falls below 60%.
+
+Channel
+~~~~~~~
+
+The channel between the rows is H - 2 x 219.77 um high at the queue macros
+and H - 2 x 191.34 um between the bank macros, which at H = 1.225 mm is
+785 um and 842 um. The bank slices run along each macro's pin edge behind a
+halo of 20 to 40 um, which leaves at least 705 um of channel for the lanes,
+lock table, crossbar and queue arbiter in the center. ``edt_update_in`` is
+placed below the north window, ``edt_planner_port`` above the south window,
+each ``edt_queue_bank`` beside its macro, and ``edt_regs`` with the reset
+synchronizers at the west end.
+
+Pin windows
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 15 25
+
+   * - Edge
+     - Ports
+     - Pins
+     - Room
+   * - North, center
+     - ``upd_*``
+     - 34
+     - 150 um window
+   * - South, center
+     - ``pl_*``, ``clk``
+     - 48
+     - 150 um window
+   * - West
+     - ``s_axi_*``, ``irq``, ``ctrl_phase``, resets, ``scan_*``
+     - 128
+     - 785 um of channel
+   * - East
+     - none
+     - 0
+     -
+
+Clock tree
+~~~~~~~~~~
+
+The clock enters at the middle of the south edge, in the planner window, so
+that the farthest sink is about half the width (2.45 mm) along the block
+rather than its whole width. ``clk`` and ``ctrl_clk`` share one tree, with the
+control clock gate near the west end. The macro clocks are taken from the same
+local branches as their capture registers and are advanced as given under
+SRAM read path.
+
+
+Power grid
+----------
+
+The grid uses Metal1 rails along the standard-cell rows, Metal5 straps over
+the macro rows that cross the macros' Metal4 supply pins, TopMetal1 vertical
+and TopMetal2 horizontal straps over the core. The block's supply pins are on
+TopMetal2. ``VDDARRAY!`` of every macro joins ``VDD``. Signals route on Metal1
+to Metal5.
+
+Static IR drop must stay within 3% per rail. The block is one level, so the
+whole 3% is its own. The power figure for the drop comes from the activity of
+the workload run and is not measured yet.
+
+
+Scan
+----
+
+The block is full scan in eight chains (``scan_in[7:0]`` to
+``scan_out[7:0]``), with both pins of every chain on the west edge. The flops
+are divided into eight groups of equal size by position, and each chain is
+ordered by location within its group after a first global placement, to keep
+the shift wiring short. In shift mode ``scan_en`` and ``scan_mode`` open every
+clock gate and bypass the reset synchronizers, and ``ctrl_clk`` runs on the
+same shift clock as ``clk``. The macros are outside the chains, with their
+BIST inputs tied off. A shift simulation through every chain checks the
+stitching.
+
+
+Verification
+------------
+
+The Python reference model comes first. It runs the algorithm of the
+Benitoite-EDT interface (section Propagation) in random pop orders and shows
+whether the settled map depends on pop order, which decides how the testbench
+compares maps (Benitoite-EDT interface, section Settled map). Its clear-race
+scene showed that a lower step must turn a record naming a cleared obstacle
+into a raise rather than overwrite it. It also gives the cycle estimate of the refusal rate and bank
+load used in the throughput budget. Two Murphi models, run by
+``make model``, check the protocols. The first covers the tile-lock protocol
+(ownership, no lost update, stream order, deadlock). The second follows the
+lane pipeline cycle by cycle, with the lock table, the per-bank grants and the
+planner's priority.
+Each counterexample they find becomes a testbench case.
+
+The self-checking testbench is written from the Benitoite-EDT interface. Its
+runs are selected with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - Obstacle churn over the map with planner reads at one request in four
+       cycles. Prints ``FIGURE lane_throughput`` (the lowest lane's pops per
+       cycle over the churn window, from the snapshots over AXI) and
+       ``FIGURE planner_latency`` (the longest accepted-request-to-response
+       latency in cycles), and gives the activity for power.
+   * - ``planner_b2b``
+     - Planner requests at every edge, latency and byte order.
+   * - ``regs``
+     - Register map, reset values, strobes, DECERR and SLVERR, interrupt.
+   * - ``reset_core``
+     - Core reset alone at its minimum length in mid-traffic, and an access
+       in the first cycle after it ends.
+   * - ``reset_ctrl``
+     - Control reset alone, likewise.
+   * - ``reset_both``
+     - Both resets together, from a random start state.
+   * - ``reset_in_transfer``
+     - Each reset in every cycle of an AXI access, a planner read, a commit
+       and a snapshot.
+   * - ``curve_commit``
+     - Curve changes in mid-traffic, with all old or all new coefficients in
+       every response.
+   * - ``o3_scene``
+     - 49 obstacles on a 7 x 7 grid of pitch 18 after reset, which overflows
+       the queue. The settled map must equal the model's.
+   * - ``bank_hog``
+     - Planner reads of one bank at every edge for a while, then none. All
+       work must complete.
+   * - ``review_cases``
+     - The cases of the design review and the model counterexamples.
+   * - ``random``
+     - Random commands, planner and register traffic.
+
+A short four-state simulation checks that no control output is unknown after
+reset. Sign-off runs the testbench on the RTL and the netlists.
