@@ -1069,8 +1069,8 @@ follows. Where the order is free, the testbench must accept either order.
      - The planner wins the bank in every cycle and keeps its seven-cycle
        latency. The other access waits.
    * - Bank order below the planner
-     - The update unit, then waiting lane writes (oldest first), then lane
-       reads in rotation, then the clear sweep.
+     - The update unit (stream commands and clear sweep steps in turn), then
+       waiting lane writes (oldest first), then lane reads in rotation.
    * - Planner or raw read and a write to the same word
      - The read returns the word before or after the write, in a free order.
        A record is never torn.

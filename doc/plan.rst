@@ -56,8 +56,9 @@ Units
        A window is released only after every write of its pop is granted.
    * - ``edt_bank_xbar``
      - Bank crossbar. Each bank grants one access per cycle, in the order
-       planner, update unit, waiting lane writes (oldest first), lane reads in
-       rotation, clear sweep. Request registers and return multiplexers.
+       planner, update unit (its commands and its clear sweep, one at a time),
+       waiting lane writes (oldest first), lane reads in rotation. Request
+       registers and return multiplexers.
    * - ``edt_bank_slice``
      - One per cell-store macro, along its pin edge. The macro wrapper and the
        read-data capture register.
