@@ -48,8 +48,20 @@
     "inc": [],
     "data": [],
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=planner_b2b",
+      "+test=regs",
+      "+test=reset_core",
+      "+test=reset_ctrl",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_in_transfer",
+      "+test=curve_commit",
+      "+test=o3_scene",
+      "+test=bank_hog",
+      "+test=review_cases",
+      "+test=random"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/edt_model.py",

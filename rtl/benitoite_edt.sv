@@ -47,6 +47,7 @@ module benitoite_edt
   logic test_enable;
   logic ctrl_clk;
   logic core_rst_n;
+  logic checks_enable;
   logic control_rst_n;
 
   assign test_enable = scan_en || scan_mode;
@@ -64,6 +65,10 @@ module benitoite_edt
     .scan_mode (scan_mode),
     .rst_out_n (core_rst_n)
   );
+
+  // assertions wait for the reset port, because a random power-up state can
+  // leave the synchronized reset high for its first two edges
+  assign checks_enable = rst_n && core_rst_n;
 
   edt_reset_sync u_ctrl_reset_sync (
     .clk       (ctrl_clk),
@@ -113,6 +118,7 @@ module benitoite_edt
   ) u_queue (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .checks_enable    (checks_enable),
     .pop_valid        (pop_valid),
     .pop_cell         (pop_cell),
     .pop_ready        (pop_ready),
@@ -181,6 +187,7 @@ module benitoite_edt
   ) u_bank_xbar (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .checks_enable       (checks_enable),
     .init_done           (init_done),
     .planner_read_valid  (planner_read_valid),
     .planner_read_bank   (planner_read_bank),
@@ -226,6 +233,7 @@ module benitoite_edt
   ) u_tile_lock (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .checks_enable      (checks_enable),
     .lane_lock_valid    (lane_lock_valid),
     .lane_lock_window   (lane_lock_window),
     .lane_lock_slot     (lane_lock_slot),
@@ -246,6 +254,7 @@ module benitoite_edt
   edt_update_in u_update_in (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .checks_enable       (checks_enable),
     .init_done           (init_done),
     .upd_valid           (upd_valid),
     .upd_ready           (upd_ready),
@@ -279,6 +288,7 @@ module benitoite_edt
     edt_lane u_lane (
       .clk            (clk),
       .rst_n          (core_rst_n),
+      .checks_enable  (checks_enable),
       .test_enable    (test_enable),
       .lane_enable    (lane_enable[l]),
       .lane_busy      (lane_busy[l]),
@@ -315,6 +325,7 @@ module benitoite_edt
   edt_planner_port u_planner_port (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .checks_enable      (checks_enable),
     .init_done          (init_done),
     .pl_req_valid       (pl_req_valid),
     .pl_req_ready       (pl_req_ready),

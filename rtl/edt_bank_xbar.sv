@@ -5,6 +5,7 @@ module edt_bank_xbar
 ) (
   input  logic                                          clk,
   input  logic                                          rst_n,
+  input  logic                                  checks_enable,
   output logic                                          init_done,
 
   input  logic                                          planner_read_valid,
@@ -210,16 +211,16 @@ module edt_bank_xbar
   // invariants
   generate
     for (genvar b = 0; b < BANKS; b++) begin : g_bank_checks
-      assert property (@(posedge clk) disable iff (!rst_n)
+      assert property (@(posedge clk) disable iff (!rst_n || !checks_enable)
         $onehot0({planner_hit[b] && !init_active, update_won[b], write_won[b], read_won[b]}));
-      assert property (@(posedge clk) disable iff (!rst_n)
+      assert property (@(posedge clk) disable iff (!rst_n || !checks_enable)
         (write_request[b] != '0) && !init_active && !planner_hit[b] && !update_hit[b] |-> write_won[b] != '0);
-      assert property (@(posedge clk) disable iff (!rst_n)
+      assert property (@(posedge clk) disable iff (!rst_n || !checks_enable)
         (read_request[b] != '0) && (write_request[b] == '0) && !init_active && !planner_hit[b] && !update_hit[b] |-> read_won[b] != '0);
     end
   endgenerate
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_enable)
     init_active |-> !planner_read_valid && !update_access_valid && lane_read_valid == '0 && lane_write_valid == '0);
 
 endmodule

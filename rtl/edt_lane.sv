@@ -3,6 +3,7 @@ module edt_lane
 (
   input  logic                                    clk,
   input  logic                                    rst_n,
+  input  logic                            checks_enable,
   input  logic                                    test_enable,
   input  logic                                    lane_enable,
   output logic                                    lane_busy,
@@ -655,16 +656,16 @@ module edt_lane
   assign lane_busy = hold_valid || lock_stage_valid || retry_valid != '0 || read_stage_valid || return_valid != '0 || buffer_valid != '0 || select_valid || eval_valid || write_stage_valid || release_pending || push_set_valid != '0 || in_flight != '0;
 
   // invariants
-  assert property (@(posedge lane_clk) disable iff (!rst_n)
+  assert property (@(posedge lane_clk) disable iff (!rst_n || !checks_enable)
     release_valid |-> $past(write_stage_valid && (write_pending & ~write_grant) == '0));
-  assert property (@(posedge lane_clk) disable iff (!rst_n)
+  assert property (@(posedge lane_clk) disable iff (!rst_n || !checks_enable)
     release_valid |-> write_pending == '0);
-  assert property (@(posedge lane_clk) disable iff (!rst_n)
+  assert property (@(posedge lane_clk) disable iff (!rst_n || !checks_enable)
     in_flight <= 3'd4);
 
   generate
     for (genvar q = 0; q < QUADRANTS; q++) begin : g_return_checks
-      assert property (@(posedge lane_clk) disable iff (!rst_n)
+      assert property (@(posedge lane_clk) disable iff (!rst_n || !checks_enable)
         returning[q] |-> buffer_valid[return_buffer[RETURN_STAGES-1][q]] && !buffer_arrived[return_buffer[RETURN_STAGES-1][q]][q]);
     end
   endgenerate

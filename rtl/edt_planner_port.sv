@@ -3,6 +3,7 @@ module edt_planner_port
 (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                     checks_enable,
   input  logic                             init_done,
 
   input  logic                             pl_req_valid,
@@ -208,9 +209,9 @@ module edt_planner_port
   // seven edges from the accepting edge to the one that raises pl_rsp_valid,
   // so the response is sampled eight edges after the request, unless a reset
   // fell in between
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_enable)
     pl_rsp_valid |-> $past(accept, 8));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_enable)
     $past(accept, 8) && $past(rst_n, 7) && $past(rst_n, 6) && $past(rst_n, 5) && $past(rst_n, 4) && $past(rst_n, 3) && $past(rst_n, 2) && $past(rst_n, 1) |-> pl_rsp_valid);
 
 endmodule

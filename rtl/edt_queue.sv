@@ -4,6 +4,7 @@ module edt_queue #(
   input  logic                   clk,
   input  logic                   rst_n,
 
+  input  logic           checks_enable,
   output logic [LANES-1:0]       pop_valid,
   output logic [LANES-1:0][13:0] pop_cell,
   input  logic [LANES-1:0]       pop_ready,
@@ -201,6 +202,7 @@ module edt_queue #(
     ) u_bank (
       .clk         (clk),
       .rst_n       (rst_n),
+      .checks_enable (checks_enable),
       .push_valid  (bank_push_valid[b]),
       .push_cell   (bank_push_cell[b]),
       .push_bucket (bank_push_bucket[b]),
@@ -522,16 +524,16 @@ module edt_queue #(
 
   // checked between edges because the count reads state inside the banks
   always @(negedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_enable) begin
       assert (int'(occupancy) == entries_in_flight())
         else $error("queue: occupancy %0d differs from the entries held (%0d)", occupancy, entries_in_flight());
     end
   end
-  assert property (@(posedge clk) disable iff (!rst_n) !(|(bank_grant & ~bank_open)))
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) !(|(bank_grant & ~bank_open)))
     else $error("queue: push granted to a closed bank");
-  assert property (@(posedge clk) disable iff (!rst_n) overflow_accept |-> queue_full && grant_count == 0)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) overflow_accept |-> queue_full && grant_count == 0)
     else $error("queue: push diverted while the queue had room");
-  assert property (@(posedge clk) disable iff (!rst_n) map_any |-> overflow_pending)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) map_any |-> overflow_pending)
     else $error("queue: overflow map set without the hold");
 
 endmodule

@@ -5,6 +5,7 @@ module edt_queue_bank #(
   input  logic        clk,
   input  logic        rst_n,
 
+  input  logic checks_enable,
   input  logic        push_valid,
   input  logic [13:0] push_cell,
   input  logic [6:0]  push_bucket,
@@ -208,18 +209,18 @@ module edt_queue_bank #(
   end
 
   // checks
-  assert property (@(posedge clk) disable iff (!rst_n) push_accept |-> free[free_slot])
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) push_accept |-> free[free_slot])
     else $error("queue bank: push into a slot that is not free");
-  assert property (@(posedge clk) disable iff (!rst_n) launch |-> !free[head[candidate_bucket]] && nonempty[candidate_bucket]
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) launch |-> !free[head[candidate_bucket]] && nonempty[candidate_bucket]
                                                        && !(read_valid && read_bucket == candidate_bucket) && !(captured_valid && captured_bucket == candidate_bucket))
     else $error("queue bank: pop of a free slot or of an empty or busy list");
-  assert property (@(posedge clk) disable iff (!rst_n) update |-> !free[captured_slot])
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) update |-> !free[captured_slot])
     else $error("queue bank: popped slot already free");
-  assert property (@(posedge clk) disable iff (!rst_n) update && !update_last |-> !free[update_link])
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) update && !update_last |-> !free[update_link])
     else $error("queue bank: list links to a free slot");
-  assert property (@(posedge clk) disable iff (!rst_n) push_valid |-> input_count < (INPUT_POINTER + 1)'(INPUT_DEPTH))
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) push_valid |-> input_count < (INPUT_POINTER + 1)'(INPUT_DEPTH))
     else $error("queue bank: push without credit");
-  assert property (@(posedge clk) disable iff (!rst_n) out_credit |-> credit < ($clog2(PREFETCH_DEPTH) + 1)'(PREFETCH_DEPTH))
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) out_credit |-> credit < ($clog2(PREFETCH_DEPTH) + 1)'(PREFETCH_DEPTH))
     else $error("queue bank: credit returned twice");
 
 endmodule

@@ -85,7 +85,7 @@ module edt_regs #(
   localparam logic [14:0] B2_RESET      = 15'd9;
   localparam logic [14:0] B3_RESET      = 15'd100;
   localparam logic [3:0][7:0] BASE_RESET  = {8'd60, 8'd160, 8'd200, 8'd253};
-  localparam logic [3:0][7:0] SLOPE_RESET = {8'd1, 8'd20, 8'd64, 8'd0};
+  localparam logic [3:0][7:0] SLOPE_RESET = {8'd1, 8'd16, 8'd64, 8'd0};
 
   function automatic logic [31:0] masked(input logic [31:0] old_value, input logic [31:0] data, input logic [3:0] strobe);
     logic [31:0] result;
@@ -99,7 +99,12 @@ module edt_regs #(
     if (write) begin
       return word == COMMIT || word == MAP_ADDR;
     end
-    return word == MAP_DATA_LO || word == MAP_DATA_HI || word == OVERFLOW_COUNT
+    return word == MAP_ADDR || word == MAP_DATA_LO || word == MAP_DATA_HI || word == OVERFLOW_COUNT
+        || word == CYCLES_LO || word == CYCLES_HI || (word >= POPS_FIRST && word <= POPS_LAST);
+  endfunction
+
+  function automatic logic read_only(input logic [9:0] word);
+    return word == ID || word == STATUS || word == MAP_DATA_LO || word == MAP_DATA_HI || word == OVERFLOW_COUNT
         || word == CYCLES_LO || word == CYCLES_HI || (word >= POPS_FIRST && word <= POPS_LAST);
   endfunction
 
@@ -149,16 +154,25 @@ module edt_regs #(
   logic [3:0]  write_strobe;
   logic        write_now;
   logic        write_refused;
+  logic        core_unavailable;
+  logic        map_busy;
 
   assign s_axi_awready = ctrl_running && !write_address_held;
   assign s_axi_wready = ctrl_running && !write_data_held;
   assign write_now = write_address_held && write_data_held && !s_axi_bvalid;
-  assign write_refused = !mapped(write_word) || (core_in_reset && needs_core(write_word, 1'b1));
+  assign core_unavailable = core_in_reset || !init_done;
+  assign write_refused = !mapped(write_word) || read_only(write_word) || (core_unavailable && needs_core(write_word, 1'b1))
+      || (write_word == MAP_ADDR && map_busy);
+
+  // the core's state is sampled at every control edge, also during a control
+  // reset, so the first access after that reset sees it as it is
+  always_ff @(posedge ctrl_clk) begin
+    core_in_reset <= !rst_n;
+  end
 
   always_ff @(posedge ctrl_clk or negedge ctrl_rst_n) begin
     if (!ctrl_rst_n) begin
       ctrl_running <= 1'b0;
-      core_in_reset <= 1'b1;
       write_address_held <= 1'b0;
       write_data_held <= 1'b0;
       write_word <= '0;
@@ -168,7 +182,6 @@ module edt_regs #(
       s_axi_bresp <= OKAY;
     end else begin
       ctrl_running <= 1'b1;
-      core_in_reset <= !rst_n;
       if (s_axi_awvalid && s_axi_awready) begin
         write_address_held <= 1'b1;
         write_word <= s_axi_awaddr[11:2];
@@ -216,11 +229,17 @@ module edt_regs #(
       commit_request <= 1'b0;
       snapshot_request <= 1'b0;
       map_request <= 1'b0;
+      map_busy <= 1'b0;
       irq <= 1'b0;
     end else begin
       commit_request <= 1'b0;
       snapshot_request <= 1'b0;
       map_request <= 1'b0;
+
+      // raw read in progress from the accepted write until its word is held
+      if (core_unavailable || (!map_request && map_done)) begin
+        map_busy <= 1'b0;
+      end
 
       // events arrive through the core domain hold bits, one control cycle each
       irq_status <= irq_status | event_pending;
@@ -260,6 +279,7 @@ module edt_regs #(
           MAP_ADDR: begin
             map_tile <= 12'(masked({20'd0, map_tile}, write_data, write_strobe));
             map_request <= 1'b1;
+            map_busy <= 1'b1;
           end
           default: begin
             if (write_word >= CURVE_SEG0 && write_word <= CURVE_SEG3) begin
@@ -327,7 +347,7 @@ module edt_regs #(
         if (!mapped(read_word)) begin
           s_axi_rdata <= '0;
           s_axi_rresp <= DECERR;
-        end else if (core_in_reset && needs_core(read_word, 1'b0)) begin
+        end else if ((core_unavailable && needs_core(read_word, 1'b0)) || read_word == COMMIT) begin
           s_axi_rdata <= '0;
           s_axi_rresp <= SLVERR;
         end else begin
@@ -380,7 +400,8 @@ module edt_regs #(
       map_read_start <= map_request && ctrl_phase;
       if (map_request && ctrl_phase) begin
         map_done <= 1'b0;
-      end else if (map_read_done) begin
+      end else if (map_read_done && !map_read_start) begin
+        // the port still shows the previous read as done in the start cycle
         map_done <= 1'b1;
         map_word <= map_read_data;
       end

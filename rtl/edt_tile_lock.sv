@@ -6,6 +6,7 @@ module edt_tile_lock
   input  logic                            clk,
   input  logic                            rst_n,
 
+  input  logic                    checks_enable,
   input  logic    [LANES-1:0]                 lane_lock_valid,
   input  window_t [LANES-1:0]                 lane_lock_window,
   input  logic    [LANES-1:0][SLOT_BITS-1:0]  lane_lock_slot,
@@ -134,28 +135,28 @@ module edt_tile_lock
     for (genvar i = 0; i < LANES; i++) begin : g_lane_checks
       for (genvar j = 0; j < LANES; j++) begin : g_pair
         for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-          assert property (@(posedge clk) disable iff (!rst_n)
+          assert property (@(posedge clk) disable iff (!rst_n || !checks_enable)
             lane_lock_grant[i] && held_valid[j][s] |-> !windows_overlap(lane_lock_window[i], held_window[j][s]));
         end
         if (j > i) begin : g_same_cycle
-          assert property (@(posedge clk) disable iff (!rst_n)
+          assert property (@(posedge clk) disable iff (!rst_n || !checks_enable)
             lane_lock_grant[i] && lane_lock_grant[j] |-> !windows_overlap(lane_lock_window[i], lane_lock_window[j]));
         end
       end
-      assert property (@(posedge clk) disable iff (!rst_n)
+      assert property (@(posedge clk) disable iff (!rst_n || !checks_enable)
         lane_lock_grant[i] && update_lock_grant |-> !windows_overlap(lane_lock_window[i], update_lock_window));
-      assert property (@(posedge clk) disable iff (!rst_n)
+      assert property (@(posedge clk) disable iff (!rst_n || !checks_enable)
         lane_lock_grant[i] && update_held_valid |-> !windows_overlap(lane_lock_window[i], update_held_window));
-      assert property (@(posedge clk) disable iff (!rst_n)
+      assert property (@(posedge clk) disable iff (!rst_n || !checks_enable)
         lane_lock_grant[i] |-> !held_valid[i][lane_lock_slot[i]]);
-      assert property (@(posedge clk) disable iff (!rst_n)
+      assert property (@(posedge clk) disable iff (!rst_n || !checks_enable)
         lane_release_valid[i] |-> held_valid[i][lane_release_slot[i]]);
     end
   endgenerate
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_enable)
     update_lock_valid |-> !update_held_valid);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_enable)
     update_release |-> update_held_valid);
 
 endmodule

@@ -3,6 +3,7 @@ module edt_update_in
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                          checks_enable,
   input  logic                                  init_done,
 
   input  logic                                  upd_valid,
@@ -328,9 +329,9 @@ module edt_update_in
   assign update_idle = step == STEP_IDLE && !command_valid;
 
   // invariants
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_enable)
     update_release |-> $past(step == STEP_DECIDE && decide_mask == '0) || $past(step == STEP_WRITE && update_access_grant));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_enable)
     step == STEP_DECIDE && decide_enter |-> !table_full);
 
 endmodule
