@@ -1,0 +1,103 @@
+SHELL := /bin/bash
+PYTHON ?= python3
+
+include tools/tools.mk
+include flow/config.mk
+
+DESIGN_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["top"])' 2>/dev/null)
+DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+DESIGN_INCLUDES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))' 2>/dev/null)
+
+FLOW_DIR := build/flow
+TECH_DIR := $(FLOW_DIR)/tech
+SYNTH_DIR := $(FLOW_DIR)/synth
+HASH_DIR := $(FLOW_DIR)/hash
+LOG_DIR := $(FLOW_DIR)/logs
+FLOW_SCRIPTS := flow/scripts
+NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
+FLOW_SDC := constraints/func.sdc
+SIGNOFF_SDC_DIR := /opt/signoff
+
+export DESIGN_TOP DESIGN_FILES DESIGN_INCLUDES FLOW_DIR TECH_DIR SYNTH_DIR FLOW_SCRIPTS NETLIST FLOW_SDC
+export SIGNOFF_SDC_DIR SYNTH_SDC SYNTH_THREADS SYNTH_EFFORT
+export CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MAX_DIE_AREA MACRO_HALO MACRO_GAP_MIN PIN_WINDOW
+export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
+export RAIL_WIDTH TM1_WIDTH TM1_PITCH TM1_OFFSET TM2_WIDTH TM2_PITCH TM2_OFFSET M5_WIDTH M5_PITCH M5_OFFSET
+export PLACE_DENSITY PLACE_SEED LAYER_ADJUSTMENTS SCAN_CHAINS SCAN_NOT_LAST
+export SLEW_MARGIN CAP_MARGIN SETUP_MARGIN
+
+TECH_FILES := $(addprefix $(TECH_DIR)/,tech.tcl tech.mk tracks.tcl rc.tcl)
+STAGE_COMMON := $(FLOW_SCRIPTS)/open.tcl $(FLOW_SDC) $(TECH_FILES)
+
+.PHONY: all tech synth floorplan place picture check-floorplan early model clean FORCE
+all: place picture check-floorplan
+
+# technology set-up
+tech: $(TECH_DIR)/tech.tcl
+$(TECH_FILES) &: flow/tech/setup.py
+	$(PYTHON) flow/tech/setup.py --out $(TECH_DIR)
+
+# Each stage reruns only when the content of its inputs or the values of its settings change.
+# $(call stage_hash,name,files,variables)
+define stage_hash
+$(HASH_DIR)/$(1): $(2) FORCE
+	@mkdir -p $(HASH_DIR)
+	@{ sha1sum $(2); echo '$(foreach name,$(3),$(name)=$($(name)))'; } | sha1sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stage_hash,synth,$(DESIGN_FILES) $(wildcard design.json) tools/synth.tcl $(SYNTH_SDC) $(TECH_FILES),SYNTH_EFFORT DESIGN_TOP))
+$(eval $(call stage_hash,floorplan,$(NETLIST) $(FLOW_SCRIPTS)/floorplan.tcl $(STAGE_COMMON),CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MAX_DIE_AREA MACRO_HALO MACRO_GAP_MIN PIN_WINDOW PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL))
+$(eval $(call stage_hash,scan_swap,$(FLOW_DIR)/1_floorplan.odb $(FLOW_SCRIPTS)/scan_swap.tcl $(STAGE_COMMON),))
+$(eval $(call stage_hash,grid,$(FLOW_DIR)/2_scan_swap.odb $(FLOW_SCRIPTS)/grid.tcl $(STAGE_COMMON),RAIL_WIDTH TM1_WIDTH TM1_PITCH TM1_OFFSET TM2_WIDTH TM2_PITCH TM2_OFFSET M5_WIDTH M5_PITCH M5_OFFSET MACRO_HALO))
+$(eval $(call stage_hash,global_place,$(FLOW_DIR)/3_grid.odb $(FLOW_SCRIPTS)/global_place.tcl $(STAGE_COMMON),PLACE_DENSITY PLACE_SEED LAYER_ADJUSTMENTS MACRO_HALO))
+$(eval $(call stage_hash,scan_stitch,$(FLOW_DIR)/4_global_place.odb $(FLOW_SCRIPTS)/scan_stitch.tcl $(STAGE_COMMON),SCAN_CHAINS SCAN_NOT_LAST))
+$(eval $(call stage_hash,detail_place,$(FLOW_DIR)/5_scan_stitch.odb $(FLOW_SCRIPTS)/detail_place.tcl $(STAGE_COMMON),SLEW_MARGIN CAP_MARGIN SETUP_MARGIN LAYER_ADJUSTMENTS))
+
+# synthesis
+synth: $(NETLIST)
+$(NETLIST): $(HASH_DIR)/synth
+	@mkdir -p $(SYNTH_DIR) $(LOG_DIR)
+	$(SYNTH_RUN) > $(LOG_DIR)/synth.log 2>&1 || { tail -20 $(LOG_DIR)/synth.log; exit 1; }
+	@tail -5 $(LOG_DIR)/synth.log
+
+# layout stages, one checkpoint each
+define stage
+$(FLOW_DIR)/$(2).odb: $(HASH_DIR)/$(1)
+	@mkdir -p $(LOG_DIR)
+	$(PNR_RUN) -log $(LOG_DIR)/$(1).log $(FLOW_SCRIPTS)/$(1).tcl > /dev/null 2>&1 \
+		|| { grep -E 'ERROR|Error' $(LOG_DIR)/$(1).log | tail -5; tail -5 $(LOG_DIR)/$(1).log; exit 1; }
+endef
+
+$(eval $(call stage,floorplan,1_floorplan))
+$(eval $(call stage,scan_swap,2_scan_swap))
+$(eval $(call stage,grid,3_grid))
+$(eval $(call stage,global_place,4_global_place))
+$(eval $(call stage,scan_stitch,5_scan_stitch))
+$(eval $(call stage,detail_place,6_place))
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+place: $(FLOW_DIR)/6_place.odb
+
+# picture of the placed block
+picture: $(FLOW_DIR)/place.png
+$(FLOW_DIR)/place.png: $(FLOW_DIR)/6_place.odb flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/6_place.def IMAGE=$@ \
+		openroad -no_init -no_splash -exit flow/scripts/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+
+# floorplan and scan targets
+check-floorplan: $(FLOW_DIR)/6_place.odb
+	$(PYTHON) flow/check_floorplan.py --def $(FLOW_DIR)/6_place.def --start-def $(FLOW_DIR)/1_floorplan.def \
+		--tech $(TECH_DIR) --config flow/config.mk
+
+# constraints and placement before routing
+early: $(FLOW_DIR)/6_place.odb
+	signoff run signoff/benitoite_edt.toml --early $(FLOW_DIR)/6_place.def --out $(FLOW_DIR)/early
+
+model:
+	$(MAKE) -C model model
+
+clean:
+	rm -rf $(FLOW_DIR)
+
+FORCE:
