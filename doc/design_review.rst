@@ -57,7 +57,8 @@ models.
      - ``LANES`` is the count nearest 115,000 among those whose bank and queue
        budgets leave 20% over 0.2 and whose model estimate passes. The
        planned size follows the measured count.
-     - reference model cycle estimate at 4 and 5 lanes, ``workload``
+     - reference model cycle estimate at 2 to 5 lanes, ``workload``
+       (0.2832 pops per lane per cycle at two lanes)
    * - O5
      - Pop counters on the control clock. A lane popping in core cycles 0 to
        3 and 9 to 12 (0.44 per cycle) reads as 0.28, because two pops in one
@@ -195,7 +196,14 @@ models.
        table as a raise, pushed at bucket 0, instead of overwriting it.
      - reference model race scene, ``review_cases``
 
-The results of the Murphi models are not recorded here yet.
+The two Murphi models found no counterexample. The tile-lock model explored
+1,520,544 states and the lane-pipeline model 502,272, each with no error and
+no deadlock. Weakened copies of each (a window released before its write,
+held windows ignored by the lock table, a cleared obstacle spread while in the
+clear table) were caught. Two properties were not exercised at that size, the
+retirement of a clear-table entry only after a full sweep pass and the hold of
+an insert while its cell is in the table, because a one-entry table always
+starts its entry at the start of a pass.
 
 The following were recomputed and close: macro area (1.803 mm2), row width
 (4.659 mm), channel height (about 785 um), the pins on each edge, hold into the

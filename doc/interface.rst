@@ -11,7 +11,7 @@ counters over AXI4-Lite.
 
 This document describes what is seen at the ports and registers, fully enough
 to verify the block without its RTL. The block is the module ``benitoite_edt``
-with the parameter ``LANES`` (2 to 5, default 4).
+with the parameter ``LANES`` (2 to 5, default 2).
 
 
 Clocks
@@ -657,8 +657,10 @@ response shows the tile as stored at the planner's memory access. The planner
 takes no lock, so it can see a tile that a pop in flight has only partly
 written, including RAISE records.
 
-Lane throughput holds up to a planner request rate set by the reference
-model's cycle estimate. Above that rate, lanes that need the planner's banks
+Lane throughput of 0.2 pops per lane per cycle holds up to a planner rate
+of 0.75 requests per cycle, by the reference model's cycle estimate at two
+lanes (0.207 pops per lane per cycle at 0.75 requests per cycle, 0.187 at
+one request in every cycle). Above that rate, lanes that need the planner's banks
 wait.
 
 Cost of a record
@@ -912,8 +914,8 @@ Register map
      - yes
      - Snapshot of lane i's pop counter. Reads 0 for i at or above LANES.
 
-Unlisted bits read as 0 and are ignored on write. At LANES = 4, ID reads
-0xED7B0104.
+Unlisted bits read as 0 and are ignored on write. At the default LANES = 2, ID reads
+0xED7B0102.
 
 STATUS fields
 ~~~~~~~~~~~~~
