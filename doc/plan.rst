@@ -330,6 +330,7 @@ banks wait.
      - 10,000
    * - Total
      - 107,000
+
 One more lane was estimated at about 14,000 cells. ``LANES`` is set after the
 first synthesis to the count nearest 115,000 cells among those whose bank and
 queue budgets leave at least 20% over 0.2 pops per lane per cycle (that is, at
