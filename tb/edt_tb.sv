@@ -1342,18 +1342,33 @@ module edt_tb;
     logic [31:0] status;
     int polls;
     start_up();
+    insert(41, 40);
     insert_random(10);
     planner_bank = 0;
     planner_gap = 0;
     planner_random = 1'b1;
     clk_cycles(200);
+
+    // stream commands on tiles of the held bank wait for it
+    feeding = 1'b1;
+    fork
+      begin
+        insert(9, 8);
+        clear(41, 40);
+        insert(81, 80);
+        insert(80, 81);
+        feeding = 1'b0;
+      end
+    join_none
     reg_write(ADDR_MAP_ADDR, 32'd1);
     clk_cycles(3000);
     read_status(status);
     if (status[STATUS_MAP_DONE]) fail("raw read done while the planner held its bank");
+    if (!feeding) fail("stream commands on the planner's bank all applied while the planner held it");
     planner_random = 1'b0;
     planner_bank = -1;
     planner_drain();
+    wait (!feeding);
     polls = 0;
     do begin
       read_status(status);
@@ -1587,6 +1602,23 @@ module edt_tb;
     foreach (writable[k]) reg_write(writable[k], reg_reset_value(writable[k]));
     reg_write(ADDR_MAP_ADDR, 32'h0);
     check_all_registers();
+
+    // writes that follow MARKS with their data ahead of the address
+    reg_write(ADDR_MARKS, 32'h02A00555);
+    axi_write_skew = 1;
+    reg_write(ADDR_ID, 32'h0FFF0FFF, 4'hF, RESP_SLVERR);
+    reg_check(ADDR_MARKS);
+    reg_write(ADDR_MARKS, 32'h03C00480);
+    reg_write('h05C, 32'h0ABC0DEF, 4'hF, RESP_DECERR);
+    reg_check(ADDR_MARKS);
+    reg_write(ADDR_MARKS, 32'h01230456, 4'h4);
+    reg_check(ADDR_MARKS);
+    reg_write(ADDR_IRQ_ENABLE, 32'h0F5F0000);
+    reg_check(ADDR_MARKS);
+    reg_check(ADDR_IRQ_ENABLE);
+    axi_write_skew = 0;
+    reg_write(ADDR_MARKS, reg_reset_value(ADDR_MARKS));
+    reg_check(ADDR_MARKS);
 
     // a raw read that the planner holds off refuses a second MAP_ADDR write
     planner_bank = 3;
@@ -2043,9 +2075,15 @@ module edt_tb;
     insert(31, 27);
     wait_idle("hidden clear, A and B");
     clear(32, 25);
+
+    // the clear table keeps an entry for at least one pass of 4096 tiles
+    clk_cycles(3000);
+    read_status(status);
+    if (!status[STATUS_SWEEP]) fail("STATUS shows no clear sweep 3000 cycles after a clear, before a pass can visit 4096 tiles");
     check_map("hidden clear, C cleared", 24);
     raw_read(10 * 64 + 10, word);
     if (word[15:0] == make_record(STATE_VALID, 32, 25)) fail("hidden clear: cell (20,20) still names the cleared obstacle");
+
     clear(33, 21);
     clear(31, 27);
     check_map("hidden clear, all cleared", 64);
