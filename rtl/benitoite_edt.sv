@@ -110,8 +110,6 @@ module benitoite_edt
   logic                             overflow_pending;
   logic                             queue_empty;
   logic                             overflow_event;
-  logic                             map_nonempty;
-  logic                             sweep_active;
 
   edt_queue #(
     .LANES (LANES)
@@ -136,8 +134,8 @@ module benitoite_edt
     .overflow_pending (overflow_pending),
     .queue_empty      (queue_empty),
     .overflow_event   (overflow_event),
-    .map_nonempty     (map_nonempty),
-    .sweep_active     (sweep_active)
+    .map_nonempty     (),
+    .sweep_active     ()
   );
 
   // cell store
@@ -393,8 +391,8 @@ module benitoite_edt
     .init_done      (init_done),
     .occupancy      (occupancy),
     .above_high     (above_high),
-    .map_nonempty   (map_nonempty),
-    .sweep_active   (sweep_active),
+    .overflow_pending (overflow_pending),
+    .sweep_active   (!clear_table_empty),
     .idle           (idle),
     .overflow_event (overflow_event),
     .lane_retire    (lane_retire)

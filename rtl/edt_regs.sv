@@ -43,7 +43,7 @@ module edt_regs #(
   input  logic                   init_done,
   input  logic [11:0]            occupancy,
   input  logic                   above_high,
-  input  logic                   map_nonempty,
+  input  logic                   overflow_pending,
   input  logic                   sweep_active,
   input  logic                   idle,
   input  logic                   overflow_event,
@@ -310,7 +310,7 @@ module edt_regs #(
     case (read_word)
       ID:             read_value = ID_VALUE;
       CTRL:           read_value = {27'd0, control};
-      STATUS:         read_value = {4'd0, occupancy, 9'd0, map_done, idle_before, sweep_active, map_nonempty, above_high, init_done, core_in_reset};
+      STATUS:         read_value = {4'd0, occupancy, 9'd0, map_done, idle_before, sweep_active, overflow_pending, above_high, init_done, core_in_reset};
       MARKS:          read_value = {4'd0, shadow_low, 4'd0, shadow_high};
       IRQ_STATUS:     read_value = {29'd0, irq_status};
       IRQ_ENABLE:     read_value = {29'd0, irq_enable};
