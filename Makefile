@@ -101,3 +101,44 @@ clean:
 	rm -rf $(FLOW_DIR)
 
 FORCE:
+
+# clock tree, routing and final views
+export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SRAM_CLOCK_LEAD HOLD_MARGIN ANTENNA_MARGIN RCX_RULES
+
+$(eval $(call stage_hash,clock_tree,$(FLOW_DIR)/6_place.odb $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON),CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SRAM_CLOCK_LEAD SETUP_MARGIN HOLD_MARGIN LAYER_ADJUSTMENTS))
+$(eval $(call stage_hash,global_route,$(FLOW_DIR)/7_cts.odb $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON),LAYER_ADJUSTMENTS SETUP_MARGIN HOLD_MARGIN ANTENNA_MARGIN))
+$(eval $(call stage_hash,detail_route,$(FLOW_DIR)/8_global_route.odb $(FLOW_SCRIPTS)/detail_route.tcl $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON),LAYER_ADJUSTMENTS SLEW_MARGIN CAP_MARGIN RCX_RULES))
+$(eval $(call stage_hash,final,$(FLOW_DIR)/9_route.odb $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON),RCX_RULES))
+
+$(eval $(call stage,clock_tree,7_cts))
+$(eval $(call stage,global_route,8_global_route))
+$(eval $(call stage,detail_route,9_route))
+$(eval $(call stage,final,final))
+
+.PHONY: cts global-route route final gds picture-final
+cts: $(FLOW_DIR)/7_cts.odb
+global-route: $(FLOW_DIR)/8_global_route.odb
+route: $(FLOW_DIR)/9_route.odb
+final: $(FLOW_DIR)/final.odb
+
+# stream out, cells and macros merged from the kit's layouts
+PYTHON_EXE ?= $(PYTHON)
+KIT_DIR := $(PDK_ROOT)/ihp-sg13g2
+KIT_LEFS := $(KIT_DIR)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_DIR)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/libs.ref/sg13g2_sram/lef/$(macro).lef)
+KIT_GDS := $(KIT_DIR)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/libs.ref/sg13g2_sram/gds/$(macro).gds)
+LAYER_MAP := $(KIT_DIR)/libs.tech/klayout/tech/sg13g2.map
+
+gds: $(FLOW_DIR)/final.gds
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/scripts/gds_merge.py
+	$(PYTHON_EXE) flow/scripts/gds_merge.py --def $(FLOW_DIR)/final.def --out $@ \
+		--lef $(KIT_LEFS) --gds $(KIT_GDS) \
+		--map $(LAYER_MAP) > $(LOG_DIR)/gds.log 2>&1 || { tail -5 $(LOG_DIR)/gds.log; exit 1; }
+
+picture-final: $(FLOW_DIR)/final.png
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/final.def IMAGE=$@ \
+		openroad -no_init -no_splash -exit flow/scripts/picture.tcl > $(LOG_DIR)/picture_final.log 2>&1
+
+include tools/equivalence.mk

@@ -37,3 +37,21 @@ SCAN_NOT_LAST = *first_stage*
 SLEW_MARGIN = 20
 CAP_MARGIN = 20
 SETUP_MARGIN = 0.1
+
+# clock tree
+# The trunk from the south pin crosses up to 2.5 mm, and buffers every 500 um keep it
+# at 7 to 13 levels, where 160 um gave up to 28 levels and 3.5 ns of insertion.
+CTS_CLUSTER_SIZE = 8
+CTS_CLUSTER_DIAMETER = 60
+CTS_BUF_DISTANCE = 500
+# Each SRAM is clocked this far ahead of its capture registers. The hold margin covers
+# the SRAM inputs, whose hold time at the slow corner is about 1 ns.
+SRAM_CLOCK_LEAD = 0.45
+HOLD_MARGIN = 0.1
+
+# routing
+ANTENNA_MARGIN = 20
+RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# stream out
+SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
