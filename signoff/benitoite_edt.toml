@@ -75,3 +75,15 @@ output_ns = [0.0, 10.0]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# reserved command bits and the byte offset of AXI addresses are read by nothing
+[[allow]]
+what = "unread_input"
+names = ["upd_data[16]", "upd_data[17]", "upd_data[18]", "upd_data[19]", "upd_data[20]", "upd_data[21]", "upd_data[22]", "upd_data[23]", "upd_data[24]", "upd_data[25]", "upd_data[26]", "upd_data[27]", "upd_data[28]", "upd_data[29]", "upd_data[30]", "upd_data[31]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "upd_data[31:16] is reserved and ignored, and registers are word-aligned so address bits [1:0] are ignored"
+
+# IR drop is fed where the SoC grid meets the block's TopMetal2 straps, taken as
+# a 600 x 302.4 um array on every fourth strap of each net rather than every strap
+[power]
+sources.VDD = [["TopMetal2", 300.0, 138.34], ["TopMetal2", 900.0, 138.34], ["TopMetal2", 1500.0, 138.34], ["TopMetal2", 2100.0, 138.34], ["TopMetal2", 2700.0, 138.34], ["TopMetal2", 3300.0, 138.34], ["TopMetal2", 3900.0, 138.34], ["TopMetal2", 4500.0, 138.34], ["TopMetal2", 300.0, 440.74], ["TopMetal2", 900.0, 440.74], ["TopMetal2", 1500.0, 440.74], ["TopMetal2", 2100.0, 440.74], ["TopMetal2", 2700.0, 440.74], ["TopMetal2", 3300.0, 440.74], ["TopMetal2", 3900.0, 440.74], ["TopMetal2", 4500.0, 440.74], ["TopMetal2", 300.0, 743.14], ["TopMetal2", 900.0, 743.14], ["TopMetal2", 1500.0, 743.14], ["TopMetal2", 2100.0, 743.14], ["TopMetal2", 2700.0, 743.14], ["TopMetal2", 3300.0, 743.14], ["TopMetal2", 3900.0, 743.14], ["TopMetal2", 4500.0, 743.14], ["TopMetal2", 300.0, 1045.54], ["TopMetal2", 900.0, 1045.54], ["TopMetal2", 1500.0, 1045.54], ["TopMetal2", 2100.0, 1045.54], ["TopMetal2", 2700.0, 1045.54], ["TopMetal2", 3300.0, 1045.54], ["TopMetal2", 3900.0, 1045.54], ["TopMetal2", 4500.0, 1045.54]]
+sources.VSS = [["TopMetal2", 300.0, 100.54], ["TopMetal2", 900.0, 100.54], ["TopMetal2", 1500.0, 100.54], ["TopMetal2", 2100.0, 100.54], ["TopMetal2", 2700.0, 100.54], ["TopMetal2", 3300.0, 100.54], ["TopMetal2", 3900.0, 100.54], ["TopMetal2", 4500.0, 100.54], ["TopMetal2", 300.0, 402.94], ["TopMetal2", 900.0, 402.94], ["TopMetal2", 1500.0, 402.94], ["TopMetal2", 2100.0, 402.94], ["TopMetal2", 2700.0, 402.94], ["TopMetal2", 3300.0, 402.94], ["TopMetal2", 3900.0, 402.94], ["TopMetal2", 4500.0, 402.94], ["TopMetal2", 300.0, 705.34], ["TopMetal2", 900.0, 705.34], ["TopMetal2", 1500.0, 705.34], ["TopMetal2", 2100.0, 705.34], ["TopMetal2", 2700.0, 705.34], ["TopMetal2", 3300.0, 705.34], ["TopMetal2", 3900.0, 705.34], ["TopMetal2", 4500.0, 705.34], ["TopMetal2", 300.0, 1007.74], ["TopMetal2", 900.0, 1007.74], ["TopMetal2", 1500.0, 1007.74], ["TopMetal2", 2100.0, 1007.74], ["TopMetal2", 2700.0, 1007.74], ["TopMetal2", 3300.0, 1007.74], ["TopMetal2", 3900.0, 1007.74], ["TopMetal2", 4500.0, 1007.74]]
