@@ -142,3 +142,8 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/scripts/picture.tcl
 		openroad -no_init -no_splash -exit flow/scripts/picture.tcl > $(LOG_DIR)/picture_final.log 2>&1
 
 include tools/equivalence.mk
+
+# the small picture of the routed block that the README shows
+readme-picture: $(FLOW_DIR)/final.odb flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/final.def IMAGE=doc/layout.png IMAGE_WIDTH=800 \
+		openroad -no_init -no_splash -exit flow/scripts/picture.tcl > $(LOG_DIR)/picture_readme.log 2>&1

@@ -8,5 +8,9 @@ foreach lef $macro_lefs {
 read_def $::env(DEF)
 
 # supply straps hidden, so that the cells show
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set width 1600
+if {[info exists ::env(IMAGE_WIDTH)]} {
+    set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Misc/Instances/Names false} $::env(IMAGE)
