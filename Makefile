@@ -147,3 +147,5 @@ include tools/equivalence.mk
 readme-picture: $(FLOW_DIR)/final.odb flow/scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/final.def IMAGE=doc/layout.png IMAGE_WIDTH=800 \
 		openroad -no_init -no_splash -exit flow/scripts/picture.tcl > $(LOG_DIR)/picture_readme.log 2>&1
+
+include tools/checks.mk
