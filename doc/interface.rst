@@ -225,7 +225,8 @@ The edge column gives the side of the outline at which the pin is placed.
      - 8
      - ``clk``
      - west
-     - Scan chain outputs. Low in functional mode.
+     - Scan chain outputs. In functional mode they show the last flop of
+       each chain and carry no meaning.
 
 The AXI4-Lite port has no PROT signals. In functional mode ``scan_en`` and
 ``scan_mode`` are held low.

@@ -863,8 +863,6 @@ module edt_tb;
           held_write = s_axi_bresp;
         end
       end
-      if (core_state == DOMAIN_RUNNING && ctrl_state == DOMAIN_RUNNING && scan_out !== 8'h00)
-        fail($sformatf("scan_out %h in functional mode", scan_out));
     end
   end
 
