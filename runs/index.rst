@@ -1,0 +1,82 @@
+Runs
+====
+
+One row for each run that decided something. Slack figures are at the slow
+corner for setup and the fast corner for hold. "Estimated" figures come from
+the flow's own timer before extraction, "sign-off" figures from the sign-off
+command on the routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 12 11 7 9 9 7 11 8
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS
+     - Hold (ns)
+     - Overflow (tracks)
+     - DRC
+     - Area (mm2)
+     - Record
+   * - Trial synthesis, 4 lanes
+     - 406506b
+     - synthesis
+     - -1.91, estimated
+     -
+     -
+     -
+     -
+     - 4.082 cells and macros
+     - trial_synthesis
+   * - Trial synthesis, 2 lanes
+     - 406506b
+     - synthesis
+     - -2.77, estimated
+     -
+     -
+     -
+     -
+     - 3.501 cells and macros
+     - trial_synthesis
+   * - Placement, 4 lanes
+     - working tree after 406506b
+     - detailed placement
+     - +0.324, ideal clocks
+     - 0
+     -
+     -
+     -
+     - 6.97 die
+     -
+   * - Placement, 2 lanes
+     - working tree after 406506b
+     - detailed placement
+     - +0.168, ideal clocks
+     - 0
+     -
+     -
+     -
+     - 5.97 die
+     - routing
+   * - First routed block
+     - working tree after 3af83e1
+     - detailed routing
+     - +0.108, sign-off
+     - 0
+     - +0.046, sign-off
+     - not recorded
+     - 0
+     - 5.97 die
+     - routing
+   * - Port buffers and repair on extracted loads
+     - a68a403
+     - detailed routing
+     - +0.571, sign-off
+     - 0
+     - +0.059, sign-off
+     - 529
+     - 0
+     - 5.97 die
+     - routing

@@ -1,0 +1,92 @@
+#!/usr/bin/env python3
+"""Hold the detailed router's result to signoff/pending.
+
+The router's last violation count must be zero, and no signal net with two
+or more connections may be left without wires in the routed DEF, unless a row routed_drc or routed_opens in the pending list names
+the miss. A row whose figure is met must be removed. A log without the
+router's final count fails.
+"""
+import argparse
+import re
+import sys
+
+
+def unrouted_nets(path):
+    # one statement per net, from '- NAME' to ';', in the NETS section
+    opens = []
+    nets = 0
+    inside = False
+    statement = []
+    with open(path) as layout:
+        for line in layout:
+            if not inside:
+                inside = line.startswith("NETS ")
+                continue
+            if line.startswith("END NETS"):
+                break
+            statement.append(line)
+            if not line.rstrip().endswith(";"):
+                continue
+            text = " ".join(statement)
+            statement = []
+            nets += 1
+            name = text.split()[1]
+            connections = text.split("+")[0].count("(")
+            if connections >= 2 and "ROUTED" not in text and "USE POWER" not in text and "USE GROUND" not in text:
+                opens.append(name)
+    if not nets:
+        raise ValueError(f"{path}: no NETS section")
+    return opens, nets
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--log", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+
+    try:
+        text = open(args.log).read()
+    except OSError as error:
+        print(f"check_route: FAIL: {error}")
+        return 1
+
+    counts = re.findall(r"Number of violations = (\d+)", text)
+    if not counts:
+        print(f"check_route: FAIL: {args.log} has no violation count")
+        return 1
+    violations = int(counts[-1])
+    try:
+        opens, nets = unrouted_nets(args.def_file)
+    except (OSError, ValueError) as error:
+        print(f"check_route: FAIL: {error}")
+        return 1
+    print(f"check_route: {nets} nets read, {len(opens)} without wires")
+    for name in opens[:10]:
+        print(f"check_route: unrouted {name}")
+    opens = len(opens)
+
+    pending = set()
+    try:
+        for line in open(args.pending):
+            line = line.strip()
+            if line and not line.startswith("#"):
+                pending.add(line.split()[0])
+    except FileNotFoundError:
+        pass
+
+    errors = []
+    for key, figure in (("routed_drc", violations), ("routed_opens", opens)):
+        print(f"check_route: {key} {figure}{' (pending)' if key in pending else ''}")
+        if figure and key not in pending:
+            errors.append(f"{key}: {figure}, not in pending")
+        elif not figure and key in pending:
+            errors.append(f"{key} is met but still pending")
+    for error in errors:
+        print(f"check_route: FAIL: {error}")
+    return 1 if errors else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
