@@ -3,7 +3,7 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/flow/synth.v"
+synth = "build/flow/synth/benitoite_edt.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
@@ -79,8 +79,8 @@ load_ff = 10
 # reserved command bits and the byte offset of AXI addresses are read by nothing
 [[allow]]
 what = "unread_input"
-names = ["upd_data[16]", "upd_data[17]", "upd_data[18]", "upd_data[19]", "upd_data[20]", "upd_data[21]", "upd_data[22]", "upd_data[23]", "upd_data[24]", "upd_data[25]", "upd_data[26]", "upd_data[27]", "upd_data[28]", "upd_data[29]", "upd_data[30]", "upd_data[31]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
-reason = "upd_data[31:16] is reserved and ignored, and registers are word-aligned so address bits [1:0] are ignored"
+names = ["upd_data[16]", "upd_data[17]", "upd_data[18]", "upd_data[19]", "upd_data[20]", "upd_data[21]", "upd_data[22]", "upd_data[23]", "upd_data[24]", "upd_data[25]", "upd_data[26]", "upd_data[27]", "upd_data[28]", "upd_data[29]", "upd_data[30]", "upd_data[31]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "upd_data[31:16] is reserved and ignored, registers are word-aligned so address bits [1:0] are ignored, and no register has a writable bit above 27"
 
 # IR drop is fed where the SoC grid meets the block's TopMetal2 straps, taken as
 # a 600 x 302.4 um array on every fourth strap of each net rather than every strap
