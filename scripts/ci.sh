@@ -41,8 +41,9 @@ verdict() {
 signoff_step() {
   local name=$1
   shift
+  local before=$failed
   step "$name" signoff_run "$@"
-  if [ "${failures[-1]:-}" != "$name" ] && ! verdict "build/ci/$name.log"; then
+  if [ "$failed" -eq "$before" ] && ! verdict "build/ci/$name.log"; then
     passed=$((passed - 1))
     failed=$((failed + 1))
     failures+=("$name")
@@ -53,7 +54,7 @@ signoff_step() {
 
 cores=$(nproc)
 signoff_step function signoff/benitoite_edt.toml --only lock,design,bench,coverage,mutants -j "$cores" --out build/ci/signoff_function
-step flow make route
+step flow make final
 step equivalence make eqcheck
 signoff_step early signoff/benitoite_edt.toml --early build/flow/6_place.def --out build/ci/signoff_early
 step floorplan make check-floorplan
