@@ -1,0 +1,57 @@
+First whole sign-off
+====================
+
+The whole sign-off ran on the routed block of commit a68a403 (RTL of
+2c837a3), in both modes at the slow, typical and fast corners, with IR drop
+fed from 32 points a net on TopMetal2. Checks that failed on a fault of the
+configuration or of the testbench were run again after the fix, each with
+``--only`` and a folder of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - First run
+     - After the fix
+   * - lock, design, bench, coverage, placement, grid, antenna, crossings, macros, electrical, slack, corners, sdc, constrained, exceptions, clocks, routing, lvs, rtl
+     - pass
+     -
+   * - size, equiv
+     - error, the configuration named a netlist the flow does not write
+     - pass (size 2 of 2, equiv 6 of 6)
+   * - structure
+     - fail, s_axi_wdata[31:28] unread and not listed
+     - pass, 7 of 7
+   * - gatesim, power, ir
+     - fail, the testbench expected scan_out low in functional mode
+     - pass (gatesim 24 of 24, power 132.3 mW, IR drop 0.27%)
+   * - parasitics
+     - fail, one net
+     - open
+   * - mutants
+     - fail, 25 of 30 caught overall, control passes
+     - open
+
+Slack, at the worst item of each kind::
+
+    PASS  slack        42 of 42 items passed
+    figures: setup_slack_ns=0.571 (func, slow) hold_slack_ns=0.059 (func, fast)
+
+The parasitics check found one of 133,596 loaded nets with a cut network::
+
+    fail slow_1p08V_125C: 1 of 133596 loaded nets have no or partial parasitics (unrouted or open?): gen_lane\[1\].u_lane._02692_
+
+In the extracted SPEF the driver ``Y`` of that net has its own node with no
+resistor to the rest of the net, while the routing check, which traces the
+same wires, vias and pins, finds no open and the router reports no
+violation. The net is to be routed again by an ECO stage on the routed
+database.
+
+The bench checked scan_out against zero in functional mode. On the stitched
+netlist each scan output shows the last flop of its chain, so every gate-level
+run failed at cycle 12, and the power and IR checks, which run the workload on
+the routed netlist, could not run. The specification now says that scan_out
+carries no meaning in functional mode, and the check was removed.
+
+Not judged in this run: the stricter antenna deck on the GDS, and the
+per-layer correlation of estimated and extracted capacitance.
