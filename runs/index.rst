@@ -80,3 +80,13 @@ command on the routed layout.
      - 0
      - 5.97 die
      - routing
+   * - Whole sign-off
+     - a68a403
+     - GDS, every check
+     - +0.571, sign-off
+     - 0
+     - +0.059, sign-off
+     - 529
+     - 0
+     - 5.97 die
+     - signoff
