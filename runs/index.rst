@@ -1,6 +1,9 @@
 Runs
 ====
 
+The RTL is frozen at commit 2c837a3, the RTL of the whole sign-off run. A
+later RTL change needs a reason from a report, a review row or a failing test.
+
 One row for each run that decided something. Slack figures are at the slow
 corner for setup and the fast corner for hold. "Estimated" figures come from
 the flow's own timer before extraction, "sign-off" figures from the sign-off
