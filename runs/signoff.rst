@@ -28,6 +28,9 @@ configuration or of the testbench were run again after the fix, each with
    * - parasitics
      - fail, one net
      - open
+   * - drc
+     - no verdict, one tile of the extra rules unfinished after 80 minutes
+     - open
    * - mutants
      - fail, 25 of 30 caught overall, control passes
      - open
@@ -52,6 +55,14 @@ netlist each scan output shows the last flop of its chain, so every gate-level
 run failed at cycle 12, and the power and IR checks, which run the workload on
 the routed netlist, could not run. The specification now says that scan_out
 carries no meaning in functional mode, and the check was removed.
+
+The kit's DRC ran the main rule set and the extra rules in six tiles. The
+main rules and five tiles reported 0 markers (for example ``Number of DRC
+errors for maximum rule set: 0`` after 3,383 s on one tile). The last tile was
+still running after 80 minutes when the run was stopped, so drc has no verdict
+and stays pending. ``[decks] extra_rules = false``, which the kit allows for a
+block of over 10,000 cells, was not used, so that the first run would show the
+extra rules too.
 
 Not judged in this run: the stricter antenna deck on the GDS, and the
 per-layer correlation of estimated and extracted capacitance.
