@@ -52,9 +52,11 @@ modes = ["func"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 
+# outline at the RTL freeze: 4886.24 x 1222.04 um (5.97 mm2) at 60% starting
+# utilization, within the 7 mm2 that the specification allows
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 6000000
 
 [[goal]]
 figure = "bench_lane_throughput"
