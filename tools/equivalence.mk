@@ -15,7 +15,7 @@ EQUIV_NETLIST := $(EQUIV_DIR)/$(basename $(notdir $(EQUIV_DB))).v
 
 EQUIV_LIBS = $(shell sed -n 's/^LIBS_SLOW := //p' $(TECH_DIR)/tech.mk)
 
-.PHONY: eqcheck
+.PHONY: equivalence
 
 $(EQUIV_NETLIST): $(EQUIV_DB) $(FLOW_SCRIPTS)/netlist.tcl
 	@mkdir -p $(EQUIV_DIR) $(LOG_DIR)
@@ -41,7 +41,7 @@ $(EQUIV_DIR)/job.yaml: $(EQUIV_NETLIST) $(EQUIV_DIR)/inputs/ref.v tools/eqcheck_
 
 # The checker refuses a path through a symbolic link and inputs in its working folder, so
 # it runs in the real folder behind build, with its inputs one folder below.
-eqcheck: $(EQUIV_DIR)/job.yaml
+equivalence: $(EQUIV_DIR)/job.yaml
 	@echo "eqcheck: $(EQUIV_DB) against the RTL"
 	@cd $(realpath $(EQUIV_DIR)) || exit 1; \
 		rm -f report.json eqcheck.log; \
