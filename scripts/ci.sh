@@ -55,7 +55,7 @@ signoff_step() {
 cores=$(nproc)
 signoff_step function signoff/benitoite_edt.toml --only lock,design,bench,coverage,mutants -j "$cores" --out build/ci/signoff_function
 step flow make final
-step equivalence make eqcheck
+step equivalence make equivalence
 signoff_step early signoff/benitoite_edt.toml --early build/flow/6_place.def --out build/ci/signoff_early
 step floorplan make check-floorplan
 step placed_slack python3 scripts/check_slack.py build/flow/reports/place_slack.txt --stage placed --no-hold
