@@ -2,6 +2,10 @@
 SYNTH_SDC = constraints/func.sdc
 
 # floorplan
+# The die is frozen at the RTL freeze. The utilization and aspect are the targets that
+# the floorplan check holds it to.
+DIE_WIDTH = 4886.24
+DIE_HEIGHT = 1222.04
 CORE_UTILIZATION = 60
 ASPECT_RATIO = 4
 CORE_MARGIN = 10
@@ -11,6 +15,9 @@ MACRO_GAP_MIN = 10
 PIN_WINDOW = 150
 PIN_LAYER_HORIZONTAL = Metal3
 PIN_LAYER_VERTICAL = Metal2
+# units held beside the pin window that they serve
+UNIT_REGIONS ?= u_update_in north u_planner_port south
+UNIT_REGION_DENSITY ?= 0.6
 
 # power grid
 RAIL_WIDTH = 0.44

@@ -1,8 +1,6 @@
 set input $::env(NETLIST)
 source $::env(FLOW_SCRIPTS)/open.tcl
 
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(ASPECT_RATIO)
 set margin $::env(CORE_MARGIN)
 set halo $::env(MACRO_HALO)
 set window $::env(PIN_WINDOW)
@@ -50,23 +48,20 @@ set queue_height [expr {[$queue_master getHeight] / double($dbu)}]
 set macro_area [expr {8 * $bank_width * $bank_height + 4 * $queue_width * $queue_height}]
 
 # outline
-# The core holds cells and macros at the target utilization, and the die keeps the aspect ratio.
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set height [expr {((1 + $aspect) * 2.0 * $margin + sqrt(pow((1 + $aspect) * 2.0 * $margin, 2)
-    - 4.0 * $aspect * (4.0 * $margin * $margin - $core_target))) / (2.0 * $aspect)}]
-set row_width [expr {2 * $queue_width + 4 * $bank_width + $window + 6 * $::env(MACRO_GAP_MIN)}]
-if {$aspect * $height - 2 * $margin < $row_width} {
-    set height [expr {($row_width + 2 * $margin) / $aspect}]
-}
+# The die was frozen with the RTL, sized then for 60% starting utilization at a 4:1 aspect.
 foreach lib [[ord::get_db] getLibs] {
     if {[set site_object [$lib findSite $site]] ne "NULL"} break
 }
 set site_width [expr {[$site_object getWidth] / double($dbu)}]
 set row_height [expr {[$site_object getHeight] / double($dbu)}]
-set core_width [expr {$site_width * ceil(($aspect * $height - 2 * $margin) / $site_width)}]
-set core_height [expr {$row_height * ceil(($height - 2 * $margin) / $row_height)}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
+set core_width [expr {$site_width * floor(($die_width - 2 * $margin) / $site_width + 1e-6)}]
+set core_height [expr {$row_height * floor(($die_height - 2 * $margin) / $row_height + 1e-6)}]
+set row_width [expr {2 * $queue_width + 4 * $bank_width + $window + 6 * $::env(MACRO_GAP_MIN)}]
+if {$core_width < $row_width} {
+    error "core of [format %.2f $core_width] um is narrower than a macro row of [format %.2f $row_width] um"
+}
 if {$die_width * $die_height > $max_die_area} {
     error "die of [format %.0f [expr {$die_width * $die_height}]] um2 is over $max_die_area um2"
 }
@@ -147,8 +142,55 @@ set_io_pin_constraint -pin_names [lmap port $west_pins {get_full_name $port}] -r
 place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) \
     -exclude right:* -min_distance 2 -min_distance_in_tracks
 
+# unit regions
+# A unit that talks to one pin window is held next to it, so that its wide buses meet the
+# pins and the lanes without running along or over a macro row. Each region is centred on
+# its window and sized for the unit's cells at its own density.
+set density $::env(UNIT_REGION_DENSITY)
+set regions {}
+foreach {unit side} $::env(UNIT_REGIONS) {
+    set area 0.0
+    set members {}
+    foreach inst [$block getInsts] {
+        if {[string match "$unit.*" [$inst getName]]} {
+            lappend members $inst
+            set master [$inst getMaster]
+            set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        }
+    }
+    if {[llength $members] == 0} {
+        error "unit region $unit matches no instance"
+    }
+    set window [set window_$side]
+    set center [expr {([lindex $window 0] + [lindex $window 1]) / 2.0}]
+    set height [expr {sqrt($area / $density / 2.0)}]
+    set width [expr {2.0 * $height}]
+    if {$side eq "north"} {
+        set top [expr {$north_macro_bottom - $halo}]
+        set bottom [expr {$top - $height}]
+    } else {
+        set bottom [expr {$south_macro_top + $halo}]
+        set top [expr {$bottom + $height}]
+    }
+    set left [expr {$center - $width / 2.0}]
+    set right [expr {$center + $width / 2.0}]
+    set region [odb::dbRegion_create $block ${unit}_region]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+        [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+    set group [odb::dbGroup_create $region ${unit}_group]
+    foreach inst $members {
+        $group addInst $inst
+    }
+    lappend regions [format "region %s %d %.0f %.2f %.2f %.2f %.2f" $unit [llength $members] $area \
+        $left $bottom $right $top]
+}
+
 # report
 set stats [open $reports/floorplan.txt w]
+foreach line $regions {
+    puts $stats $line
+}
 puts $stats [format "cell_area_um2 %.1f" $cell_area]
 puts $stats [format "macro_area_um2 %.1f" $macro_area]
 puts $stats [format "die_um %.2f %.2f" $die_width $die_height]
