@@ -184,6 +184,91 @@ Benitoite-EDT interface, section Resets.
 
 No timing exceptions are planned beyond the mode settings.
 
+Clock tree budgets
+~~~~~~~~~~~~~~~~~~
+
+The tree is held to the budgets below at the slow and the fast corner, on the
+routed block with extracted parasitics and one corner per timing session. Each
+figure is a late clock arrival with the 5% derates of the constraints. The
+registers under the control clock gate count as ``ctrl_clk`` only, and the
+macro clock pins are measured apart from the registers, because each macro is
+clocked ahead of its capture registers on purpose.
+
+The derates act on the part of two clock paths that is not shared. Two
+registers whose paths part at the root therefore lose up to
+1.05 - 0.95 = 10% of the insertion delay from a setup check. Keeping that loss
+within the 0.25 ns setup uncertainty of ``clk`` bounds the insertion delay at
+2.5 ns. The bound holds for ``ctrl_clk`` too, because its registers exchange
+data with ``clk`` registers over the same tree.
+
+The skew among all registers of a clock is held within the clock's setup
+uncertainty, so that the tree takes no more of a cycle than the specification
+sets aside for the clock. A clock-gated group (one lane, or the control
+domain) is a subtree below its gate. Half of its clock's skew budget goes to
+the spread inside the group, and the other half is left for the offset of the
+group against the rest of the clock.
+
+The outside delays of an interface (3.6, 3.2 and 8.0 ns) count from one
+reference arrival, so a spread among its port registers widens the window that
+the neighbor must meet at the pins. The 4.15, 4.55 and 7.5 ns left inside the
+block are far more than a pin wire and one register need, so setup does not
+bound that spread. It gets half of the clock's setup uncertainty instead, and
+the other half is left for the SoC's tree between the two blocks.
+
+The SRAM lead (0.45 ns in the flow, with a tolerance of 0.15 ns) is held for
+every capture register of each read port, not only for their mean. The read
+path is timed at the slow corner only, so at the fast corner the lead is
+held only to stay positive and within the same upper bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 15 25
+
+   * - Figure
+     - Pins
+     - Budget
+     - Derived from
+   * - Insertion delay
+     - every register and macro clock pin
+     - 2.5 ns
+     - 0.25 ns / 10%
+   * - Register skew
+     - all registers of ``clk``
+     - 0.25 ns
+     - ``clk`` setup uncertainty
+   * -
+     - all registers of ``ctrl_clk``
+     - 0.5 ns
+     - ``ctrl_clk`` setup uncertainty
+   * - Skew in a gated group
+     - one lane
+     - 0.125 ns
+     - half the ``clk`` register skew budget
+   * -
+     - control domain
+     - 0.25 ns
+     - half the ``ctrl_clk`` register skew budget
+   * - Port register skew
+     - each of ``upd_*`` and ``pl_*``
+     - 0.125 ns
+     - half the ``clk`` setup uncertainty
+   * -
+     - ``s_axi_*`` and ``irq``
+     - 0.25 ns
+     - half the ``ctrl_clk`` setup uncertainty
+   * - SRAM lead, slow corner
+     - each capture register after its macro
+     - 0.30 to 0.60 ns
+     - 0.45 ns and its tolerance
+   * - SRAM lead, fast corner
+     - each capture register after its macro
+     - 0 to 0.60 ns
+     - upper bound of the lead
+
+The registers of an interface are those that capture one of its inputs or
+launch one of its outputs. The clock target check fails on a figure over its
+budget, and on a clock, corner, group or interface that it cannot measure.
+
 
 Pipeline and timing budgets
 ---------------------------
