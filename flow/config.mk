@@ -15,9 +15,6 @@ MACRO_GAP_MIN = 10
 PIN_WINDOW = 150
 PIN_LAYER_HORIZONTAL = Metal3
 PIN_LAYER_VERTICAL = Metal2
-# units held beside the pin window that they serve
-UNIT_REGIONS ?= u_update_in north u_planner_port south
-UNIT_REGION_DENSITY ?= 0.6
 
 # power grid
 RAIL_WIDTH = 0.44
@@ -32,9 +29,13 @@ M5_PITCH = 25.0
 M5_OFFSET = 5.0
 
 # placement
-PLACE_DENSITY = 0.60
+# The channel between the macro rows is about half filled by cells, so a target density of
+# 0.5 spreads the lanes and crossbar over all of it instead of packing the center. The
+# reserves keep Metal1 for cell pins and part of Metal2 and Metal3 for pin access and vias.
+# Metal5 carries no straps over the channel and keeps a small reserve only.
+PLACE_DENSITY = 0.5
 PLACE_SEED = 1
-LAYER_ADJUSTMENTS = Metal1 0.9 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+LAYER_ADJUSTMENTS = Metal1 0.9 Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.1
 
 # scan
 SCAN_CHAINS = 8

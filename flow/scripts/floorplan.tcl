@@ -142,55 +142,8 @@ set_io_pin_constraint -pin_names [lmap port $west_pins {get_full_name $port}] -r
 place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) \
     -exclude right:* -min_distance 2 -min_distance_in_tracks
 
-# unit regions
-# A unit that talks to one pin window is held next to it, so that its wide buses meet the
-# pins and the lanes without running along or over a macro row. Each region is centred on
-# its window and sized for the unit's cells at its own density.
-set density $::env(UNIT_REGION_DENSITY)
-set regions {}
-foreach {unit side} $::env(UNIT_REGIONS) {
-    set area 0.0
-    set members {}
-    foreach inst [$block getInsts] {
-        if {[string match "$unit.*" [$inst getName]]} {
-            lappend members $inst
-            set master [$inst getMaster]
-            set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-        }
-    }
-    if {[llength $members] == 0} {
-        error "unit region $unit matches no instance"
-    }
-    set window [set window_$side]
-    set center [expr {([lindex $window 0] + [lindex $window 1]) / 2.0}]
-    set height [expr {sqrt($area / $density / 2.0)}]
-    set width [expr {2.0 * $height}]
-    if {$side eq "north"} {
-        set top [expr {$north_macro_bottom - $halo}]
-        set bottom [expr {$top - $height}]
-    } else {
-        set bottom [expr {$south_macro_top + $halo}]
-        set top [expr {$bottom + $height}]
-    }
-    set left [expr {$center - $width / 2.0}]
-    set right [expr {$center + $width / 2.0}]
-    set region [odb::dbRegion_create $block ${unit}_region]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
-        [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
-    set group [odb::dbGroup_create $region ${unit}_group]
-    foreach inst $members {
-        $group addInst $inst
-    }
-    lappend regions [format "region %s %d %.0f %.2f %.2f %.2f %.2f" $unit [llength $members] $area \
-        $left $bottom $right $top]
-}
-
 # report
 set stats [open $reports/floorplan.txt w]
-foreach line $regions {
-    puts $stats $line
-}
 puts $stats [format "cell_area_um2 %.1f" $cell_area]
 puts $stats [format "macro_area_um2 %.1f" $macro_area]
 puts $stats [format "die_um %.2f %.2f" $die_width $die_height]
