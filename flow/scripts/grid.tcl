@@ -34,5 +34,16 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# signal keep-out over the macros
+# Metal5 over a macro holds its straps only. A signal there would couple into the array's
+# Metal4 lines, which the macro's timing model does not cover, so signals leave a row
+# through its pin window.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
 write_db $::env(FLOW_DIR)/3_grid.odb
 write_def $::env(FLOW_DIR)/3_grid.def
