@@ -91,6 +91,30 @@ foreach macro [$block getInsts] {
     puts $sram_moves [format "%s to %s, driver arrival %.3f, target %.3f" [$macro getName] [$chosen getName] \
         $arrival $target]
 }
+
+# A branch that fed only macro clock pins is left driving nothing, so its buffers go,
+# from the leaf up to the first buffer that still has loads.
+set removed 0
+set dead 1
+while {$dead} {
+    set dead 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $clock_buffers} continue
+        set net ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+        if {$net eq "" || $net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} continue
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set dead 1
+    }
+}
+puts $sram_moves "clock buffers left without loads and removed: $removed"
 close $sram_moves
 estimate_parasitics -placement
 
