@@ -67,6 +67,15 @@ check_placement -verbose
 
 detailed_route -output_drc $reports/route_drc.rpt \
     -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
+
+# antennas
+# The diodes were placed for the global routes, and the detailed routes can differ, so
+# the routed wires are checked and repaired for up to three rounds.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas [lindex $antenna_cell 0] -ratio_margin $::env(ANTENNA_MARGIN)
+    detailed_route -output_drc $reports/route_drc.rpt \
+        -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
+}
 check_antennas -report_file $reports/route_antennas.txt
 report_design_area > $reports/route_area.txt
 write_cell_count $reports/route_area.txt
