@@ -21,7 +21,7 @@ SIGNOFF_SDC_DIR := /opt/signoff
 export DESIGN_TOP DESIGN_FILES DESIGN_INCLUDES FLOW_DIR TECH_DIR SYNTH_DIR FLOW_SCRIPTS NETLIST FLOW_SDC
 export SIGNOFF_SDC_DIR SYNTH_SDC SYNTH_THREADS SYNTH_EFFORT
 export DIE_WIDTH DIE_HEIGHT CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MAX_DIE_AREA MACRO_HALO MACRO_GAP_MIN PIN_WINDOW
-export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL UNIT_REGIONS UNIT_REGION_DENSITY
+export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
 export RAIL_WIDTH TM1_WIDTH TM1_PITCH TM1_OFFSET TM2_WIDTH TM2_PITCH TM2_OFFSET M5_WIDTH M5_PITCH M5_OFFSET
 export PLACE_DENSITY PLACE_SEED LAYER_ADJUSTMENTS SCAN_CHAINS SCAN_NOT_LAST
 export SLEW_MARGIN CAP_MARGIN SETUP_MARGIN
@@ -47,7 +47,7 @@ $(HASH_DIR)/$(1): $(2) FORCE
 endef
 
 $(eval $(call stage_hash,synth,$(DESIGN_FILES) $(wildcard design.json) tools/synth.tcl $(SYNTH_SDC) $(TECH_FILES),SYNTH_EFFORT DESIGN_TOP))
-$(eval $(call stage_hash,floorplan,$(NETLIST) $(FLOW_SCRIPTS)/floorplan.tcl $(STAGE_COMMON),DIE_WIDTH DIE_HEIGHT CORE_MARGIN MAX_DIE_AREA MACRO_HALO MACRO_GAP_MIN PIN_WINDOW PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL UNIT_REGIONS UNIT_REGION_DENSITY))
+$(eval $(call stage_hash,floorplan,$(NETLIST) $(FLOW_SCRIPTS)/floorplan.tcl $(STAGE_COMMON),DIE_WIDTH DIE_HEIGHT CORE_MARGIN MAX_DIE_AREA MACRO_HALO MACRO_GAP_MIN PIN_WINDOW PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL))
 $(eval $(call stage_hash,scan_swap,$(FLOW_DIR)/1_floorplan.odb $(FLOW_SCRIPTS)/scan_swap.tcl $(STAGE_COMMON),))
 $(eval $(call stage_hash,grid,$(FLOW_DIR)/2_scan_swap.odb $(FLOW_SCRIPTS)/grid.tcl $(STAGE_COMMON),RAIL_WIDTH TM1_WIDTH TM1_PITCH TM1_OFFSET TM2_WIDTH TM2_PITCH TM2_OFFSET M5_WIDTH M5_PITCH M5_OFFSET MACRO_HALO))
 $(eval $(call stage_hash,global_place,$(FLOW_DIR)/3_grid.odb $(FLOW_SCRIPTS)/global_place.tcl $(STAGE_COMMON),PLACE_DENSITY PLACE_SEED LAYER_ADJUSTMENTS MACRO_HALO))
@@ -107,7 +107,7 @@ export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SRAM_CLOCK_LEAD HO
 
 $(eval $(call stage_hash,clock_tree,$(FLOW_DIR)/6_place.odb $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON),CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SRAM_CLOCK_LEAD SETUP_MARGIN HOLD_MARGIN LAYER_ADJUSTMENTS))
 $(eval $(call stage_hash,global_route,$(FLOW_DIR)/7_cts.odb $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON),LAYER_ADJUSTMENTS SETUP_MARGIN HOLD_MARGIN ANTENNA_MARGIN))
-$(eval $(call stage_hash,detail_route,$(FLOW_DIR)/8_global_route.odb $(FLOW_SCRIPTS)/detail_route.tcl $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON),LAYER_ADJUSTMENTS SLEW_MARGIN CAP_MARGIN RCX_RULES))
+$(eval $(call stage_hash,detail_route,$(FLOW_DIR)/8_global_route.odb $(FLOW_SCRIPTS)/detail_route.tcl $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON),LAYER_ADJUSTMENTS SLEW_MARGIN CAP_MARGIN RCX_RULES ANTENNA_MARGIN))
 $(eval $(call stage_hash,final,$(FLOW_DIR)/9_route.odb $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON),RCX_RULES))
 
 $(eval $(call stage,clock_tree,7_cts))
@@ -115,7 +115,7 @@ $(eval $(call stage,global_route,8_global_route))
 $(eval $(call stage,detail_route,9_route))
 $(eval $(call stage,final,final))
 
-.PHONY: cts global-route route final gds picture-final
+.PHONY: cts global-route route final gds picture-final readme-picture congestion-map clock-targets
 cts: $(FLOW_DIR)/7_cts.odb
 global-route: $(FLOW_DIR)/8_global_route.odb
 route: $(FLOW_DIR)/9_route.odb
@@ -143,9 +143,30 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/scripts/picture.tcl
 
 include tools/equivalence.mk
 
-# the small picture of the routed block that the README shows
-readme-picture: $(FLOW_DIR)/final.odb flow/scripts/picture.tcl
+# the small picture of the routed block that the README shows, with the wiring hidden and
+# the pin windows marked
+readme-picture: $(FLOW_DIR)/final.odb flow/scripts/picture_readme.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/final.def IMAGE=doc/layout.png IMAGE_WIDTH=800 \
-		openroad -no_init -no_splash -exit flow/scripts/picture.tcl > $(LOG_DIR)/picture_readme.log 2>&1
+		openroad -no_init -no_splash -exit flow/scripts/picture_readme.tcl > $(LOG_DIR)/picture_readme.log 2>&1
 
-include tools/checks.mk
+# global-route overflow over the floorplan
+congestion-map: $(FLOW_DIR)/8_global_route.odb flow/scripts/congestion_map.py
+	$(PYTHON) flow/scripts/congestion_map.py --def $(FLOW_DIR)/7_cts.def \
+		--lef $(KIT_DIR)/libs.ref/sg13g2_sram/lef/*.lef \
+		--report $(FLOW_DIR)/reports/global_route_congestion.rpt --out $(FLOW_DIR)/congestion.png
+
+# clock tree targets, with the sign-off run's extracted parasitics
+CLOCK_SPEF_DIR ?= build/signoff/$(DESIGN_TOP)/parasitics
+clock-targets: $(FLOW_DIR)/final.odb scripts/check_clocks.py flow/scripts/clock_targets.tcl flow/clock_targets.toml
+	$(PYTHON) scripts/check_clocks.py --tool "$(PNR_RUN)" --database $(FLOW_DIR)/final.odb \
+		--spef slow=$(CLOCK_SPEF_DIR)/slow_1p08V_125C.spef --spef fast=$(CLOCK_SPEF_DIR)/fast_1p32V_m40C.spef \
+		--budgets flow/clock_targets.toml --out build/clock_targets
+
+# sign-off: the flow to GDS, the sign-off command at the release bars and the project's own
+# checks; SIGNOFF_ARGS=--record renews runs/signoff.csv
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh $(SIGNOFF_ARGS)
+
+# views for chip integration
+include flow/handoff.mk
