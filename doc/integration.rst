@@ -1,0 +1,384 @@
+Benitoite-EDT integration
+=========================
+
+Benitoite-EDT is delivered to the SoC as one hard block, ``benitoite_edt``, of
+4886.24 x 1222.04 um (5.97 mm2) on IHP SG13G2. It holds its own twelve SRAM
+macros, clock tree and power grid. It is placed as a long strip between the
+perception block, which drives the update stream into its north edge, and the
+path planner, which reads costs at its south edge. Software reaches it over
+AXI4-Lite on the west edge. The ports and their behavior are specified in the
+Benitoite-EDT interface, and the floorplan and clocking are derived in the
+Benitoite-EDT plan.
+
+The block is not signed off yet. The views below are built from the best
+routed database, and the open items are listed at the end.
+
+
+Views
+-----
+
+``make handoff`` builds every view from the final database of the flow into
+``build/handoff`` and then checks that they agree with each other and with
+the routed DEF. Nothing built there is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - File
+     - Content
+   * - ``benitoite_edt.gds``
+     - Layout with the kit's cells and SRAMs merged in.
+   * - ``benitoite_edt.lef``
+     - Abstract: outline, pins with antenna data, obstructions.
+   * - ``benitoite_edt.v``
+     - Routed netlist without supply pins. Fill and antenna cells are left
+       out.
+   * - ``benitoite_edt_pg.v``
+     - The same netlist with ``VDD`` and ``VSS`` on the ports and on every
+       cell.
+   * - ``benitoite_edt_CORNER.lib``
+     - Timing model at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+       ``fast_1p32V_m40C``, functional mode.
+   * - ``benitoite_edt_CORNER.spef``
+     - Parasitics of the routed block at each corner.
+   * - ``benitoite_edt.sdc``
+     - Functional constraints of the block, flat.
+
+The check holds the LEF size to the DEF die area, the LEF pins to the DEF
+pins (name, direction, layer, shape and edge), the Liberty pins of every
+corner and the SPEF ports to the netlist ports (direction and bus width), and
+the Liberty clock pins to the clock ports of the constraints.
+
+
+Placement
+---------
+
+The block is placed unrotated (R0). The update stream pins then face the
+perception block and the planner pins face the path planner. The east edge
+has no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 8 12 24
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Position along the edge
+   * - North
+     - ``upd_valid``, ``upd_ready``, ``upd_data[31:0]``
+     - 34
+     - Metal2
+     - x = 2333.66 to 2551.78 um
+   * - South
+     - ``pl_*``, ``clk``
+     - 48
+     - Metal2
+     - x = 2333.66 to 2443.30 um, ``clk`` at x = 2443.20 um
+   * - West
+     - ``s_axi_*``, ``irq``, ``ctrl_phase``, ``rst_n``, ``ctrl_rst_n``,
+       ``scan_*``
+     - 128
+     - Metal3
+     - y = 261.14 to 668.74 um
+   * - East
+     - none
+     - 0
+     -
+     -
+
+Every signal pin is a rectangle 0.72 um deep and 0.20 um wide that touches
+the outline. Pins on the north and south edges are reached on Metal2 and
+those on the west edge on Metal3.
+
+
+Keep-outs
+---------
+
+The abstract obstructs Metal1 to TopMetal2 over the whole outline. The block
+uses Metal1 to Metal5 for signals, Metal5 straps over the SRAM rows and
+TopMetal1 and TopMetal2 for its grid, so the SoC must route nothing across
+it. The only SoC metal allowed over the outline is the join to the supply
+straps described under Supply. Nothing is needed outside the outline for the
+block's sake, but SoC cells and wires must leave the pins of each edge
+reachable on their layers.
+
+
+Clocks
+------
+
+The block has one clock port, ``clk``, at 125 MHz. The control clock
+``ctrl_clk`` is made inside the block by a clock gate on ``clk`` whose enable
+is the input ``ctrl_phase``. ``ctrl_clk`` rises at each ``clk`` edge that ends
+a cycle in which ``ctrl_phase`` is high. The SoC must drive ``ctrl_phase``
+high in every second ``clk`` cycle, in step with its own 62.5 MHz control
+clock, so that ``ctrl_clk`` rises with the SoC's control clock at the AXI4-Lite
+master. The constraints define ``ctrl_clk`` as ``clk`` divided by 2 on the
+gate output. Its behavior is given in the Benitoite-EDT interface, section
+Clocks.
+
+The port budgets count from the mean clock arrival at the block's registers.
+They hold when the SoC's registers on the other side are clocked at that
+arrival, so the SoC tree must reach the ``clk`` pin ahead of those registers
+by the block's insertion delay. The timing model gives the insertion delay as
+its clock tree paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure, at zero input slew
+     - slow
+     - typical
+     - fast
+   * - Clock tree path, min
+     - 1.216 ns
+     - 0.784 ns
+     - 0.542 ns
+   * - Clock tree path, max
+     - 1.909 ns
+     - 1.220 ns
+     - 0.841 ns
+   * - Minimum period of the model
+     - 7.716 ns
+     - 4.727 ns
+     - 3.137 ns
+
+
+Resets
+------
+
+Each reset is synchronized inside the block on its own clock, so it can be
+asserted and released at any time. The constraints still give both an input
+budget, so a reset driven by an SoC register is timed. The behavior of each
+reset alone and of both together is specified in the Benitoite-EDT
+interface, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Reset
+     - Domain
+     - Minimum low time
+     - Input budget (min, max)
+   * - ``rst_n``
+     - ``clk``
+     - 4 ``clk`` cycles
+     - 0, 4.0 ns on ``clk``
+   * - ``ctrl_rst_n``
+     - ``ctrl_clk``
+     - 4 ``ctrl_clk`` cycles (8 ``clk`` cycles)
+     - 0, 8.0 ns on ``ctrl_clk``
+
+
+Port budgets
+------------
+
+The budgets are the delays outside the block, relative to the port's clock.
+The block was closed with a ``sg13g2_buf_4`` driving every input and 10 fF
+on every output. A weaker driver or a larger load changes the block's side of
+the path, which the timing model accounts for by its slew and load tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 27 27
+
+   * - Ports
+     - Clock
+     - Input delay (min, max)
+     - Output delay (min, max)
+   * - ``upd_*``
+     - ``clk``
+     - 0, 3.6 ns
+     - 0, 3.6 ns
+   * - ``pl_*``
+     - ``clk``
+     - 0, 3.2 ns
+     - 0, 3.2 ns
+   * - ``s_axi_*``, ``irq``
+     - ``ctrl_clk``
+     - 0, 8.0 ns
+     - 0, 8.0 ns
+   * - ``ctrl_phase``, ``rst_n``
+     - ``clk``
+     - 0, 4.0 ns
+     -
+   * - ``ctrl_rst_n``
+     - ``ctrl_clk``
+     - 0, 8.0 ns
+     -
+   * - ``scan_*``, functional mode
+     - ``clk``
+     - 0, 2.0 ns
+     - 0, 2.0 ns
+   * - every port, shift mode (50 ns)
+     - ``clk``
+     - 0, 10.0 ns
+     - 0, 10.0 ns
+
+
+Supply
+------
+
+``VDD`` and ``VSS`` are pins on TopMetal2, the kit's top metal. Each is 16
+horizontal straps, 2.2 um wide at a pitch of 75.6 um, that run from
+x = 10.08 um to x = 4875.84 um. The ``VDD`` straps are centered at
+y = 62.74 + 75.6k um and the ``VSS`` straps at y = 24.94 + 75.6k um, for
+k = 0 to 15. The SRAM array supply ``VDDARRAY!`` is joined to ``VDD`` inside
+the block. Nothing lies above TopMetal2, so the SoC grid joins the straps on
+TopMetal2 itself.
+
+The block's IR drop was measured with current fed at 32 points on each net.
+These lie on every fourth strap, 600 um apart along it. The SoC grid must
+feed each of them, or the block's drop is higher than the figure below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Net
+     - x of the feed points
+     - y of the feed points
+   * - ``VDD``
+     - 300 to 4500 um, every 600 um
+     - 138.34, 440.74, 743.14 and 1045.54 um
+   * - ``VSS``
+     - 300 to 4500 um, every 600 um
+     - 100.54, 402.94, 705.34 and 1007.74 um
+
+Static IR drop must stay within 3% on each rail from the supply to the cells.
+The drops of the SoC grid and of the block add, so the budget is split
+between them. The block takes 0.5%, about twice its measured drop, which
+leaves room for a heavier workload than the one measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Budget per rail
+     - 3% (36 mV of 1.2 V)
+   * - Block drop measured, from the feed points
+     - 0.27% (3.2 mV) at 132.3 mW, workload activity
+   * - Share of the block
+     - 0.5% (6 mV)
+   * - Share left to the SoC grid, up to the feed points
+     - 2.5% (30 mV)
+
+The measured drop is from the run record First whole sign-off.
+
+
+Scan and test
+-------------
+
+The block is full scan in eight chains, ``scan_in[i]`` to ``scan_out[i]``,
+with 2079 or 2080 flops each (16,635 in all). Both ends of every chain are
+on the west edge. The SRAMs are outside the chains and their BIST inputs are
+tied off inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Mode
+     - ``scan_en``, ``scan_mode``
+     - Use
+   * - Functional
+     - 0, 0
+     - ``clk`` at 125 MHz. ``scan_out`` shows the last flop of each chain
+       and carries no meaning.
+   * - Shift
+     - 1, 1
+     - ``clk`` carries the 20 MHz shift clock. Every clock gate is open, so
+       ``ctrl_clk`` runs with ``clk``, and the reset synchronizers are
+       bypassed.
+
+The SoC must hold ``scan_en`` and ``scan_mode`` low in functional
+operation. One load of the chains takes 2080 shift cycles (104 us).
+
+
+Timing model
+------------
+
+Each Liberty view is written in a session that holds only that corner's
+Liberty files, with that corner's SPEF read and the functional constraints
+without their driving cells. The model then does not count the driver of a
+port into its arcs, since the SoC's own driver is timed at the top. The
+fast corner uses the kit's SRAM views at -55 C with the cells at -40 C,
+as the block's own timing does.
+
+The model contains the setup and hold checks of every input that reaches a
+register, the clock-to-output arcs of every output, the clock tree paths and
+the minimum period and pulse width of ``clk``. Its setup and hold checks and
+its minimum period include the block's 5% derates. Its clock tree and
+clock-to-output arcs came out the same without them, so the SoC's derates
+apply to those arcs as to its own cells.
+
+The model does not cover the following:
+
+- Shift mode. Only the functional constraints were loaded.
+- The divided control clock. ``ctrl_clk`` is not a pin of the model, so the
+  AXI4-Lite ports and ``irq`` are timed against every rising edge of
+  ``clk``. Paths between the SoC's control clock and these ports must be
+  given two ``clk`` cycles at the SoC, with a multicycle path of 2 for setup
+  and 1 for hold.
+- Paths inside the block, other than through the minimum period.
+- Inputs without arcs. These are the unread inputs (``upd_data[31:16]``,
+  ``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]`` and ``s_axi_wdata[31:28]``)
+  and ``scan_en`` and ``scan_mode``, which the functional constraints hold
+  at 0.
+- Crosstalk and the effect of IR drop on delay.
+
+For flat timing of the SoC, the routed netlist is read with each corner's
+SPEF (``read_spef -path`` with the instance name).
+
+
+Parasitics and constraints
+--------------------------
+
+The kit's extraction rules for OpenROAD hold one nominal model. The typical
+SPEF is that extraction, and the slow and fast SPEFs are the same parasitics
+with the capacitance scaled by 1.12 and 0.88, the spread that sign-off takes
+for this kit. Resistance is the same at every corner. The flow's wire
+estimates overwrite the via resistance in the database, so each cut layer
+takes its resistance from the kit's technology LEF again before extraction.
+Against sign-off's own extraction of the same layout, the typical SPEF has
+1.7% more net capacitance in total and the same resistance within 0.5%.
+
+``benitoite_edt.sdc`` is the block's functional constraints as written back
+by ``write_sdc`` from a session on the final database, with the slow SPEF
+read. The source constraints search the routed tree for the register
+nearest the mean clock arrival, with procedures that the sign-off
+installation provides. The written file names that register directly and
+reads without them, and the hierarchy fallbacks of the source are resolved to
+the flat names. Read into the same session, both files gave the same worst
+setup and hold slack.
+
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - State
+   * - Sign-off DRC
+     - The main rule set and five of the six tiles of the extra rules found
+       no marker. The last tile had not finished, so DRC has no verdict.
+   * - Sign-off parasitics
+     - One net (``gen_lane[1].u_lane._02692_``) is extracted by sign-off with
+       its driver cut off from the rest, while the routing check finds no
+       open. The net is whole in the hand-off SPEF. An ECO stage is to route
+       it again.
+   * - Mutants
+     - 25 of 30 caught, 26 needed. This does not change the views.
+   * - Supply join
+     - The abstract's TopMetal2 obstruction covers the supply straps too. The
+       SoC grid tool must be allowed to join ``VDD`` and ``VSS`` there, and
+       the feed points must be confirmed against the SoC grid.

@@ -1,0 +1,55 @@
+HANDOFF_DIR ?= build/handoff
+HANDOFF_LOGS := $(HANDOFF_DIR)/logs
+HANDOFF_BASE := $(HANDOFF_DIR)/$(DESIGN_TOP)
+HANDOFF_SDC := $(HANDOFF_BASE)_model.sdc
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+export HANDOFF_DIR HANDOFF_SDC
+
+# The kit's extraction rules hold one nominal model, extracted as the typical corner. The
+# slow and fast parasitics scale its capacitance by the spread that sign-off puts on it.
+CAP_SCALE_slow_1p08V_125C := 1.12
+CAP_SCALE_fast_1p32V_m40C := 0.88
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_BASE),.gds .lef .v _pg.v .sdc) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BASE)_$(corner).spef $(HANDOFF_BASE)_$(corner).lib)
+
+define handoff_session
+	@mkdir -p $(HANDOFF_LOGS)
+	$(3) $(PNR_RUN) -log $(HANDOFF_LOGS)/$(1).log flow/scripts/handoff_$(2).tcl > /dev/null 2>&1 \
+		|| { grep -E 'ERROR|Error' $(HANDOFF_LOGS)/$(1).log | tail -5; tail -5 $(HANDOFF_LOGS)/$(1).log; exit 1; }
+endef
+
+.PHONY: handoff
+.NOTPARALLEL: handoff
+handoff: $(HANDOFF_VIEWS) scripts/check_handoff.py
+	$(PYTHON) scripts/check_handoff.py --dir $(HANDOFF_DIR) --top $(DESIGN_TOP) --def $(FLOW_DIR)/final.def \
+		--corners $(HANDOFF_CORNERS)
+
+$(HANDOFF_BASE).gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# abstract, netlists and nominal parasitics
+$(addprefix $(HANDOFF_BASE),.lef .v _pg.v _typ_1p20V_25C.spef) &: $(FLOW_DIR)/final.odb \
+		flow/scripts/handoff_views.tcl $(TECH_DIR)/tech.tcl
+	$(call handoff_session,views,views)
+
+$(HANDOFF_BASE)_slow_1p08V_125C.spef $(HANDOFF_BASE)_fast_1p32V_m40C.spef: \
+		$(HANDOFF_BASE)_%.spef: $(HANDOFF_BASE)_typ_1p20V_25C.spef
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $(CAP_SCALE_$*) PF/' $< > $@.new
+	grep -q '^\*C_UNIT $(CAP_SCALE_$*) PF$$' $@.new
+	mv $@.new $@
+
+# The model leaves out the ports' driving cell, which would otherwise be counted into
+# every arc of the model and again by the driver at the top.
+$(HANDOFF_SDC): $(FLOW_SDC)
+	@mkdir -p $(HANDOFF_DIR)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(HANDOFF_BASE)_%.lib: $(HANDOFF_BASE)_%.spef $(HANDOFF_SDC) $(FLOW_DIR)/final.odb \
+		flow/scripts/handoff_model.tcl $(TECH_DIR)/tech.tcl
+	$(call handoff_session,model_$*,model,HANDOFF_CORNER=$*)
+
+$(HANDOFF_BASE).sdc: $(HANDOFF_BASE)_slow_1p08V_125C.spef $(FLOW_SDC) $(FLOW_DIR)/final.odb \
+		flow/scripts/handoff_sdc.tcl $(TECH_DIR)/tech.tcl
+	$(call handoff_session,sdc,sdc)
