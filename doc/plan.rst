@@ -346,6 +346,61 @@ Port budgets
 Every port is registered next to its pin window, so these paths hold only a
 pin wire and one register.
 
+Stage setup margins
+~~~~~~~~~~~~~~~~~~~
+
+Each layout stage repairs setup on estimated parasitics, and an endpoint keeps
+less slack at sign-off than it had at the stage. The drop of an endpoint is its
+slack at the stage less its slack at sign-off. It was measured on the 200
+endpoints with the least sign-off slack, on two routed layouts, with the
+sign-off's libraries and constraints in every session and the calibrated wire
+values at global route (Benitoite-EDT parasitic correlation). The margin of a
+stage is the largest drop of any endpoint on either layout, rounded up to
+0.05 ns, so that an endpoint left at the margin by the stage still meets setup
+at sign-off. The mean drops, given for each layout, show that a few paths set
+every margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 32 14 22 16
+
+   * - Stage
+     - Timed with
+     - Worst drop (ns)
+     - Mean drop (ns)
+     - Margin (ns)
+   * - synthesis
+     - no wires, ideal clocks
+     - 4.45
+     - 0.72 and 0.46
+     - 4.50
+   * - placement
+     - placement estimate, ideal clocks
+     - 1.44
+     - -0.07 and -0.19
+     - 1.45
+   * - clock tree
+     - placement estimate, propagated clocks
+     - 1.17
+     - 0.15 and 0.08
+     - 1.20
+   * - global route
+     - global-route estimate, propagated clocks
+     - 0.58
+     - 0.05 and 0.03
+     - 0.60
+
+The setup repair of placement, clock tree and global route works to these
+margins (``SETUP_MARGIN_PLACE``, ``SETUP_MARGIN_CTS`` and
+``SETUP_MARGIN_GLOBAL_ROUTE``). The global-route margin holds only with the
+calibrated wire values. Uncalibrated, the worst drop there was 1.50 ns,
+because the set-up's values put the capacitance of Metal5 at half of what
+extraction gives, and global route puts the long nets on Metal5. The synthesis margin is
+more than half the cycle, because timing without wires cannot see the long
+wires of the lane and update paths. It serves to judge the slack of a
+synthesized netlist (``SETUP_MARGIN_SYNTHESIS``), not as a target for
+synthesis.
+
 
 Throughput and size budgets
 ---------------------------
@@ -468,6 +523,10 @@ A_std the synthesized standard-cell area and 1.803 mm2 of macros:
 The 7 mm2 cap allows A_std up to 7 x 0.6 - 1.803 = 2.397 mm2, and W up to
 5.29 mm. The first estimate was A = 6.0 mm2, W = 4.90 mm and H = 1.225 mm.
 
+The outline was frozen at the RTL freeze at the size below, and the floorplan
+keeps it for every later netlist. The floorplan check reports the starting
+utilization of each netlist against 60%.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 50
@@ -514,11 +573,25 @@ Channel
 The channel between the rows is H - 2 x 219.77 um high at the queue macros
 and H - 2 x 191.34 um between the bank macros, which at H = 1.225 mm is
 785 um and 842 um. The bank slices run along each macro's pin edge behind a
-halo of 20 to 40 um, which leaves at least 705 um of channel for the lanes,
-lock table, crossbar and queue arbiter in the center. ``edt_update_in`` is
-placed below the north window, ``edt_planner_port`` above the south window,
-each ``edt_queue_bank`` beside its macro, and ``edt_regs`` with the reset
-synchronizers at the west end.
+halo of 30 um, which leaves at least 705 um of channel. Each
+``edt_queue_bank`` sits beside its macro, and ``edt_regs`` with the reset
+synchronizers at the west end. The lanes, the crossbar, the lock table and
+``edt_update_in`` share the middle of the channel, and ``edt_planner_port``
+lies west of them.
+
+The update unit and the planner port are placed where their wide buses are
+shortest, not at their pin windows. Each has few pins at its window (34 and
+48) and several hundred wires to the crossbar, the lanes and the banks.
+Regions that held them at the windows made every one of those wires leave
+through one edge of the region, and raised the global-route overflow from 116
+tracks to over 1,100 (run record Global-route congestion).
+
+No signal crosses a macro row. The macros block Metal1 to Metal4, and a
+routing obstruction keeps Metal5 over every macro for the supply straps, so
+that no signal couples into the arrays' Metal4 lines. Without it the router
+took 24 signals over the banks beside the two pin windows on Metal5, about
+14 mm in all, as shortcuts between the channel and the pins and across the
+north window. Every signal now leaves a row through its pin window.
 
 Pin windows
 ~~~~~~~~~~~
@@ -568,9 +641,12 @@ and TopMetal2 horizontal straps over the core. The block's supply pins are on
 TopMetal2. ``VDDARRAY!`` of every macro joins ``VDD``. Signals route on Metal1
 to Metal5.
 
-Static IR drop must stay within 3% per rail. The block is one level, so the
-whole 3% is its own. The power figure for the drop comes from the activity of
-the workload run and is not measured yet.
+Static IR drop must stay within 3% per rail from the SoC's supply to every
+cell. The drops of the SoC grid and of the block add, so the 3% is shared.
+The block takes 0.5% (6 mV at 1.2 V) from its TopMetal2 straps to the
+cells, and leaves 2.5% to the SoC grid up to the feed points. Sign-off
+measures the block's part with the power of the workload run, fed at the
+points given in the Benitoite-EDT integration notes, section Supply.
 
 
 Scan
@@ -640,11 +716,27 @@ runs are selected with ``+test=NAME``.
        the queue. The settled map must equal the model's.
    * - ``bank_hog``
      - Planner reads of one bank at every edge for a while, then none. All
-       work must complete.
+       work must complete. Then each other bank in turn is read at every
+       edge while an insert on one of its tiles waits, and the command
+       behind it must not be accepted until the planner stops.
    * - ``review_cases``
-     - The cases of the design review and the model counterexamples.
+     - The cases of the design review and the model counterexamples, and
+       a full clear table whose cleared obstacles have live neighbors that
+       differ from them in one coordinate bit (see below).
    * - ``random``
      - Random commands, planner and register traffic.
+
+In ``review_cases`` the wall gaps are cleared in one burst together with four
+corners (80, 72), (112, 72), (80, 104) and (112, 104), each with live
+obstacles one cell to its right (x bit 0), eight to its right (x bit 3) and
+eight below it (y bit 3). A record changes only when it names an obstacle in
+the clear table or a neighbor offers a better key (Benitoite-EDT interface,
+section Lower and raise waves), so a cell that names its exact nearest
+obstacle, which the burst neither clears nor beats, keeps its record until the
+map settles. The planner reads twelve tiles beside those neighbors at every
+edge through the burst and compares each such cell with that one cost. A clear
+table compare that loses one of those bits raises a cell of a live obstacle
+and shows there as 255 or 0.
 
 A short four-state simulation checks that no control output is unknown after
 reset. Sign-off runs the testbench on the RTL and the netlists.
