@@ -24,7 +24,7 @@ export DIE_WIDTH DIE_HEIGHT CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MAX_DIE_AR
 export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
 export RAIL_WIDTH TM1_WIDTH TM1_PITCH TM1_OFFSET TM2_WIDTH TM2_PITCH TM2_OFFSET M5_WIDTH M5_PITCH M5_OFFSET
 export PLACE_DENSITY PLACE_SEED LAYER_ADJUSTMENTS SCAN_CHAINS SCAN_NOT_LAST
-export SLEW_MARGIN CAP_MARGIN SETUP_MARGIN
+export SLEW_MARGIN CAP_MARGIN SETUP_MARGIN_PLACE SETUP_MARGIN_CTS SETUP_MARGIN_GLOBAL_ROUTE
 
 TECH_FILES := $(addprefix $(TECH_DIR)/,tech.tcl tech.mk tracks.tcl rc.tcl)
 STAGE_COMMON := $(FLOW_SCRIPTS)/open.tcl $(FLOW_SDC) $(TECH_FILES)
@@ -34,7 +34,7 @@ all: place picture check-floorplan
 
 # technology set-up
 tech: $(TECH_DIR)/tech.tcl
-$(TECH_FILES) &: flow/tech/setup.py
+$(TECH_FILES) &: flow/tech/setup.py flow/tech/rc_calibration.json
 	$(PYTHON) flow/tech/setup.py --out $(TECH_DIR)
 
 # Each stage reruns only when the content of its inputs or the values of its settings change.
@@ -52,7 +52,7 @@ $(eval $(call stage_hash,scan_swap,$(FLOW_DIR)/1_floorplan.odb $(FLOW_SCRIPTS)/s
 $(eval $(call stage_hash,grid,$(FLOW_DIR)/2_scan_swap.odb $(FLOW_SCRIPTS)/grid.tcl $(STAGE_COMMON),RAIL_WIDTH TM1_WIDTH TM1_PITCH TM1_OFFSET TM2_WIDTH TM2_PITCH TM2_OFFSET M5_WIDTH M5_PITCH M5_OFFSET MACRO_HALO))
 $(eval $(call stage_hash,global_place,$(FLOW_DIR)/3_grid.odb $(FLOW_SCRIPTS)/global_place.tcl $(STAGE_COMMON),PLACE_DENSITY PLACE_SEED LAYER_ADJUSTMENTS MACRO_HALO))
 $(eval $(call stage_hash,scan_stitch,$(FLOW_DIR)/4_global_place.odb $(FLOW_SCRIPTS)/scan_stitch.tcl $(STAGE_COMMON),SCAN_CHAINS SCAN_NOT_LAST))
-$(eval $(call stage_hash,detail_place,$(FLOW_DIR)/5_scan_stitch.odb $(FLOW_SCRIPTS)/detail_place.tcl $(STAGE_COMMON),SLEW_MARGIN CAP_MARGIN SETUP_MARGIN LAYER_ADJUSTMENTS))
+$(eval $(call stage_hash,detail_place,$(FLOW_DIR)/5_scan_stitch.odb $(FLOW_SCRIPTS)/detail_place.tcl $(STAGE_COMMON),SLEW_MARGIN CAP_MARGIN SETUP_MARGIN_PLACE LAYER_ADJUSTMENTS))
 
 # synthesis
 synth: $(NETLIST)
@@ -105,8 +105,8 @@ FORCE:
 # clock tree, routing and final views
 export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SRAM_CLOCK_LEAD HOLD_MARGIN ANTENNA_MARGIN RCX_RULES
 
-$(eval $(call stage_hash,clock_tree,$(FLOW_DIR)/6_place.odb $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON),CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SRAM_CLOCK_LEAD SETUP_MARGIN HOLD_MARGIN LAYER_ADJUSTMENTS))
-$(eval $(call stage_hash,global_route,$(FLOW_DIR)/7_cts.odb $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON),LAYER_ADJUSTMENTS SETUP_MARGIN HOLD_MARGIN ANTENNA_MARGIN))
+$(eval $(call stage_hash,clock_tree,$(FLOW_DIR)/6_place.odb $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON),CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SRAM_CLOCK_LEAD SETUP_MARGIN_CTS HOLD_MARGIN LAYER_ADJUSTMENTS))
+$(eval $(call stage_hash,global_route,$(FLOW_DIR)/7_cts.odb $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON),LAYER_ADJUSTMENTS SETUP_MARGIN_GLOBAL_ROUTE HOLD_MARGIN ANTENNA_MARGIN))
 $(eval $(call stage_hash,detail_route,$(FLOW_DIR)/8_global_route.odb $(FLOW_SCRIPTS)/detail_route.tcl $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON),LAYER_ADJUSTMENTS SLEW_MARGIN CAP_MARGIN RCX_RULES ANTENNA_MARGIN))
 $(eval $(call stage_hash,final,$(FLOW_DIR)/9_route.odb $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON),RCX_RULES))
 
@@ -156,11 +156,26 @@ congestion-map: $(FLOW_DIR)/8_global_route.odb flow/scripts/congestion_map.py
 		--report $(FLOW_DIR)/reports/global_route_congestion.rpt --out $(FLOW_DIR)/congestion.png
 
 # clock tree targets, with the sign-off run's extracted parasitics
-CLOCK_SPEF_DIR ?= build/signoff/$(DESIGN_TOP)/parasitics
 clock-targets: $(FLOW_DIR)/final.odb scripts/check_clocks.py flow/scripts/clock_targets.tcl flow/clock_targets.toml
 	$(PYTHON) scripts/check_clocks.py --tool "$(PNR_RUN)" --database $(FLOW_DIR)/final.odb \
-		--spef slow=$(CLOCK_SPEF_DIR)/slow_1p08V_125C.spef --spef fast=$(CLOCK_SPEF_DIR)/fast_1p32V_m40C.spef \
+		--spef slow=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef --spef fast=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef \
 		--budgets flow/clock_targets.toml --out build/clock_targets
+
+# estimates at global route against the sign-off extraction, and the stage margins
+SIGNOFF_DIR ?= build/signoff/$(DESIGN_TOP)
+CORRELATION_ARGS = --flow $(FLOW_DIR) --tech $(TECH_DIR) --spef $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
+	--signoff-timing $(SIGNOFF_DIR)/timing/func/slow_1p08V_125C/sta.tcl
+.PHONY: correlation calibration margins
+correlation: $(FLOW_DIR)/final.odb scripts/correlate.py
+	PNR_RUN="$(PNR_RUN)" $(PYTHON) scripts/correlate.py check $(CORRELATION_ARGS) --out build/correlation
+
+# renews the committed calibration from the routed block
+calibration: $(FLOW_DIR)/final.odb scripts/correlate.py
+	PNR_RUN="$(PNR_RUN)" $(PYTHON) scripts/correlate.py calibrate $(CORRELATION_ARGS) --out build/calibration \
+		--write flow/tech/rc_calibration.json --layout $$(git log -1 --format=%h)
+
+margins: $(FLOW_DIR)/final.odb scripts/correlate.py
+	PNR_RUN="$(PNR_RUN)" $(PYTHON) scripts/correlate.py margins $(CORRELATION_ARGS) --out build/margins
 
 # sign-off: the flow to GDS, the sign-off command at the release bars and the project's own
 # checks; SIGNOFF_ARGS=--record renews runs/signoff.csv

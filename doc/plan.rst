@@ -393,9 +393,9 @@ every margin.
 The setup repair of placement, clock tree and global route works to these
 margins (``SETUP_MARGIN_PLACE``, ``SETUP_MARGIN_CTS`` and
 ``SETUP_MARGIN_GLOBAL_ROUTE``). The global-route margin holds only with the
-calibrated wire values. Uncalibrated, the worst drop there was 1.50 ns,
-because the set-up's values put the capacitance of Metal5 at half of what
-extraction gives, and global route puts the long nets on Metal5. The synthesis margin is
+calibrated wire values. Uncalibrated, the worst drop there was 1.50 ns, because
+the set-up's values put the capacitance of Metal5 at half of what extraction
+gives, and global route puts the long nets on Metal5. The synthesis margin is
 more than half the cycle, because timing without wires cannot see the long
 wires of the lane and update paths. It serves to judge the slack of a
 synthesized netlist (``SETUP_MARGIN_SYNTHESIS``), not as a target for

@@ -44,7 +44,13 @@ SCAN_NOT_LAST = *first_stage*
 # repair
 SLEW_MARGIN = 20
 CAP_MARGIN = 20
-SETUP_MARGIN = 0.1
+# Each setup margin covers the worst slack drop measured from its stage to sign-off on the
+# 200 worst endpoints (Benitoite-EDT plan, section Stage setup margins). The synthesis
+# margin judges a netlist timed without wires and is no repair target.
+SETUP_MARGIN_SYNTHESIS = 4.5
+SETUP_MARGIN_PLACE = 1.45
+SETUP_MARGIN_CTS = 1.2
+SETUP_MARGIN_GLOBAL_ROUTE = 0.6
 
 # clock tree
 # The trunk from the south pin crosses up to 2.5 mm, and buffers every 500 um keep it

@@ -7,6 +7,7 @@ dont_use stays out, and routing stays within the layers of the technology LEF.
 """
 
 import argparse
+import json
 import os
 import re
 import sys
@@ -14,6 +15,7 @@ from pathlib import Path
 
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 GRID_LAYERS = ["Metal1", "Metal5", "TopMetal1", "TopMetal2"]
+CALIBRATED_VIAS = ["Via1", "Via2", "Via3", "Via4"]
 
 # the cells' pins sit on a 0.48 um grid across and 0.42 um up, on every
 # lower layer, whatever the preferred direction in the technology LEF
@@ -206,12 +208,39 @@ def layer_rc(layers, platform_layers):
     return rows
 
 
+def read_calibration(path):
+    # Factors on the layer values, measured against the sign-off's slow extraction.
+    # A factor below 1 would loosen the kit, so it is clamped to 1.
+    factors = {}
+    notes = []
+    if path is None:
+        return factors, notes
+    try:
+        record = json.loads(Path(path).read_text())
+        layers = record["layers"]
+    except (OSError, ValueError, KeyError) as error:
+        sys.exit(f"setup: cannot read the RC calibration {path}: {error}")
+    for name, values in layers.items():
+        if name not in SIGNAL_LAYERS + CALIBRATED_VIAS:
+            sys.exit(f"setup: RC calibration names {name}, which is no signal layer or via")
+        kinds = ("resistance",) if name in CALIBRATED_VIAS else ("resistance", "capacitance")
+        for kind in kinds:
+            value = float(values.get(kind, 1.0))
+            if value < 1.0:
+                notes.append(f"{name} {kind} factor {value:g} clamped to 1")
+                value = 1.0
+            factors[(name, kind)] = value
+    return factors, notes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "ihp-sg13g2"))
     parser.add_argument("--out", required=True)
+    parser.add_argument("--calibration", default=str(Path(__file__).with_name("rc_calibration.json")),
+                        help="RC calibration file, or 'none' for the kit's values alone")
     args = parser.parse_args()
 
     kit = Path(args.pdk_root) / "ihp-sg13g2" / "libs.ref"
@@ -294,6 +323,9 @@ def main():
 
     platform_layers, platform_vias, platform_wires = read_platform_rc(Path(args.platform) / "setRC.tcl")
     rc_rows = layer_rc(layers, platform_layers)
+    calibration, calibration_notes = read_calibration(None if args.calibration == "none" else args.calibration)
+    for note in calibration_notes:
+        print(f"setup: calibration: {note}")
 
     # readable lists
     with open(out / "cells.txt", "w") as handle:
@@ -313,6 +345,13 @@ def main():
         for name, res, cap, res_source, cap_source in rc_rows:
             cap_text = f"{cap:11.4e}" if cap is not None else f"{'-':>11}"
             handle.write(f"{name:10} {res:11.4e} {cap_text}  {res_source} / {cap_source}\n")
+        if calibration:
+            handle.write(f"\nfactors at every corner from {args.calibration} (below 1 clamped to 1)\n")
+            for name in SIGNAL_LAYERS + CALIBRATED_VIAS:
+                handle.write(f"{name:10} R x {calibration.get((name, 'resistance'), 1.0):.4f}")
+                if name in SIGNAL_LAYERS:
+                    handle.write(f"  C x {calibration.get((name, 'capacitance'), 1.0):.4f}")
+                handle.write("\n")
 
     # tcl for the layout steps
     def tcl_list(items):
@@ -351,13 +390,19 @@ def main():
             handle.write(f"make_tracks {name} -x_offset {pitch / 2:g} -x_pitch {pitch:g} "
                          f"-y_offset {pitch / 2:g} -y_pitch {pitch:g}\n")
 
+    # The calibrated values go to every corner. With other values at the fast corner than at
+    # the slow one, the router's estimate changes its wire model, and the slow corner is then
+    # no longer what was calibrated.
     with open(out / "rc.tcl", "w") as handle:
         for name, res, cap, _, _ in rc_rows:
             if name in SIGNAL_LAYERS:
+                res *= calibration.get((name, "resistance"), 1.0)
+                cap *= calibration.get((name, "capacitance"), 1.0)
                 handle.write(f"set_layer_rc -layer {name} -resistance {res:.5e} -capacitance {cap:.5e}\n")
         for name in ("Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"):
             if name in platform_vias:
-                handle.write(f"set_layer_rc -via {name} -resistance {platform_vias[name]:.5e}\n")
+                res = platform_vias[name] * calibration.get((name, "resistance"), 1.0)
+                handle.write(f"set_layer_rc -via {name} -resistance {res:.5e}\n")
         for kind in ("signal", "clock"):
             res, cap = platform_wires[kind]
             handle.write(f"set_wire_rc -{kind} -resistance {res:.5e} -capacitance {cap:.5e}\n")

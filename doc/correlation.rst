@@ -1,0 +1,365 @@
+Benitoite-EDT parasitic correlation
+===================================
+
+Until detailed routing the flow times the block on estimated parasitics.
+Placement and the clock tree estimate each net from where its pins stand, and
+global routing estimates it from the global routes with one resistance and
+capacitance per unit length for each signal layer and one resistance for each
+via layer. The technology set-up takes these values from the reference flow's
+platform for the kit (the capacitance of Metal1 from the kit's technology LEF)
+and multiplies them by the factors in ``flow/tech/rc_calibration.json``.
+This record holds the measurement behind those factors, the correlation that
+the specification asks for (arrivals within 5% and net capacitance within 10%
+per layer), and the slack drops from which the stage setup margins in the
+Benitoite-EDT plan (section Stage setup margins) are set.
+
+
+Method
+------
+
+``scripts/correlate.py`` times each stage in a session of its own with the
+layout tool that ``PNR_RUN`` names, on 4 threads and one session at a time.
+Every session reads the libraries of the sign-off's slow timing (the
+platform's copy of the cell library and the kit's SRAM views),
+``constraints/func.sdc`` with its 5% derates and ``scan_en`` held at 0, and
+one corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 14 42
+
+   * - Stage
+     - Database
+     - Clocks
+     - Parasitics
+   * - synthesis
+     - synthesized netlist
+     - ideal
+     - none
+   * - placement
+     - ``6_place.odb``
+     - ideal
+     - ``estimate_parasitics -placement``
+   * - clock tree
+     - ``7_cts.odb``
+     - propagated
+     - ``estimate_parasitics -placement``
+   * - global route
+     - ``8_global_route.odb``
+     - propagated
+     - ``estimate_parasitics -global_routing``
+   * - sign-off
+     - ``final.odb``
+     - propagated
+     - the sign-off's slow SPEF
+
+The endpoints are the 200 setup checks with the least slack at sign-off. The
+arrival error of an endpoint is its data arrival at global route (launch clock
+latency included) less its arrival at sign-off, over the latter.
+
+For the capacitance per layer, each net is counted under the layer that
+carries most of its global-route length. The estimate is run once more for
+each layer alone and once for the vias alone, with every other value set to
+1e-12, because a value of 0 falls back to the value set for all corners. The
+parts add up to the whole estimate within 1e-5 of each net's capacitance and
+0.1% of the resistance in all. The estimated and extracted capacitance of the
+nets of a layer are summed and compared. Grouping by the routed layer was
+tried first, but there the router's choice of layer differs from the global
+route's, and a group of nets routed on Metal1 is estimated mostly on Metal3
+(58% of its capacitance), so no factor on a layer can correct it. The report
+gives that grouping as well, without a bar.
+
+``check`` fails when an endpoint is missing at global route, when fewer than
+200 endpoints exist at sign-off, when an arrival or a layer misses its bar,
+when a layer has no net on both sides, when more than 1% of the nets are on
+one side only, or when more than 1% of the extracted nets are missing from the
+routed DEF, which means that the extraction is of another layout. It writes
+``arrivals.csv``, ``layers.csv``, ``check.json`` and ``check.rst`` into its
+output folder. It was seen to fail on two bad inputs. With the 12,884 nets of
+the Metal5 group taken out of the sign-off SPEF, Metal5 had no net on both
+sides and 88 arrivals were beyond 5%. With the SPEF of one layout against the
+other, 10,130 extracted nets were missing from the routed DEF and all 200
+arrivals were beyond 5%.
+
+``calibrate`` writes the set-up's values without any calibration, runs the
+split estimate on them and fits the factors:
+
+- Capacitance: one equation for each group of nets, estimate equal to
+  extraction, solved by least squares on the relative error.
+- Resistance: least squares net by net, with one factor for each signal layer
+  and one for all vias, since no grouping tells vias from wires.
+
+No factor may fall below 1, because the set-up may only tighten the kit. The
+lowest factor below 1 is held at 1 and the others are fitted again, until
+none is below 1. The technology set-up clamps any factor below 1 that it
+reads to 1, and says so in its output and in ``rc.txt``.
+
+The calibrated values hold at every corner. Values for the slow corner alone
+were tried first. With other values at the fast corner than at the slow one,
+the estimate changes its wire model, and a session with both corners, as the
+flow runs, estimated 1,743 pF at the slow corner, where one set of values
+gives the 1,588 pF that was correlated. With one set of values, the fast-corner
+estimate holds 28% more capacitance than the sign-off's fast extraction
+(7% uncalibrated), and hold before routing is not correlated.
+
+``margins`` times all five stages and gives, for each stage, the drop of every
+endpoint, which is its slack at the stage less its slack at sign-off.
+
+
+Run
+---
+
+Measured on 2026-12-23 on the layout of commit ``daae12b`` (the routed
+``final.def`` of 2026-12-22 22:26), against the slow SPEF of the whole
+sign-off run of 22:34. The DEF that sign-off extracted is the same file byte
+for byte. It has 133,793 nets and the SPEF 133,596, and every SPEF net is in
+the DEF. The 197 nets that the SPEF lacks drive no load
+(``clknet_leaf_10_clk`` and others). The sign-off session of the script
+reproduces the sign-off timer's slack on the 200 endpoints within 4 ps
+(mean 1 ps), and picks the same 200.
+
+.. code-block:: sh
+
+   python3 scripts/correlate.py check      # PNR_RUN from tools/tools.mk
+   python3 scripts/correlate.py calibrate --write flow/tech/rc_calibration.json --layout COMMIT
+   python3 scripts/correlate.py margins
+
+
+Results
+-------
+
+Arrivals at the 200 endpoints, with the uncalibrated values and with the
+calibration:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Estimate
+     - Within 5%
+     - Worst error
+     - Mean error
+     - Worst slack (ns)
+   * - uncalibrated
+     - 148 of 200
+     - -17.93%
+     - -2.65%
+     - +0.845
+   * - calibrated
+     - 198 of 200
+     - -5.34%
+     - +1.04%
+     - +0.607
+   * - sign-off
+     -
+     -
+     -
+     - +0.571
+
+Net capacitance by layer (estimate over extraction, nets grouped by their
+longest global-route layer):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 22 24 24
+
+   * - Layer
+     - Nets
+     - Extracted (pF)
+     - Uncalibrated
+     - Calibrated
+   * - Metal1
+     - 1,689
+     - 3.49
+     - 0.455
+     - 0.996
+   * - Metal2
+     - 40,100
+     - 185.11
+     - 1.004
+     - 1.045
+   * - Metal3
+     - 63,519
+     - 403.47
+     - 0.972
+     - 1.017
+   * - Metal4
+     - 15,404
+     - 330.34
+     - 0.937
+     - 1.005
+   * - Metal5
+     - 12,884
+     - 650.42
+     - 0.673
+     - 0.997
+
+Over all nets the estimate held 0.844 of the extracted capacitance and 0.542
+of the resistance uncalibrated, and 1.009 and 0.988 calibrated.
+
+Factors fitted on this layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Layer
+     - C free fit
+     - C factor
+     - R free fit
+     - R factor
+   * - Metal1
+     - 3.195
+     - 3.143
+     - 0.104
+     - 1
+   * - Metal2
+     - 0.933
+     - 1
+     - 0.358
+     - 1
+   * - Metal3
+     - 0.992
+     - 1
+     - 0.486
+     - 1
+   * - Metal4
+     - 1.000
+     - 1
+     - 0.920
+     - 1
+   * - Metal5
+     - 1.863
+     - 1.845
+     - 0.834
+     - 1
+   * - Via1 to Via4
+     -
+     -
+     - 7.631
+     - 5.564
+
+The uncalibrated capacitance of Metal5 (8.57e-5 pF/um) is about half of what
+extraction gives, and that is where the long nets lose. On
+``gen_lane[1].u_lane.eval_neighbor[79]``, a flop output routed over 810 um,
+mostly on Metal3 and Metal5, global route estimated 95.3 fF and extraction
+gave 172.2 fF. Calibrated, the estimate is 164.2 fF. The uncalibrated via
+resistance is 2 ohm a cut, where the kit's technology LEF and the sign-off
+extraction take 20 ohm. The layers' resistance per unit length is already
+above extraction, so the vias take a factor of 5.56 rather than the 7.63 that
+a free fit gives.
+
+Two endpoints stay outside 5%. At ``gen_lane[1].u_lane.select_near[60]``
+(-5.34%) the path ends in ``gen_lane[1].u_lane._12835_``, driven by an
+``sg13g2_a21o_1`` over 881 um of mostly Metal5. Its extracted capacitance of
+216.8 fF is more per unit length than the layer's mean, and the estimate
+gives 171.7 fF. At ``gen_lane[0].u_lane.write_stage_data[232]`` (+5.27%)
+the launch clock arrives 0.134 ns later than at sign-off, and the loads along
+the data path are up to 27% above extraction (105 fF against 83 fF on
+``remap40880/X``). No choice of factors tried brought both inside. With
+nearly the same capacitance factors, the errors spread from -5.6% to +4.7%
+with the via factor at 1 and from -4.7% to +6.3% with it at 10, which is
+wider than the 10% window in both cases.
+
+The same factors were checked on a second layout, built at 01:12 from a
+working tree after commit ``fe0e898`` (the frozen die, with later placement
+and routing settings), against the slow SPEF of a partial sign-off run of
+01:14. There both bars are met:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Estimate
+     - Within 5%
+     - Worst error
+     - Mean error
+     - Worst layer
+   * - uncalibrated
+     - 171 of 200
+     - -17.97%
+     - -1.26%
+     - Metal1 0.456
+   * - calibrated
+     - 200 of 200
+     - +4.21%
+     - +1.85%
+     - Metal2 1.043
+
+Fitted on the second layout alone, the factors come out as Metal1 3.172,
+Metal4 1.005, Metal5 1.889 and vias 5.390, with the other layers at 1.
+
+
+Stage slack drops
+-----------------
+
+Drops on the 200 endpoints, in ns, with the calibrated values. The drop is
+the slack at the stage less the slack at sign-off, so a positive drop is
+slack that the later stages lose.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Stage
+     - Worst, first layout
+     - Mean, first layout
+     - Worst, second layout
+     - Mean, second layout
+   * - synthesis
+     - 4.188
+     - 0.717
+     - 4.454
+     - 0.458
+   * - placement
+     - 1.436
+     - -0.068
+     - 0.980
+     - -0.194
+   * - clock tree
+     - 1.165
+     - 0.150
+     - 0.974
+     - 0.084
+   * - global route
+     - 0.578
+     - 0.052
+     - 0.553
+     - 0.031
+
+Uncalibrated, the worst drop at global route on the first layout was
+1.499 ns (mean 0.199). At synthesis the largest drops fall on
+``gen_lane[1].u_lane.select_near`` and ``u_update_in.new_word``. The path of
+``select_near[60]`` carries the 881 um net named above, which timing without
+wires cannot see. At placement the largest is on
+``u_bank_xbar.bank_addr[14]``, at the clock tree on
+``gen_lane[1].u_lane.write_stage_data[207]`` and at global route on
+``gen_lane[1].u_lane.select_near[60]`` (first layout).
+
+
+Limits of the measurement
+-------------------------
+
+- On the first layout the arrival bar is missed at 2 of 200 endpoints, by
+  0.34 and 0.27 points. The capacitance bar is met on every layer of both
+  layouts.
+- Grouped by the routed layer, the Metal1 nets are estimated 32.5% above
+  extraction when calibrated (12.2% uncalibrated). Their estimate
+  lies mostly on Metal2 and Metal3, whose factors cannot go below 1.
+- The calibrated estimate puts 18.9% more capacitance on the clock nets than
+  extraction (2.7% uncalibrated), so register clock arrivals at
+  global route are 0.135 ns late on average against sign-off. This makes the
+  arrival errors lean positive. Launch and capture move together, so slack
+  moves far less.
+- The flow's stages read the kit's newer cell library, while sign-off reads
+  the platform's copy. Timed with the kit's library and the sign-off SPEF,
+  the 200 endpoints lose 0.008 to 0.298 ns (mean 0.063), and the worst slack
+  is +0.312 ns rather than +0.571 ns. The drops above use the sign-off's
+  library throughout, so a stage's own report shows less slack than these
+  sessions, and the margins err on the safe side.
+- The synthesis drop is measured on the netlist with no wires, not on the
+  synthesis tool's own estimate of the layout.
+- Only setup at the slow corner is correlated. Hold, the fast corner and the
+  placement estimate (``set_wire_rc``) are not calibrated.
+- The flow has not been rebuilt with the calibration or the new margins, so
+  their effect on the layout (repair effort, area, clock tree) is not known.
