@@ -1,6 +1,6 @@
 include = "signoff/benitoite_edt.limits.toml"
 design = "design.json"
-patience = 3
+patience = 10
 
 [files]
 synth = "build/flow/synth/benitoite_edt.v"
