@@ -1030,8 +1030,12 @@ module edt_tb;
     int corner;
     wait_idle_now(tag);
     model.compute_exact();
-    foreach (expect_low[c]) model.cost_bounds(core_curve, c, expect_low[c], expect_high[c]);
-    planner_sweep_now();
+
+    // an empty map costs 0 under any curve, so the state sweep below covers it alone
+    if (model.obstacle_count != 0) begin
+      foreach (expect_low[c]) model.cost_bounds(core_curve, c, expect_low[c], expect_high[c]);
+      planner_sweep_now();
+    end
     foreach (raw_present[c]) raw_present[c] = 1'b0;
     if (raw_tiles < 0) begin
       for (int t = 0; t < MAP_TILES; t++) tiles.push_back(t);
@@ -1043,13 +1047,84 @@ module edt_tb;
     end
     raw_read_tiles_now(tiles);
     foreach (raw_present[c])
-      if (raw_present[c] && swept_cost[c] != record_cost(core_curve, c, raw_records[c]))
+      if (raw_present[c] && model.obstacle_count != 0 && swept_cost[c] != record_cost(core_curve, c, raw_records[c]))
         fail($sformatf("%s: cell (%0d,%0d) record %h costs %0d, planner read %0d", tag, c % MAP_SIZE, c / MAP_SIZE,
                        raw_records[c], record_cost(core_curve, c, raw_records[c]), swept_cost[c]));
     failures = model.check_settled(raw_records, raw_present, message);
     if (failures != 0) fail($sformatf("%s: settled map wrong in %0d cells, first: %s", tag, failures, message));
     state_sweep_now();
     note($sformatf("%s: map checked, %0d obstacles, %0d tiles read raw", tag, model.obstacle_count, tiles.size()));
+  endtask
+
+  // planner watch over a burst of commands
+
+  bit watching;
+  int watch_order[$];
+
+  // a cell is held to one cost when it names its exact nearest obstacle, the burst does not clear that
+  // obstacle or insert the cell, and no cell that the burst inserts is nearer
+  task automatic watch_prepare(int tiles[$], logic [31:0] burst[$]);
+    edt_reference later;
+    bit cleared[int];
+    int index;
+    int held;
+    later = new();
+    later.obstacle = model.obstacle;
+    later.obstacle_count = model.obstacle_count;
+    foreach (burst[k]) begin
+      index = cell_index(int'(burst[k][6:0]), int'(burst[k][13:7]));
+      if (burst[k][15:14] == OP_INSERT) later.obstacle[index] = 1'b1;
+      if (burst[k][15:14] == OP_CLEAR) cleared[index] = 1'b1;
+    end
+    model.compute_exact();
+    later.compute_exact();
+    raw_read_tiles(tiles);
+    foreach (expect_low[c]) begin
+      expect_low[c] = 0;
+      expect_high[c] = 255;
+    end
+    held = 0;
+    foreach (tiles[k])
+      for (int i = 0; i < 4; i++) begin
+        index = tile_cell(tiles[k], i);
+        if (cleared.exists(index)) continue;
+        if (model.obstacle[index]) begin
+          if (raw_records[index] != make_record(STATE_OBSTACLE, index % MAP_SIZE, index / MAP_SIZE)) continue;
+          expect_low[index] = int'(COST_OBSTACLE);
+        end else begin
+          if (later.obstacle[index] || model.exact_d2[index] < 0) continue;
+          if (cleared.exists(cell_index(model.exact_x[index], model.exact_y[index]))) continue;
+          if (later.exact_x[index] != model.exact_x[index] || later.exact_y[index] != model.exact_y[index]) continue;
+          if (raw_records[index] != make_record(STATE_VALID, model.exact_x[index], model.exact_y[index])) continue;
+          expect_low[index] = curve_cost(core_curve, model.exact_d2[index]);
+        end
+        expect_high[index] = expect_low[index];
+        held++;
+      end
+    if (held < 3 * tiles.size())
+      fail($sformatf("planner watch holds only %0d of the %0d cells in its tiles", held, 4 * tiles.size()));
+    note($sformatf("planner watch: %0d of %0d cells held to one cost", held, 4 * tiles.size()));
+  endtask
+
+  task automatic watch_start(int order[$]);
+    planner_drain();
+    watch_order = order;
+    planner_check = CHECK_TABLE;
+    planner_gap = 0;
+    watching = 1'b1;
+    fork
+      while (watching) begin
+        if (planner_todo.size() < 2) foreach (watch_order[k]) planner_todo.push_back(12'(watch_order[k]));
+        clk_drive();
+      end
+    join_none
+  endtask
+
+  task automatic watch_stop();
+    watching = 1'b0;
+    clk_drive();
+    planner_drain();
+    planner_check = CHECK_LIVE;
   endtask
 
   // counters
@@ -1372,6 +1447,34 @@ module edt_tb;
       read_status(status);
       if (++polls > 50) fail("raw read not done after the planner stopped");
     end while (!status[STATUS_MAP_DONE]);
+
+    // every other bank in turn, with an insert on one of its tiles and a second command queued behind it
+    for (int bank = 1; bank < 8; bank++) begin
+      int tile;
+      int index;
+      planner_bank = bank;
+      planner_gap = 0;
+      planner_random = 1'b1;
+      do begin
+        tile = random_tile();
+        index = tile_cell(tile, random_below(4));
+      end while (model.obstacle[index]);
+      clk_cycles(4);
+      feeding = 1'b1;
+      fork
+        begin
+          insert(index % MAP_SIZE, index / MAP_SIZE);
+          insert_random(1);
+          feeding = 1'b0;
+        end
+      join_none
+      clk_cycles(100);
+      if (!feeding) fail($sformatf("insert on bank %0d applied while the planner read that bank at every edge", bank));
+      planner_random = 1'b0;
+      planner_bank = -1;
+      planner_drain();
+      wait (!feeding);
+    end
     check_map("bank_hog", 32);
   endtask
 
@@ -1746,10 +1849,11 @@ module edt_tb;
     planner_drain();
     check_all_registers();
 
-    // the core runs on the reset curve until the next commit
+    // the core runs on the reset curve until the next commit, and the idle map stays as checked
     check_map("after core reset", 32);
     commit();
-    check_map("after commit", 0);
+    foreach (expect_low[c]) model.cost_bounds(core_curve, c, expect_low[c], expect_high[c]);
+    planner_sweep();
   endtask
 
   task automatic run_reset_ctrl();
@@ -2064,14 +2168,30 @@ module edt_tb;
     longint pending_reads[$];
     longint start;
     logic [31:0] flags;
+    int twin_x[$];
+    int twin_y[$];
+    int watched[$];
+    int order[$];
+    logic [31:0] burst[$];
     start_up();
 
-    // a cleared obstacle hidden behind two others
+    // a cleared obstacle hidden behind two others, with cell (20,20) naming C and its neighbours A or B
     insert(32, 25);
     wait_idle("hidden clear, C");
     insert(33, 21);
     insert(31, 27);
     wait_idle("hidden clear, A and B");
+    foreach (raw_present[c]) raw_present[c] = 1'b0;
+    raw_read_tiles('{9 * 64 + 9, 9 * 64 + 10, 10 * 64 + 9, 10 * 64 + 10});
+    for (int y = 19; y <= 21; y++)
+      for (int x = 19; x <= 21; x++) begin
+        logic [15:0] record;
+        bit hidden;
+        record = raw_records[cell_index(x, y)];
+        if (x == 20 && y == 20) hidden = record == make_record(STATE_VALID, 32, 25);
+        else hidden = record == make_record(STATE_VALID, 33, 21) || record == make_record(STATE_VALID, 31, 27);
+        if (!hidden) fail($sformatf("hidden clear: cell (%0d,%0d) holds %h before C is cleared", x, y, record));
+      end
     clear(32, 25);
 
     // the clear table keeps an entry for at least one pass of 4096 tiles
@@ -2096,13 +2216,38 @@ module edt_tb;
     insert(23, 5);
     insert(27, 6);
     insert(32, 11);
+
+    // above the wall, corners with live obstacles that differ from them in x bit 0, x bit 3 and y bit 3
+    twin_x = '{80, 112, 80, 112};
+    twin_y = '{72, 72, 104, 104};
+    foreach (twin_x[k]) begin
+      insert(twin_x[k], twin_y[k]);
+      insert(twin_x[k] + 1, twin_y[k]);
+      insert(twin_x[k] + 8, twin_y[k]);
+      insert(twin_x[k], twin_y[k] - 8);
+    end
     wait_idle("wall");
-    clear(64, 50);
-    clear(64, 51);
-    clear(32, 50);
-    insert(32, 51);
-    clear(32, 51);
-    clear(18, 0);
+
+    // the gaps and the corners are cleared in one burst that fills the clear table, and the cells beside
+    // each twin keep their records throughout
+    burst = '{make_command(OP_CLEAR, 64, 50), make_command(OP_CLEAR, 64, 51), make_command(OP_CLEAR, 32, 50),
+              make_command(OP_INSERT, 32, 51), make_command(OP_CLEAR, 32, 51), make_command(OP_CLEAR, 18, 0)};
+    foreach (twin_x[k]) begin
+      burst.push_back(make_command(OP_CLEAR, twin_x[k], twin_y[k]));
+      watched.push_back((twin_y[k] / 2) * 64 + (twin_x[k] + 2) / 2);
+      watched.push_back(((twin_y[k] - 10) / 2) * 64 + twin_x[k] / 2);
+      watched.push_back((twin_y[k] / 2) * 64 + (twin_x[k] + 10) / 2);
+    end
+    watch_prepare(watched, burst);
+
+    // the tiles beside the x bit 3 twins are read twice as often, because a record that a sweep step
+    // raises there by mistake is refilled within a few tens of cycles
+    for (int k = 0; k < watched.size(); k += 3) order = '{order, watched[k + 2], watched[k]};
+    for (int k = 0; k < watched.size(); k += 3) order = '{order, watched[k + 2], watched[k + 1]};
+    watch_start(order);
+    foreach (burst[k]) stream_send(burst[k]);
+    wait_idle("wall gaps, watched");
+    watch_stop();
     check_map("wall gaps", 24);
     raw_read_column(64, 50);
     raw_read_column(32, 50);
@@ -2193,6 +2338,7 @@ module edt_tb;
     lanes = 0;
     churn_on = 1'b0;
     churn_done = 1'b1;
+    watching = 1'b0;
     switch_seen_new = 1'b0;
     switch_commit_edge = 0;
     switch_old_count = 0;

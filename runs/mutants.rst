@@ -1,0 +1,76 @@
+Mutants
+=======
+
+The whole sign-off run on commit a68a403 caught 25 of the 30 mutants drawn
+over all modules, one short of the 26 that the bar needs, and 14 of the 20
+in control logic, which meets its bar. Five survived in the first draw::
+
+    2   rtl/edt_update_in.sv:274: u_update_in.step_word[3] inverted
+    7   rtl/edt_bank_xbar.sv:115: '!init_active && !planner_hit[b]' stuck at 1 (update_won)
+    16  rtl/edt_pkg.sv:188: gen_lane[0].u_lane.neighbor[96] stuck at 0 in 'table_entries[i].x == position.x'
+    19  rtl/edt_pkg.sv:188: gen_lane[0].u_lane.clear_table[86] stuck at 0 in 'table_entries[i].y == position.y'
+    21  rtl/edt_queue.sv:116: bit 0 of 's - int'(requester_rotation)' stuck at 1
+
+The testbench's runs were strengthened without a new run, since the bench
+already has the twelve runs that the sign-off command allows.
+
+``bank_hog`` (mutant 7). The mutant lets the update unit take bank 7 while
+the planner reads it. The planner and the update unit had met on bank 7 in no
+run before, so the run now has the planner read each of banks 1 to 7 in
+every cycle while an insert on one of that bank's tiles waits. The command
+queued behind the insert must not be accepted within 100 cycles, and the
+settled map is compared at the end. With the mutant the insert at (71, 2)
+reads cost 0 after it should have been applied.
+
+``review_cases`` (mutants 2, 16 and 19). Four more corners are inserted with
+the wall, at (80, 72), (112, 72), (80, 104) and (112, 104), each beside live
+obstacles that differ from it in x bit 0, x bit 3 or y bit 3. The wall gaps
+and the corners are then cleared in one burst, which fills the clear table.
+A cell that names its nearest obstacle, which the burst neither clears nor
+beats, is never rewritten by the rules of the Benitoite-EDT interface
+(section Propagation), so the planner reads twelve tiles beside the live
+obstacles in every cycle of the burst and holds each of their 48 cells to one
+cost. The run fails if fewer than 36 cells qualify. The mutants make a live
+obstacle match a cleared entry, and its neighbors then read 255 (mutant 2 at
+(90, 72), 16 at (114, 73), 19 at (112, 63)).
+
+Mutant 21 changes no output. It acts only on requester 2, the update unit at
+two lanes, where ``2 - rotation`` is negative only at rotation 3, and there
+its bit 0 is already 1. The runs ``workload`` and ``o3_scene`` gave the same
+log with and without it. A change of push order alone could not be caught
+either, because the interface leaves the order of pushes to one bucket free
+(section Queue and pop order).
+
+Each new check was seen to fail once on a private copy of the RTL or the
+bench: the four mutants above, a watch of the corner tiles themselves (32 of
+48 cells qualified), the hidden-clear scene without obstacle B, and the
+``reset_core`` sweep without the COMMIT write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before
+     - After
+     - Bar
+   * - all modules
+     - 25 of 30
+     - 29 of 30 (21 survives)
+     - 26
+   * - control logic
+     - 14 of 20
+     - 14 of 20 (91, 97, 101, 102, 108 and 109 survive)
+     - 14
+
+The control survivors were left. Mutant 91 needs a race between an update
+lock and one lane slot, 108 a clear made late in a sweep pass (about one more
+pass of 30,000 cycles), 97 changes only how long a held insert waits, which
+the specification does not bound, and 102 changes push order only. 101 and
+109 were not tried.
+
+The bench's twelve runs simulate 958,005 cycles, from 1,005,968, and take
+31.3 s one at a time on this machine. The sign-off command asks for under 40 s
+together, and under its load in the whole run of a68a403 the bench would take
+about 44 s. Nothing more could be cut without losing a check: a faster
+hidden-clear scene saved 25,000 cycles but let mutant 24 survive, and was
+taken back.
