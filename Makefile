@@ -142,6 +142,7 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/scripts/picture.tcl
 		openroad -no_init -no_splash -exit flow/scripts/picture.tcl > $(LOG_DIR)/picture_final.log 2>&1
 
 include tools/equivalence.mk
+include tools/checks.mk
 
 # the small picture of the routed block that the README shows, with the wiring hidden and
 # the pin windows marked
