@@ -58,9 +58,13 @@ SETUP_MARGIN_GLOBAL_ROUTE = 0.6
 CTS_CLUSTER_SIZE = 8
 CTS_CLUSTER_DIAMETER = 60
 CTS_BUF_DISTANCE = 500
-# Each SRAM is clocked this far ahead of its capture registers. The hold margin covers
-# the SRAM inputs, whose hold time at the slow corner is about 1 ns.
+# Half the 0.25 ns register skew budget, so that a port group also stays within its own.
+CTS_MAX_SKEW = 0.12
+# Each SRAM is clocked this far ahead of its capture registers, and every capture register
+# within the tolerance of it. The hold margin covers the SRAM inputs, whose hold time at
+# the slow corner is about 1 ns.
 SRAM_CLOCK_LEAD = 0.45
+SRAM_CLOCK_LEAD_TOLERANCE = 0.15
 HOLD_MARGIN = 0.1
 
 # routing

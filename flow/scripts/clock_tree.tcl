@@ -17,11 +17,13 @@ estimate_parasitics -placement
 # tree
 # One tree from the clk port. The control clock gate and the lane clock gates are
 # branches of it, balanced against the free registers. The kit's fanout limit of 8
-# holds on clock nets too, so sink clusters stay at 8 or below.
+# holds on clock nets too, so sink clusters stay at 8 or below. The tree's skew is
+# bounded, since the builder otherwise spends skew on timing.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    -distance_between_buffers $::env(CTS_BUF_DISTANCE)
+    -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+    -max_skew $::env(CTS_MAX_SKEW)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -53,6 +55,11 @@ foreach macro [$block getInsts] {
     set captures [capture_registers $macro]
     if {[llength $captures] == 0} continue
     set target [expr {[capture_mean $captures] - $::env(SRAM_CLOCK_LEAD)}]
+    set arrivals [lsort -real [lmap cell $captures {late_arrival $cell [clock_iterm $cell]}]]
+    set first [lindex $arrivals 0]
+    set last [lindex $arrivals end]
+    set lead_low [expr {$::env(SRAM_CLOCK_LEAD) - $::env(SRAM_CLOCK_LEAD_TOLERANCE)}]
+    set lead_high [expr {$::env(SRAM_CLOCK_LEAD) + $::env(SRAM_CLOCK_LEAD_TOLERANCE)}]
     set clock_pins {}
     foreach pin [$macro getITerms] {
         if {[[$pin getMTerm] getName] in {A_CLK B_CLK} && [$pin getNet] ne "NULL"} {
@@ -67,17 +74,22 @@ foreach macro [$block getInsts] {
     }
     set net [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $count] 0]]
 
-    # walk up to the first net early enough with room for the macro's pins
+    # Walk up the branch, and take the net with room for the macro's pins that leaves the
+    # most margin between the registers' leads and the ends of the tolerance.
     set chosen ""
+    set best ""
     while {$net ne "" && $net ne "NULL"} {
         set driver [net_driver $net]
         if {$driver eq ""} break
-        set arrival [late_arrival [$driver getInst] $driver]
+        set here [late_arrival [$driver getInst] $driver]
         set loads [expr {[llength [$net getITerms]] - 1}]
-        if {$arrival <= $target && $loads + [llength $clock_pins] <= 8} {
+        set margin [expr {min($first - $here - $lead_low, $lead_high - ($last - $here))}]
+        if {$loads + [llength $clock_pins] <= 8 && ($best eq "" || $margin > $best)} {
             set chosen $net
-            break
+            set arrival $here
+            set best $margin
         }
+        if {$last - $here > $lead_high} break
         set net [input_net [$driver getInst]]
     }
     if {$chosen eq ""} {
@@ -88,8 +100,8 @@ foreach macro [$block getInsts] {
         $pin disconnect
         $pin connect $chosen
     }
-    puts $sram_moves [format "%s to %s, driver arrival %.3f, target %.3f" [$macro getName] [$chosen getName] \
-        $arrival $target]
+    puts $sram_moves [format "%s to %s, driver arrival %.3f, target %.3f, leads %.3f to %.3f" [$macro getName] \
+        [$chosen getName] $arrival $target [expr {$first - $arrival}] [expr {$last - $arrival}]]
 }
 
 # A branch that fed only macro clock pins is left driving nothing, so its buffers go,
