@@ -289,6 +289,29 @@ and routing settings), against the slow SPEF of a partial sign-off run of
 Fitted on the second layout alone, the factors come out as Metal1 3.172,
 Metal4 1.005, Metal5 1.889 and vias 5.390, with the other layers at 1.
 
+The flow was then rebuilt with the calibration and the stage margins, and
+with the clock tree of commit ``2f693ca``. On that layout, the one signed
+off, the check was run against the slow SPEF of its own sign-off run
+(``make correlation``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Estimate
+     - Within 5%
+     - Worst error
+     - Mean error
+     - Layers, estimate over extraction
+   * - calibrated
+     - 200 of 200
+     - +2.12%
+     - +1.63%
+     - 0.944 (Metal1) to 1.049 (Metal2)
+
+Worst slack on the 200 endpoints was +0.707 ns at global route and +0.670 ns
+at sign-off.
+
 
 Stage slack drops
 -----------------
@@ -327,6 +350,12 @@ slack that the later stages lose.
      - 0.553
      - 0.031
 
+On the layout of commit ``2f693ca`` the 200 worst endpoints are mostly the
+read paths of the bank SRAMs, and the drops are far smaller: worst 0.137 at
+synthesis, -0.029 at placement, 0.075 at the clock tree and 0.049 at global
+route (means -0.061, -0.220, -0.006 and 0.011). The margins, taken from the
+two earlier layouts, cover them.
+
 Uncalibrated, the worst drop at global route on the first layout was
 1.499 ns (mean 0.199). At synthesis the largest drops fall on
 ``gen_lane[1].u_lane.select_near`` and ``u_update_in.new_word``. The path of
@@ -361,5 +390,7 @@ Limits of the measurement
   synthesis tool's own estimate of the layout.
 - Only setup at the slow corner is correlated. Hold, the fast corner and the
   placement estimate (``set_wire_rc``) are not calibrated.
-- The flow has not been rebuilt with the calibration or the new margins, so
-  their effect on the layout (repair effort, area, clock tree) is not known.
+- With the margins as repair targets, placement ended at +0.48 ns and the
+  clock tree at +0.66 ns, short of 1.45 and 1.2, because the repair stops
+  where it finds no more to gain. Cell area after routing grew by 0.2%
+  against a build with the single margin of 0.1 ns.
