@@ -290,8 +290,8 @@ Fitted on the second layout alone, the factors come out as Metal1 3.172,
 Metal4 1.005, Metal5 1.889 and vias 5.390, with the other layers at 1.
 
 The flow was then rebuilt with the calibration and the stage margins, and
-with the clock tree of commit ``2f693ca``. On that layout, the one signed
-off, the check was run against the slow SPEF of its own sign-off run
+with the clock tree of commit ``2f693ca``. On that layout, the release
+layout, the check was run against the slow SPEF of its own sign-off run
 (``make correlation``):
 
 .. list-table::

@@ -117,9 +117,8 @@ go and why.
 Density 0.45 gave the same result as 0.5 (runs C and F), because the cells
 fill about half of the channel and the placer does not spread below that.
 At 0.5 the center is no longer packed and most of the overflow goes, and
-what is left sits in single gcells inside the lanes. The reserves were set
-for the speed of another router, and this one routes the block in under a
-minute. Taking a quarter less on Metal2 and Metal3 and a little less on
+what is left sits in single gcells inside the lanes. The reserves had been
+chosen to shorten detailed routing, which takes under two minutes here. Taking a quarter less on Metal2 and Metal3 and a little less on
 Metal5, which carries no straps over the channel, removed the rest. The
 router still closed with no violation. Run H, with 0.35 on Metal3, left one
 spacing violation and 314 antenna violations after detailed routing, so the
@@ -127,4 +126,27 @@ detailed-routing stage now checks and repairs antennas on the routed wires.
 
 After run M the keep-out on Metal5 over the macros was added (see the
 Benitoite-EDT plan, section Channel), which left one track over in one gcell
-inside lane 1.
+inside lane 1 after the first pass. With the calibrated wire values and the
+stage margins (commit ef28a84) and the bounded clock tree (commit 2f693ca),
+the first pass still leaves one track, at (2354.4, 424.8) um, and the
+global route that ends the stage, after repair, has none. Detailed routing
+then closes with no violation and no antenna fault.
+
+.. image:: congestion_after.png
+   :alt: overflow after, one gcell edge in the first pass
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Overflow, first pass
+     - Overflow, end of global route
+     - Router violations
+   * - a68a403
+     - 548 tracks on 447 edges
+     - 529 tracks on 443 edges
+     - 0
+   * - 2f693ca
+     - 1 track on 1 edge
+     - none
+     - 0
