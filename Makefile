@@ -179,7 +179,8 @@ margins: $(FLOW_DIR)/final.odb scripts/correlate.py
 	PNR_RUN="$(PNR_RUN)" $(PYTHON) scripts/correlate.py margins $(CORRELATION_ARGS) --out build/margins
 
 # sign-off: the flow to GDS, the sign-off command at the release bars and the project's own
-# checks; SIGNOFF_ARGS=--record renews runs/signoff.csv
+# checks. The release bars compare the run with runs/signoff.csv, which a run of its own
+# writes (signoff run signoff/benitoite_edt.toml --record).
 .PHONY: signoff
 signoff:
 	bash scripts/signoff.sh $(SIGNOFF_ARGS)
