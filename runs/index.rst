@@ -93,3 +93,43 @@ command on the routed layout.
      - 0
      - 5.97 die
      - signoff
+   * - Congestion runs A to M (unit regions, density, routing reserves)
+     - working trees after 02d83e8
+     - global routing
+     - +0.489 to +0.837, estimated
+     - 0
+     -
+     - 1574 down to 0
+     -
+     - 5.97 die
+     - congestion
+   * - Calibrated wire values, stage margins
+     - ef28a84
+     - detailed routing
+     - +0.807, sign-off
+     - 0
+     - +0.021, sign-off
+     - 1 in the first pass, 0 at the end
+     - 0
+     - 5.97 die
+     - clock_tree
+   * - Bounded clock tree, SRAM leads centered
+     - 2f693ca
+     - detailed routing
+     - +0.670, sign-off
+     - 0
+     - +0.048, sign-off
+     - 1 in the first pass, 0 at the end
+     - 0
+     - 5.97 die
+     - clock_tree
+   * - Record run, every check but drc
+     - 934e26d
+     - GDS, 28 checks
+     - +0.670, sign-off
+     - 0
+     - +0.048, sign-off
+     - 0
+     - 0
+     - 5.97 die, 2.113 cells
+     - signoff

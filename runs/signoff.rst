@@ -66,3 +66,64 @@ extra rules too.
 
 Not judged in this run: the stricter antenna deck on the GDS, and the
 per-layer correlation of estimated and extracted capacitance.
+
+
+Record run on the release layout
+================================
+
+The layout of commit 2f693ca, with the fixes recorded under Global-route
+congestion, Extraction of one net with its driver cut off, Mutants and Clock
+tree targets, was judged by one run of every check but drc with
+``--record``, on the checkout of commit 934e26d (layout unchanged since
+2f693ca). The kit's DRC ran apart, with its extra rules, since a run at the
+release bars leaves the extra rules out. The record run took 31 minutes on
+six cores::
+
+    PASS  slack        42 of 42 items passed, 462 s
+    PASS  power        3 of 3 items passed, 986 s
+    PASS  lvs          11 of 11 items passed, 1326 s
+    PASS  ir           2 of 2 items passed, 1463 s
+    PASS  gatesim      24 of 24 items passed, 1484 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: ... power_mw=133.62 period_ns=8 setup_slack_ns=0.66972 hold_slack_ns=0.048309 ...
+    SIGNOFF PARTIAL benitoite_edt (not signed off): 28 passed; not applicable: frozen, rebuilt, levels, faults, record; not run: drc
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - a68a403
+     - Release layout
+   * - setup slack, func, slow (ns)
+     - +0.571
+     - +0.670
+   * - hold slack, func, fast (ns)
+     - +0.059
+     - +0.048
+   * - setup slack, shift, slow (ns)
+     - +35.48
+     - +34.11
+   * - power, workload, typical (mW)
+     - 132.3
+     - 133.6
+   * - IR drop, VDD and VSS
+     - 0.27%
+     - 0.27% and 0.30% (3.3 and 3.6 mV)
+   * - parasitics
+     - one net cut
+     - every net whole
+   * - mutants, all and control
+     - 25 and 14 of 30 and 20
+     - 29 and 14 of 30 and 20
+   * - coverage, lines and branches
+     - pass
+     - 99.8% and 99.1%
+   * - cell area (mm2)
+     -
+     - 2.113
+   * - wire length (m)
+     -
+     - 8.67
+
+The bench's runs took 41 s in all, over the 40 s that the command advises,
+which slows the gate-level and mutant checks but fails nothing.
