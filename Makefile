@@ -162,11 +162,15 @@ clock-targets: $(FLOW_DIR)/final.odb scripts/check_clocks.py flow/scripts/clock_
 		--spef slow=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef --spef fast=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef \
 		--budgets flow/clock_targets.toml --out build/clock_targets
 
+# the block's share of the IR drop budget, on the sign-off run's figures
+ir-share: scripts/check_ir_share.py
+	$(PYTHON) scripts/check_ir_share.py --report $(SIGNOFF_DIR)/report.json --share $(IR_SHARE_PCT)
+
 # estimates at global route against the sign-off extraction, and the stage margins
 SIGNOFF_DIR ?= build/signoff/$(DESIGN_TOP)
 CORRELATION_ARGS = --flow $(FLOW_DIR) --tech $(TECH_DIR) --spef $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
 	--signoff-timing $(SIGNOFF_DIR)/timing/func/slow_1p08V_125C/sta.tcl
-.PHONY: correlation calibration margins
+.PHONY: correlation calibration margins ir-share
 correlation: $(FLOW_DIR)/final.odb scripts/correlate.py
 	PNR_RUN="$(PNR_RUN)" $(PYTHON) scripts/correlate.py check $(CORRELATION_ARGS) --out build/correlation
 

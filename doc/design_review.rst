@@ -9,8 +9,9 @@ shown by a failing case, with its severity, the fix now in the plan or the
 reason for none, and the testbench run (``+test=NAME``), model or report that
 covers it. Rows O1 to O5 concern ordinary operation, L1 to L5 limits, errors
 and mode changes, B1 to B5 budgets, R1 to R3 a second check of the fixed plan,
-and M1 onward the counterexamples found by the reference model and the Murphi
-models.
+M1 onward the counterexamples found by the reference model and the Murphi
+models, and F1 to F11 a review of the plan's floorplan, IR budget, clock tree
+budgets and stage margins after the layout was closed.
 
 .. list-table::
    :header-rows: 1
@@ -195,6 +196,81 @@ models.
      - A lower step writes a neighbor that names an obstacle in the clear
        table as a raise, pushed at bucket 0, instead of overwriting it.
      - reference model race scene, ``review_cases``
+   * - F1
+     - The plan gave the block 0.5% of the 3% IR drop but no check held it
+       there. Sign-off's bar is the whole 3%, so a drop of 1.5% in the block
+       passes and, with the SoC grid's 2.5%, gives 4%.
+     - high
+     - ``make ir-share`` holds the drop that sign-off measures to 0.5% of
+       1.2 V, and ``make signoff`` runs it.
+     - ``make ir-share`` (0.27% on VDD, 0.30% on VSS)
+   * - F2
+     - The 640 SRAM read captures can never reach the placement and clock
+       tree margins (1.45 and 1.20 ns), since a read leaves about 0.7 ns
+       before the clock lead.
+     - medium
+     - None. The repair stops where it gains nothing, and the routed area
+       grew by 0.2% with the margins. The plan says so.
+     - correlation record, section Limits
+   * - F3
+     - The margins cover the drops of the 200 worst endpoints only. An
+       endpoint outside them with a larger drop is not covered.
+     - medium
+     - None beyond the specification's 200 endpoints. The plan says that
+       the signed-off slack of every endpoint is the proof of setup.
+     - sign-off slack
+   * - F4
+     - Metal5 capacitance before routing was half of extraction.
+     - medium
+     - Already fixed by the calibration (Metal5 capacitance times 1.845).
+       The plan now says which values each stage uses.
+     - ``make correlation``
+   * - F5
+     - The margin table gave rounded drops (4.45 for 4.454).
+     - low
+     - The table gives the measured drops.
+     -
+   * - F6
+     - The clock tree budgets spend the 0.25 ns setup uncertainty twice,
+       once for the derate loss and once for skew, and sign-off charges it
+       again on top.
+     - medium
+     - The plan says that the tree's losses come out of the slack on top of
+       the uncertainty. The budgets stay as limits on the tree.
+     - sign-off slack, ``make clock-targets``
+   * - F7
+     - The control domain's offset against the ``clk`` registers has no
+       budget.
+     - low
+     - None. The paths between the two clocks are timed by sign-off.
+     - sign-off slack
+   * - F8
+     - The time left for outputs ignored the clock insertion delay, and the
+       read path was said to be timed at the slow corner only.
+     - low
+     - Restated net of 2.625 ns of late insertion, and the corners
+       corrected.
+     -
+   * - F9
+     - The planner port lies about 1 mm from the south window, against
+       "every port registered next to its pin window".
+     - medium
+     - Restated. The port paths hold a port buffer, the wire and a
+       register, and sign-off times them with the wire.
+     - sign-off slack
+   * - F10
+     - The Metal5 keep-out could cut the grid's straps if made before the
+       grid.
+     - low
+     - It is made after the grid, and the plan says so.
+     - sign-off grid and lvs
+   * - F11
+     - The outline figures mixed core and die area and kept the first
+       estimate's widths.
+     - low
+     - Recomputed on the frozen outline (core 5.830 mm2 at 60.2%, gaps of
+       34.5 um, channel 758.7 um at the queue macros).
+     - ``make check-floorplan``
 
 The two Murphi models found no counterexample. The tile-lock model explored
 1,520,544 states and the lane-pipeline model 502,272, each with no error and

@@ -202,23 +202,31 @@ within the 0.25 ns setup uncertainty of ``clk`` bounds the insertion delay at
 data with ``clk`` registers over the same tree.
 
 The skew among all registers of a clock is held within the clock's setup
-uncertainty, so that the tree takes no more of a cycle than the specification
-sets aside for the clock. A clock-gated group (one lane, or the control
+uncertainty. Sign-off times with propagated clocks and charges the
+uncertainty on top, so the tree's skew and derate loss come out of the
+slack in addition to the uncertainty, and a pair of registers at the ends of
+both budgets loses up to 0.75 ns of a cycle. The budgets bound the tree, and
+the slack figures show what it costs. A clock-gated group (one lane, or the control
 domain) is a subtree below its gate. Half of its clock's skew budget goes to
 the spread inside the group, and the other half is left for the offset of the
-group against the rest of the clock.
+group against the rest of the clock. The control domain's offset against the
+``clk`` registers has no budget of its own. The paths between the two clocks
+are timed by sign-off, and its slack covers that offset.
 
 The outside delays of an interface (3.6, 3.2 and 8.0 ns) count from one
 reference arrival, so a spread among its port registers widens the window that
-the neighbor must meet at the pins. The 4.15, 4.55 and 7.5 ns left inside the
-block are far more than a pin wire and one register need, so setup does not
-bound that spread. It gets half of the clock's setup uncertainty instead, and
+the neighbor must meet at the pins. An output leaves its register a clock
+insertion delay after the edge, so at the 2.5 ns bound (2.625 ns late) the
+update, planner and control outputs have 1.525, 1.925 and 4.875 ns left for
+clock-to-output and the pin wire, still more than one register and a buffer
+need, so setup does not bound that spread. It gets half of the clock's setup uncertainty instead, and
 the other half is left for the SoC's tree between the two blocks.
 
 The SRAM lead (0.45 ns in the flow, with a tolerance of 0.15 ns) is held for
 every capture register of each read port, not only for their mean. The read
-path is timed at the slow corner only, so at the fast corner the lead is
-held only to stay positive and within the same upper bound.
+path binds at the slow corner, where the lead is held to its tolerance. At
+the fast corner the read path has more than 2 ns to spare, so the lead is held
+only to stay positive and within the same upper bound.
 
 .. list-table::
    :header-rows: 1
@@ -343,8 +351,11 @@ Port budgets
      - 8.0 ns
      - 16.0 - 8.0 - 0.5 = 7.5 ns, in and out
 
-Every port is registered next to its pin window, so these paths hold only a
-pin wire and one register.
+Every port is registered with no logic between its pin and its register, so
+these paths hold a port buffer, the wire to the register and the register.
+The placer puts the port registers where their other paths pull them, up to
+about 1 mm from the window for the planner port (section Channel), and the
+wire takes part of the time left. Sign-off's slack includes it.
 
 Stage setup margins
 ~~~~~~~~~~~~~~~~~~~
@@ -371,22 +382,22 @@ every margin.
      - Margin (ns)
    * - synthesis
      - no wires, ideal clocks
-     - 4.45
+     - 4.454
      - 0.72 and 0.46
      - 4.50
    * - placement
      - placement estimate, ideal clocks
-     - 1.44
+     - 1.436
      - -0.07 and -0.19
      - 1.45
    * - clock tree
      - placement estimate, propagated clocks
-     - 1.17
+     - 1.165
      - 0.15 and 0.08
      - 1.20
    * - global route
      - global-route estimate, propagated clocks
-     - 0.58
+     - 0.578
      - 0.05 and 0.03
      - 0.60
 
@@ -394,12 +405,25 @@ The setup repair of placement, clock tree and global route works to these
 margins (``SETUP_MARGIN_PLACE``, ``SETUP_MARGIN_CTS`` and
 ``SETUP_MARGIN_GLOBAL_ROUTE``). The global-route margin holds only with the
 calibrated wire values. Uncalibrated, the worst drop there was 1.50 ns, because
-the set-up's values put the capacitance of Metal5 at half of what extraction
-gives, and global route puts the long nets on Metal5. The synthesis margin is
+the kit's values put the capacitance of Metal5 at half of what extraction
+gives, and global route puts the long nets on Metal5. The set-up now scales
+that value by 1.845 (Benitoite-EDT parasitic correlation, section Results).
+Placement and the clock tree estimate wires with one value for all layers
+(``set_wire_rc``), which is not calibrated, and their margins are measured
+with it. The synthesis margin is
 more than half the cycle, because timing without wires cannot see the long
 wires of the lane and update paths. It serves to judge the slack of a
 synthesized netlist (``SETUP_MARGIN_SYNTHESIS``), not as a target for
 synthesis.
+
+The margins rest on the 200 endpoints that the specification names. An
+endpoint outside them with a larger drop is not covered, and the signed-off
+slack of every endpoint remains the only proof of setup. The 640 registers
+that capture SRAM read data cannot reach the placement and clock tree
+margins, because an SRAM read takes 7.07 ns of the 8 ns cycle and only the
+clock lead, given at the clock tree, adds to the rest. The repair stops where
+it gains nothing. With the margins as repair targets the routed cell area was
+0.2% above that of a build with a single margin of 0.1 ns.
 
 
 Throughput and size budgets
@@ -514,14 +538,16 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is a 4:1 rectangle sized for 60% utilization of the core by
-standard cells and macros, and at most 7 mm2. With A the outline area,
-A_std the synthesized standard-cell area and 1.803 mm2 of macros:
+The outline is a 4:1 rectangle whose core holds the standard cells and
+macros at 60% utilization, and the die is at most 7 mm2. With A the core
+area, A_std the synthesized standard-cell area and 1.803 mm2 of macros:
 
    A = (A_std + 1.803) / 0.6,  W = 2 sqrt(A),  H = W / 4
 
-The 7 mm2 cap allows A_std up to 7 x 0.6 - 1.803 = 2.397 mm2, and W up to
-5.29 mm. The first estimate was A = 6.0 mm2, W = 4.90 mm and H = 1.225 mm.
+The die adds a margin of about 10 um on each side, 12 um at the top and
+bottom after the rows are snapped to the site grid. The 7 mm2 cap allows
+A_std up to about 2.31 mm2. The first estimate was A = 6.0 mm2, W = 4.90 mm
+and H = 1.225 mm.
 
 The outline was frozen at the RTL freeze at the size below, and the floorplan
 keeps it for every later netlist. The floorplan check reports the starting
@@ -537,8 +563,10 @@ utilization of each netlist against 60%.
      - 114,820
    * - Standard-cell area A_std
      - 1.703 mm2
-   * - Outline W x H
-     - 4.886 x 1.222 mm, 5.97 mm2, core at 60.2%
+   * - Die W x H
+     - 4.886 x 1.222 mm, 5.971 mm2
+   * - Core W x H
+     - 4.866 x 1.198 mm, 5.830 mm2, at 60.2%
 
 Rows
 ~~~~
@@ -562,18 +590,18 @@ their supply straps.
      - MX, pins face north
 
 A row needs 4 x 784.48 + 2 x 685.49 + 150 = 4658.9 um for the macros and a
-150 um pin window, plus the gaps between macros, whose sides have no pins. At
-W = 4.90 mm that leaves 241 um for the six gaps and the core margins. If the
-synthesized area gives a narrower outline, the width is set by the rows and
-the utilization falls below 60%.
+150 um pin window, plus the gaps between macros, whose sides have no pins.
+The frozen core of 4865.76 um leaves 206.9 um for the six gaps, 34.5 um each,
+and the window takes the 219 um between its two banks.
 
 Channel
 ~~~~~~~
 
-The channel between the rows is H - 2 x 219.77 um high at the queue macros
-and H - 2 x 191.34 um between the bank macros, which at H = 1.225 mm is
-785 um and 842 um. The bank slices run along each macro's pin edge behind a
-halo of 30 um, which leaves at least 705 um of channel. Each
+The channel between the rows is the core height less 2 x 219.77 um at the
+queue macros and less 2 x 191.34 um between the bank macros, which in the
+frozen core of 1198.26 um is 758.7 um and 815.6 um. The bank slices run along
+each macro's pin edge behind a halo of 30 um, which leaves at least 698.7 um
+of rows. Each
 ``edt_queue_bank`` sits beside its macro, and ``edt_regs`` with the reset
 synchronizers at the west end. The lanes, the crossbar, the lock table and
 ``edt_update_in`` share the middle of the channel, and ``edt_planner_port``
@@ -591,7 +619,9 @@ routing obstruction keeps Metal5 over every macro for the supply straps, so
 that no signal couples into the arrays' Metal4 lines. Without it the router
 took 24 signals over the banks beside the two pin windows on Metal5, about
 14 mm in all, as shortcuts between the channel and the pins and across the
-north window. Every signal now leaves a row through its pin window.
+north window. Every signal now leaves a row through its pin window. The
+obstruction is made after the power grid, so it holds off signal routing
+only and leaves the straps in place.
 
 Pin windows
 ~~~~~~~~~~~
@@ -615,7 +645,7 @@ Pin windows
    * - West
      - ``s_axi_*``, ``irq``, ``ctrl_phase``, resets, ``scan_*``
      - 128
-     - 785 um of channel
+     - 759 um of channel
    * - East
      - none
      - 0
@@ -643,10 +673,12 @@ to Metal5.
 
 Static IR drop must stay within 3% per rail from the SoC's supply to every
 cell. The drops of the SoC grid and of the block add, so the 3% is shared.
-The block takes 0.5% (6 mV at 1.2 V) from its TopMetal2 straps to the
-cells, and leaves 2.5% to the SoC grid up to the feed points. Sign-off
-measures the block's part with the power of the workload run, fed at the
-points given in the Benitoite-EDT integration notes, section Supply.
+The block takes 0.5% of the 1.2 V supply (6 mV) from the feed points on its
+TopMetal2 straps to the cells, and leaves 2.5% to the SoC grid up to those
+points. Sign-off measures the block's drop with the power of the workload
+run, fed at the points given in the Benitoite-EDT integration notes, section
+Supply, and holds it to the whole 3%. ``make ir-share`` holds the same
+figures to the block's 0.5%.
 
 
 Scan

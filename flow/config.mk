@@ -17,6 +17,8 @@ PIN_LAYER_HORIZONTAL = Metal3
 PIN_LAYER_VERTICAL = Metal2
 
 # power grid
+# The block's share of the 3% static drop, the rest being the SoC grid's.
+IR_SHARE_PCT = 0.5
 RAIL_WIDTH = 0.44
 TM1_WIDTH = 2.2
 TM1_PITCH = 75.6

@@ -42,6 +42,7 @@ step scan_shift make scan-check
 step reset_xcheck make xcheck
 step floorplan make check-floorplan
 step clock_targets make clock-targets
+step ir_share make ir-share
 step correlation make correlation
 
 echo "signoff: failed steps: ${failures[*]:-none}"
