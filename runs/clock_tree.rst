@@ -26,7 +26,8 @@ gave the same tree. Each SRAM is now moved to the net on its branch that
 leaves the most room between the capture registers' leads and the ends of
 the tolerance (``SRAM_CLOCK_LEAD`` of 0.45 ns and
 ``SRAM_CLOCK_LEAD_TOLERANCE`` of 0.15 ns), rather than to the first net early
-enough.
+enough. A first version took the net whose arrival was nearest the target
+and gave the same layout as the rule above, since both picked the same nets.
 
 .. list-table::
    :header-rows: 1
