@@ -370,10 +370,6 @@ Open items
 
    * - Item
      - State
-   * - Sign-off DRC
-     - The kit's main rules found no marker at the release bars. The extra
-       rules, which the release bars leave out at this size, are run apart
-       on the same layout, and the run table gives their result.
    * - Clock tree targets
      - The planner port registers spread over 0.127 ns against the block's
        budget of 0.125 ns, and one bank SRAM is clocked 0.22 to 0.34 ns ahead

@@ -3,6 +3,7 @@ Runs
 
 The RTL is frozen at commit 2c837a3, the RTL of the whole sign-off run. A
 later RTL change needs a reason from a report, a review row or a failing test.
+Release 1.0 is commit 829e7eb.
 
 One row for each run that decided something. Slack figures are at the slow
 corner for setup and the fast corner for hold. "Estimated" figures come from
@@ -133,3 +134,23 @@ command on the routed layout.
      - 0
      - 5.97 die, 2.113 cells
      - signoff
+   * - Kit DRC with the extra rules
+     - 2f693ca layout
+     - GDS, drc
+     -
+     -
+     -
+     -
+     - 0 markers
+     - 5.97 die
+     - release
+   * - Release 1.0, make signoff and make handoff
+     - 829e7eb
+     - GDS, every check
+     - +0.670, sign-off
+     - 0
+     - +0.048, sign-off
+     - 0
+     - 0
+     - 5.97 die, 2.113 cells
+     - release

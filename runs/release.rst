@@ -1,0 +1,65 @@
+Release 1.0
+===========
+
+Release 1.0 is commit 829e7eb. ``make signoff`` and then ``make handoff``
+ran on a clean checkout of it, with an empty ``build``, on 2026-12-23 from
+03:56 to 04:45, with eight cores for the sign-off command while other work
+shared the machine. The flow built the layout of commit 2f693ca again, byte
+for byte in its DEF, in 196 s.
+
+The sign-off command at the release bars::
+
+    PASS  slack        42 of 42 items passed, 390 s
+    PASS  drc          3 of 3 items passed, 2279 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: ... power_mw=133.62 period_ns=8 setup_slack_ns=0.66972 hold_slack_ns=0.048309 ...
+    SIGNOFF PASS benitoite_edt: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's own checks that ``make signoff`` runs after it::
+
+    signoff: release passed in 2297 s
+    signoff: scan_shift passed in 4 s
+    signoff: reset_xcheck passed in 2 s
+    signoff: floorplan passed in 7 s
+    signoff: clock_targets FAILED in 7 s
+    signoff: ir_share passed in 1 s
+    signoff: correlation passed in 36 s
+    signoff: 7 passed, 1 failed
+
+The clock tree targets fail as listed in the pending list::
+
+    check_clocks: FAIL: slow: clk planner port registers: skew 0.127 ns over its budget of 0.125 ns
+    check_clocks: FAIL: slow: gen_bank[7].u_slice.u_sram.u_macro/A_CLK leads its capture registers by 0.217 to 0.340 ns, outside 0.30 to 0.60 ns
+
+``make handoff`` built every view in 64 s and its check passed::
+
+    check_handoff: 12 views parsed, 210 port bits, 212 LEF pins, clock pins clk; slow_1p08V_125C C_UNIT 1.12 PF, typ_1p20V_25C C_UNIT 1 PF, fast_1p32V_m40C C_UNIT 0.88 PF
+    check_handoff: PASS
+
+The same steps had run on commit a49eafc, which builds the same layout, from
+03:10 with the same verdict (SIGNOFF PASS, 30 checks, own checks 6 passed and
+the clock tree targets failed, before the IR share check was added).
+
+Kit DRC with the extra rules
+----------------------------
+
+At the release bars a block of over 10,000 cells is checked with the kit's
+main rules only. The extra rules ran apart on the same layout, as
+``signoff run signoff/benitoite_edt.toml --only drc`` from 02:33, and took
+7,706 s. The slowest of the six extra-rule parts took 7,331 s on one core::
+
+    Rule LBE.f: 0 error(s)
+    Number of DRC errors for maximum rule set: 0
+    KLayout DRC run for maximum ruleSet completed in 7330.9 seconds
+
+Every rule set, the main rules, the wells and all six extra-rule parts,
+reported no marker. The run counted one failing item, because the pending
+list that it read at its start still held the row for the DRC, which the
+next commit removed::
+
+    FAIL  drc          3 of 4 items passed, 7706 s
+            fail pending/*: nothing fails under the pending row benitoite_edt:drc:*: remove the row
+
+CI ran on a clean clone of commit a2ab9d2 with an empty home folder, the last
+commit before the release that changed anything but documents, and passed
+8 of 8 steps in 12 minutes.
