@@ -70,13 +70,30 @@ Every figure at the fast corner was within its budget on both layouts.
 
 Two misses remain on commit 2f693ca and stand in the pending list under
 ``clock_targets``. The planner port registers spread over 0.127 ns, 2 ps over
-their budget. Bank 7 hangs on the net that arrives 0.35 ns ahead of its
+their budget. Bank 7 hangs on the net that arrives 0.34 to 0.37 ns ahead of its
 capture registers by the flow's estimate, which extraction turns into 0.22
-to 0.34 ns. The net one level up, which would give about 0.5 ns, already
-drives eight loads, the kit's fanout limit. The read paths of bank 7 are the
+to 0.34 ns. The read paths of bank 7 are the
 block's worst setup paths at +0.670 ns, so the short lead costs slack but
-breaks no timing. Giving the SRAM a net of its own, a buffer beside the tree
-one level up, was not tried.
+breaks no timing.
+
+A third attempt, run as an experiment on the same placement and not taken
+into the flow, was to give an SRAM whose best net left less than 0.1 ns of
+margin a copy of the driver of a full net higher up. It made no copy, and
+the log of its walk up bank 7's branch shows why::
+
+    walk gen_bank\[7\]... clknet_14_17__f_clk arrival 2.142 loads 7 margin -0.132
+    walk gen_bank\[7\]... clknet_13_6_0_clk arrival 1.966 loads 3 margin 0.044
+    walk gen_bank\[7\]... clknet_12_4_0_clk arrival 1.765 loads 3 margin 0.030
+    walk gen_bank\[7\]... clknet_11_3_0_clk arrival 1.566 loads 2 margin -0.169
+
+Both nets near the target have room, and by the estimate at the clock tree
+both keep the capture registers inside the tolerance, by 0.044 and 0.030 ns.
+The levels of the tree lie about 0.2 ns apart, and after routing the leads
+of the chosen net came out up to 0.13 ns below the estimate, since the
+capture registers spread further. No net of the tree meets the 0.3 ns window
+with room for that error. The next attempt is a delay of half a level for
+the SRAM clock (a buffer or delay cell of its own on the net at 1.765 ns),
+chosen after routing as an ECO, where the leads are known.
 
 The bounded tree is about 0.2 ns later at the slow corner, and setup at the
 slow corner fell from +0.807 to +0.670 ns, still above the +0.571 ns of the
