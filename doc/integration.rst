@@ -30,7 +30,8 @@ the routed DEF. Nothing built there is committed.
    * - ``benitoite_edt.gds``
      - Layout with the kit's cells and SRAMs merged in.
    * - ``benitoite_edt.lef``
-     - Abstract: outline, pins with antenna data, obstructions.
+     - Abstract: outline, signal pins with antenna data, supply pins,
+       obstructions.
    * - ``benitoite_edt.v``
      - Routed netlist without supply pins. Fill and antenna cells are left
        out.
@@ -48,7 +49,9 @@ the routed DEF. Nothing built there is committed.
 The check holds the LEF size to the DEF die area, the LEF pins to the DEF
 pins (name, direction, layer, shape and edge), the Liberty pins of every
 corner and the SPEF ports to the netlist ports (direction and bus width), and
-the Liberty clock pins to the clock ports of the constraints.
+the Liberty clock pins to the clock ports of the constraints. It also holds
+the supply pins to the routed grid and to the feed points, as described under
+Supply and Feed points.
 
 
 Placement
@@ -97,13 +100,14 @@ those on the west edge on Metal3.
 Keep-outs
 ---------
 
-The abstract obstructs Metal1 to TopMetal2 over the whole outline. The block
-uses Metal1 to Metal5 for signals, Metal5 straps over the SRAM rows and
-TopMetal1 and TopMetal2 for its grid, so the SoC must route nothing across
-it. The only SoC metal allowed over the outline is the join to the supply
-straps described under Supply. Nothing is needed outside the outline for the
-block's sake, but SoC cells and wires must leave the pins of each edge
-reachable on their layers.
+The abstract obstructs Metal1 to TopMetal1 over the whole outline, and
+TopMetal2 everywhere but along the supply straps. The block uses Metal1 to
+Metal5 for signals, Metal5 straps over the SRAM rows and TopMetal1 and
+TopMetal2 for its grid, so the SoC must route nothing across it. The only SoC
+metal allowed over the outline is the join to the supply straps described
+under Supply. Nothing is needed outside the outline for the block's sake, but
+SoC cells and wires must leave the pins of each edge reachable on their
+layers.
 
 
 Clocks
@@ -225,27 +229,71 @@ Supply
 
 ``VDD`` and ``VSS`` are pins on TopMetal2, the kit's top metal. Each is 16
 horizontal straps, 2.2 um wide at a pitch of 75.6 um, that run from
-x = 10.08 um to x = 4875.84 um. The ``VDD`` straps are centered at
-y = 62.74 + 75.6k um and the ``VSS`` straps at y = 24.94 + 75.6k um, for
-k = 0 to 15. The SRAM array supply ``VDDARRAY!`` is joined to ``VDD`` inside
-the block. Nothing lies above TopMetal2, so the SoC grid joins the straps on
-TopMetal2 itself.
-
-The block's IR drop was measured with current fed at 32 points on each net.
-These lie on every fourth strap, 600 um apart along it. The SoC grid must
-feed each of them, or the block's drop is higher than the figure below.
+x = 10.08 um to x = 4875.84 um. The SRAM array supply ``VDDARRAY!`` is joined
+to ``VDD`` inside the block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 30 54
+   :widths: 12 14 14 14 46
+
+   * - Pin
+     - Direction
+     - Use
+     - Layer
+     - Strap centers, k = 0 to 15
+   * - ``VDD``
+     - inout
+     - power
+     - TopMetal2
+     - y = 62.74 + 75.6k um
+   * - ``VSS``
+     - inout
+     - ground
+     - TopMetal2
+     - y = 24.94 + 75.6k um
+
+In the abstract every strap is a port shape of its pin. The TopMetal2
+obstruction leaves a band open along each strap, from 5 um below it to 5 um
+above it, across the full width of the block. The 5 um is the spacing that
+the kit asks on TopMetal2 beside a shape wider than 5 um over a parallel run
+of 50 um or more, and the rows of the obstruction are such shapes. The band is
+open at the west and east edges, so SoC metal can be brought onto a strap
+from either side.
+
+Nothing lies above TopMetal2, so the SoC grid joins the straps on TopMetal2
+itself, with wires laid along them. Such a wire should be no wider than the
+strap (2.2 um), to keep 5 um from the obstruction. No other wire fits into
+the band beside a strap.
+
+``make handoff`` checks that each supply pin has the right use, that its
+shapes are exactly the TopMetal2 straps of its net in the routed DEF, that no
+shape lies under an obstruction and that TopMetal2 is open nowhere else.
+
+
+Feed points
+-----------
+
+The block's IR drop was measured with current fed at 32 points on each net,
+the sources listed in the block's sign-off configuration. They lie on every
+fourth strap of each net (k = 1, 5, 9 and 13), 600 um apart along it. The SoC
+grid must join each net at every one of these points, or the block's drop is
+higher than the figure below. ``make handoff`` checks that every feed point
+lies on a supply pin shape of its net in the abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 30 44
 
    * - Net
+     - Layer
      - x of the feed points
      - y of the feed points
    * - ``VDD``
+     - TopMetal2
      - 300 to 4500 um, every 600 um
      - 138.34, 440.74, 743.14 and 1045.54 um
    * - ``VSS``
+     - TopMetal2
      - 300 to 4500 um, every 600 um
      - 100.54, 402.94, 705.34 and 1007.74 um
 
@@ -375,7 +423,3 @@ Open items
        budget of 0.125 ns, and one bank SRAM is clocked 0.22 to 0.34 ns ahead
        of its capture registers against 0.30 to 0.60 ns. Sign-off's timing
        passes with these figures.
-   * - Supply join
-     - The abstract's TopMetal2 obstruction covers the supply straps too. The
-       SoC grid tool must be allowed to join ``VDD`` and ``VSS`` there, and
-       the feed points must be confirmed against the SoC grid.

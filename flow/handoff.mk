@@ -2,8 +2,14 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_BASE := $(HANDOFF_DIR)/$(DESIGN_TOP)
 HANDOFF_SDC := $(HANDOFF_BASE)_model.sdc
+HANDOFF_BLOCKED_LEF := $(HANDOFF_LOGS)/$(DESIGN_TOP)_blocked.lef
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-export HANDOFF_DIR HANDOFF_SDC
+export HANDOFF_DIR HANDOFF_SDC HANDOFF_BLOCKED_LEF
+
+# The abstract's TopMetal2 obstruction keeps this far from each supply strap. The kit asks
+# 5 um between TopMetal2 shapes where one is over 5 um wide and they run 50 um side by side,
+# as the obstruction and a wire on a strap do, and no other wire fits into the gap.
+STRAP_CLEARANCE := 5.0
 
 # The kit's extraction rules hold one nominal model, extracted as the typical corner. The
 # slow and fast parasitics scale its capacitance by the spread that sign-off puts on it.
@@ -23,7 +29,7 @@ endef
 .NOTPARALLEL: handoff
 handoff: $(HANDOFF_VIEWS) scripts/check_handoff.py
 	$(PYTHON) scripts/check_handoff.py --dir $(HANDOFF_DIR) --top $(DESIGN_TOP) --def $(FLOW_DIR)/final.def \
-		--corners $(HANDOFF_CORNERS)
+		--corners $(HANDOFF_CORNERS) --clearance $(STRAP_CLEARANCE) --feeds signoff/$(DESIGN_TOP).toml
 
 $(HANDOFF_BASE).gds: $(FLOW_DIR)/final.gds
 	@mkdir -p $(HANDOFF_DIR)
@@ -31,8 +37,10 @@ $(HANDOFF_BASE).gds: $(FLOW_DIR)/final.gds
 
 # abstract, netlists and nominal parasitics
 $(addprefix $(HANDOFF_BASE),.lef .v _pg.v _typ_1p20V_25C.spef) &: $(FLOW_DIR)/final.odb \
-		flow/scripts/handoff_views.tcl $(TECH_DIR)/tech.tcl
+		flow/scripts/handoff_views.tcl flow/scripts/abstract_supply.py $(TECH_DIR)/tech.tcl
 	$(call handoff_session,views,views)
+	$(PYTHON) flow/scripts/abstract_supply.py --lef $(HANDOFF_BLOCKED_LEF) --clearance $(STRAP_CLEARANCE) \
+		--out $(HANDOFF_BASE).lef
 
 $(HANDOFF_BASE)_slow_1p08V_125C.spef $(HANDOFF_BASE)_fast_1p32V_m40C.spef: \
 		$(HANDOFF_BASE)_%.spef: $(HANDOFF_BASE)_typ_1p20V_25C.spef

@@ -6,12 +6,14 @@ import mmap
 import re
 import struct
 import sys
+import tomllib
 from pathlib import Path
 
 # pin plan of the floorplan, first match wins
 PIN_EDGES = [("upd_*", "north"), ("pl_*", "south"), ("clk", "south"), ("*", "west")]
 SUPPLY_LAYER = "TopMetal2"
-BLOCKED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
+BLOCKED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 SDC_COMMANDS = {
     "current_design", "create_clock", "create_generated_clock", "set_clock_uncertainty",
     "set_propagated_clock", "set_input_delay", "set_output_delay", "set_case_analysis",
@@ -329,6 +331,86 @@ def read_def(path):
     return die, pins
 
 
+def segment(wire, first, second, layer, net):
+    name, width = wire
+    if name != layer:
+        return []
+    (x1, y1, end1), (x2, y2, end2) = sorted([first, second])
+    half = width // 2
+    if y1 == y2:
+        return [(x1 - end1, y1 - half, x2 + end2, y1 + half)]
+    if x1 == x2:
+        return [(x1 - half, y1 - end1, x1 + half, y2 + end2)]
+    raise Mismatch(f"diagonal {name} wire of {net}")
+
+
+def read_straps(path, layer):
+    units = None
+    tokens = []
+    with open(path) as layout:
+        for line in layout:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("SPECIALNETS"):
+                break
+        else:
+            raise Mismatch(f"{path}: no SPECIALNETS section")
+        for line in layout:
+            if line.startswith("END SPECIALNETS"):
+                break
+            tokens.extend(line.split())
+    if units is None:
+        raise Mismatch(f"{path}: no UNITS")
+
+    # Special wires end flush with their points unless a point gives an extension.
+    straps = {}
+    net = None
+    wire = None
+    points = []
+    position = 0
+    while position < len(tokens):
+        token = tokens[position]
+        following = tokens[position + 1] if position + 1 < len(tokens) else ""
+        if token == "-" and net is None:
+            net = following
+            straps.setdefault(net, [])
+            position += 2
+            continue
+        if token in (";", "NEW") or (token == "+" and following in ("ROUTED", "FIXED", "COVER", "SHIELD")):
+            for first, second in zip(points, points[1:]):
+                straps[net].extend(segment(wire, first, second, layer, net))
+            wire = None
+            points = []
+            if token == ";":
+                net = None
+                position += 1
+            elif token == "NEW":
+                wire = (following, int(tokens[position + 2]))
+                position += 3
+            else:
+                start = position + (3 if following == "SHIELD" else 2)
+                wire = (tokens[start], int(tokens[start + 1]))
+                position = start + 2
+            continue
+        if token == "+" and following == "RECT" and net is not None:
+            numbers = [int(value) for value in tokens[position + 3:position + 11] if value not in ("(", ")")]
+            if tokens[position + 2] == layer:
+                straps[net].append(normalized(tuple(numbers)))
+            position += 11
+            continue
+        if token == "(" and wire is not None:
+            values = tokens[position + 1:tokens.index(")", position)]
+            last = points[-1] if points else None
+            x = last[0] if values[0] == "*" else int(values[0])
+            y = last[1] if values[1] == "*" else int(values[1])
+            points.append((x, y, int(values[2]) if len(values) > 2 else 0))
+            position += len(values) + 2
+            continue
+        position += 1
+    scale = 1000 / units
+    return {net: [tuple(round(value * scale) for value in box) for box in boxes] for net, boxes in straps.items()}
+
+
 def edge_of(box, die):
     x1, y1, x2, y2 = box
     edges = []
@@ -455,12 +537,92 @@ def compare_ports(what, found, wanted, problems):
             problems.append(f"{what}: {name} is {found[name]}, netlist {wanted[name]}")
 
 
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def contains(outer, inner):
+    return outer[0] <= inner[0] and outer[1] <= inner[1] and inner[2] <= outer[2] and inner[3] <= outer[3]
+
+
+def text_of(box):
+    return "(" + " ".join(f"{value / 1000:g}" for value in box) + ")"
+
+
+def report(problems, found, what):
+    if found:
+        more = f" and {len(found) - 1} more" if len(found) > 1 else ""
+        problems.append(f"{what}: {found[0]}{more}")
+
+
+def read_feeds(path):
+    sources = tomllib.loads(Path(path).read_text()).get("power", {}).get("sources")
+    if not sources:
+        raise Mismatch(f"{path}: no [power] sources")
+    return {net: [(layer, round(x * 1000), round(y * 1000)) for layer, x, y in points]
+            for net, points in sources.items()}
+
+
+def check_supplies(pins, shapes, obstructions, straps, die, clearance, problems):
+    blocked = obstructions.get(SUPPLY_LAYER, [])
+    offered = []
+    for name, use in SUPPLIES.items():
+        if name not in pins:
+            problems.append(f"lef: supply pin {name} is missing")
+            continue
+        if (pins[name]["direction"], pins[name]["use"]) != ("INOUT", use):
+            problems.append(f"lef: supply pin {name} is {pins[name]['direction']} {pins[name]['use']}, "
+                            f"expected INOUT {use}")
+        layers = sorted({layer for layer, _ in shapes[name]} - {SUPPLY_LAYER})
+        if layers:
+            problems.append(f"lef: supply pin {name} has shapes on {', '.join(layers)}, expected {SUPPLY_LAYER} only")
+        boxes = [box for layer, box in shapes[name] if layer == SUPPLY_LAYER]
+        rails = straps.get(name, [])
+        if not boxes:
+            problems.append(f"lef: supply pin {name} has no {SUPPLY_LAYER} shape")
+        if not rails:
+            problems.append(f"def: {name} has no {SUPPLY_LAYER} strap")
+        offered += boxes
+        report(problems, [text_of(box) for box in boxes if not any(contains(rail, box) for rail in rails)],
+               f"lef: {name} shapes off its {SUPPLY_LAYER} straps")
+        report(problems, [text_of(rail) for rail in rails if not any(contains(box, rail) for box in boxes)],
+               f"lef: {SUPPLY_LAYER} straps of {name} not offered as pin shapes")
+        report(problems, [f"{text_of(box)} under {text_of(cover)}" for box in boxes for cover in blocked
+                          if overlaps(box, cover)],
+               f"lef: {name} shapes under the {SUPPLY_LAYER} obstruction")
+
+    # TopMetal2 may be open only along the straps
+    xs = sorted({die[0], die[2]} | {min(max(value, die[0]), die[2]) for box in blocked for value in (box[0], box[2])})
+    ys = sorted({die[1], die[3]} | {min(max(value, die[1]), die[3]) for box in blocked for value in (box[1], box[3])})
+    open_cells = []
+    for x1, x2 in zip(xs, xs[1:]):
+        for y1, y2 in zip(ys, ys[1:]):
+            cell = (x1, y1, x2, y2)
+            if any(contains(box, cell) for box in blocked):
+                continue
+            if not any(box[1] - clearance <= y1 and y2 <= box[3] + clearance for box in offered):
+                open_cells.append(text_of(cell))
+    report(problems, open_cells, f"lef: {SUPPLY_LAYER} open away from the supply straps")
+
+
+def check_feeds(feeds, shapes, problems):
+    for net, points in feeds.items():
+        boxes = shapes.get(net, [])
+        report(problems, [f"({x / 1000:g} {y / 1000:g}) on {layer}" for layer, x, y in points
+                          if not any(name == layer and box[0] <= x <= box[2] and box[1] <= y <= box[3]
+                                     for name, box in boxes)],
+               f"lef: feed points of {net} on no pin shape of {net}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True, help="folder of the hand-off views")
     parser.add_argument("--top", required=True)
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the block")
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--clearance", type=float, required=True,
+                        help="um that the obstruction may leave open beside each supply strap")
+    parser.add_argument("--feeds", required=True, help="sign-off configuration with the IR feed points")
     args = parser.parse_args()
 
     folder = Path(args.dir)
@@ -494,6 +656,8 @@ def main():
     power_netlist = step("power netlist", netlist_ports, views["power netlist"], args.top)
     lef = step("lef", read_lef, views["lef"], args.top)
     layout = step("def", read_def, views["def"])
+    straps = step("def", read_straps, views["def"], SUPPLY_LAYER)
+    feeds = step("feeds", read_feeds, args.feeds)
     sdc = step("sdc", read_sdc, views["sdc"])
     gds = step("gds", gds_top_cells, views["gds"])
     libraries = {corner: step(f"liberty {corner}", read_liberty, views[f"liberty {corner}"], args.top)
@@ -542,9 +706,6 @@ def main():
                 problems.append(f"lef: pin {name} shapes {sorted(shifted[name])} "
                                 f"differ from the DEF's {sorted(def_pin['shapes'])}")
             if lef_pin["use"] in ("POWER", "GROUND"):
-                layers = {layer for layer, _ in shifted[name]}
-                if layers != {SUPPLY_LAYER}:
-                    problems.append(f"lef: supply pin {name} on {sorted(layers)}, expected {SUPPLY_LAYER}")
                 continue
             if not shifted[name]:
                 problems.append(f"lef: pin {name} has no shape")
@@ -557,6 +718,12 @@ def main():
         for layer in BLOCKED_LAYERS:
             if full not in obstructions.get(layer, []):
                 problems.append(f"lef: {layer} is not obstructed over the whole outline")
+        blocked = {layer: [(box[0] + die[0], box[1] + die[1], box[2] + die[0], box[3] + die[1]) for box in boxes]
+                   for layer, boxes in obstructions.items()}
+        if straps is not None:
+            check_supplies(lef_pins, shifted, blocked, straps, die, round(args.clearance * 1000), problems)
+        if feeds is not None:
+            check_feeds(feeds, shifted, problems)
         if netlist is not None:
             signal_pins = {name for name, pin in lef_pins.items() if pin["use"] not in ("POWER", "GROUND")}
             if signal_pins != set(port_bits):
@@ -618,6 +785,9 @@ def main():
     corners = ", ".join(f"{corner} C_UNIT {spefs[corner][0]['C_UNIT']}" for corner in args.corners)
     print(f"check_handoff: {len(views)} views parsed, {len(port_bits)} port bits, {len(lef[1])} LEF pins, "
           f"clock pins {', '.join(sorted(clock_ports))}; {corners}")
+    supplies = ", ".join(f"{name} {len(straps[name])} straps" for name in SUPPLIES)
+    print(f"check_handoff: supply pins on {SUPPLY_LAYER}: {supplies}, all offered, "
+          f"{sum(len(points) for points in feeds.values())} feed points on them")
     print("check_handoff: PASS")
     return 0
 

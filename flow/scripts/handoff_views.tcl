@@ -6,8 +6,9 @@ read_db $::env(FLOW_DIR)/final.odb
 
 # abstract
 # The plain abstract leaves gaps between merged shapes on Metal1 to Metal5, so the
-# whole outline is blocked on every layer that the block uses.
-write_abstract_lef -bloat_occupied_layers $out/$top.lef
+# whole outline is blocked on every layer that the block uses. The supply straps are
+# opened on TopMetal2 afterwards, by abstract_supply.py.
+write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_BLOCKED_LEF)
 
 # netlists
 set physical {}
