@@ -366,6 +366,213 @@ wires cannot see. At placement the largest is on
 ``gen_lane[1].u_lane.select_near[60]`` (first layout).
 
 
+Cell library versions
+---------------------
+
+The flow's stages time the standard cells with the kit's own Liberty, which
+the technology set-up takes from the installed kit (``libs_slow`` and
+``libs_fast``). The sign-off command times them with the reference flow
+platform's copy, which is an older revision, as its timing script for each
+corner names. Both read the same SRAM views. The sign-off's 512x64 view is
+its own copy of the platform's file, in which the ``max_capacitance`` of one
+pin, written there as a string, is rewritten as a number. The copy is then
+the kit's file byte for byte. The 512x32 view is the kit's file in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - View
+     - Flow
+     - Sign-off
+     - Timing content
+   * - cell library, slow and fast
+     - kit, revision 0.1.4 (4 Nov 2025)
+     - platform, revision 0.1.3 (13 Jun 2025)
+     - differs
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - kit, revision 1.0.4
+     - sign-off's copy of the platform's file
+     - the same file
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - kit, revision 1.0.0
+     - kit, revision 1.0.0
+     - the same file
+
+The two cell libraries hold the same 84 cells with the same timing arcs.
+Their delay tables differ by at most 4.2 ps at the slow corner and 1.5 ps
+at the fast corner, and their slew tables by at most 14.7 and 6.6 ps, in six
+cells that the block uses and four flops that it does not. Their check
+tables change only in those flops. The change that matters is the input
+capacitance. Each input pin has a capacitance range for each edge, and the
+timer loads a net with the top of the range on late paths and with the
+bottom on early ones. In revision 0.1.3 both ends of every range are the
+same value. Revision 0.1.4 widens 392 of the 412 ranges, in 75 of the 84
+cells. On the 55 cells with inputs that the block uses (the antenna diode
+aside), the highest end of a cell's ranges lies 5% to 65% above the edge's
+value, with a median of 13% at the slow corner and 17% at the fast corner,
+and the lowest end lies 5% to 41% below it (medians 13% and 15%). The
+headers carry no notes beyond revision and date, and the library's release
+notes (Changes for Release, Rev0.1.4) say only that the Liberty models were
+characterized again.
+
+The ranges alone account for the difference. With both ends of every range
+set to the edge's value, in copies of the kit's two files given to
+``liberty`` through a ``tech.tcl`` of their own (``--tech``), all 34,646
+endpoints of either check timed within 0.6 ps of the sign-off's views.
+
+The kit's views are pessimistic at every endpoint, for setup and for hold.
+This was measured on 2026-12-23 on the release layout (commit ``2f693ca``,
+routed ``final.odb`` of 02:32), against the SPEFs and timing scripts of the
+sign-off run of 02:36 on commit ``934e26d``. The table gives the slack with
+the kit's views less the slack with the sign-off's views, in ns, so a
+negative figure is slack that the kit's views take away. The worst
+endpoints are the 200 with the least slack under the sign-off's views, and
+the most changed are the 200 whose slack falls most.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - Setup, worst
+     - Setup, most changed
+     - Hold, worst
+     - Hold, most changed
+   * - worst slack, sign-off's views
+     - +0.670
+     - +1.327
+     - +0.048
+     - +0.159
+   * - worst slack, kit's views
+     - +0.637
+     - +1.033
+     - +0.033
+     - +0.122
+   * - change, least
+     - -0.004
+     - -0.279
+     - -0.006
+     - -0.037
+   * - change, 90th percentile
+     - -0.006
+     - -0.280
+     - -0.007
+     - -0.038
+   * - change, median
+     - -0.013
+     - -0.293
+     - -0.014
+     - -0.041
+   * - change, mean
+     - -0.016
+     - -0.293
+     - -0.017
+     - -0.044
+   * - change, 10th percentile
+     - -0.033
+     - -0.304
+     - -0.027
+     - -0.053
+   * - change, most
+     - -0.034
+     - -0.331
+     - -0.033
+     - -0.082
+   * - endpoints that lose slack
+     - 200
+     - 200
+     - 200
+     - 200
+   * - the same path under both
+     - 200
+     - 184
+     - 191
+     - 173
+
+Over all 34,646 endpoints, setup slack falls by 0.001 to 0.331 ns (mean
+0.079) and hold slack by 0.001 to 0.082 ns (mean 0.008). No endpoint gains.
+192 of the 200 worst setup endpoints and 172 of the 200 worst hold endpoints
+are the same under both views.
+
+The 200 worst setup endpoints are all SRAM reads, with the macro's data
+output wired straight to a read data register. Their loss is in the clock
+tree. The launch clock arrives 16 ps later and the capture clock 22 ps
+earlier on average, because each buffer of the tree drives the top of its
+loads' ranges on the late path (0.4 to 0.9 ps more on ``sg13g2_buf_16`` and
+``sg13g2_buf_8``) and the bottom on the early one. The reconvergence credit
+gives 24 ps of that back where the two branches share the upper levels. The
+macro's clock to output is 1 ps slower and the setup time 0.5 ps longer.
+
+The 200 setup endpoints that change most are register paths through long
+chains of small logic cells. There each ``sg13g2_a21oi_1``,
+``sg13g2_o21ai_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
+``sg13g2_a22oi_1`` and ``sg13g2_inv_1`` is 7 to 10 ps slower on average (up
+to 45 ps), and the data path cells make 0.269 of the 0.293 ns mean loss.
+
+The 200 worst hold endpoints are register writes into the SRAMs (138, mean
+-0.012 ns), register paths (53, mean -0.026) and output ports (9, mean
+-0.024). Here too the clock tree makes most of the loss. The launch clock
+arrives 16 ps earlier and the capture clock 12 ps later, and the credit
+gives 15 ps back. The flops' clock to output is 2 ps faster, and the data
+path cells and the hold times change by 1 ps or less on average. Among the
+200 hold endpoints that change most, delay cells
+(``sg13g2_dlygate4sd3_1``, 10 ps a cell) and inverters add to it.
+
+Each check runs in a session of its own for each set of views, with the
+sign-off's SPEF of its corner, ``constraints/func.sdc`` with its 5% derates,
+propagated clocks, on-chip variation and the recovery, removal and gating
+checks, as the sign-off's timing script sets them. At the register endpoints
+of the worst sets, the session with the sign-off's views reproduces the
+sign-off timer within 3.5 ps for setup and 0.7 ps for hold (means 0.6 and
+0.1 ps). At ports the two differ by up to 83 ps at hold, because a port's
+budget is measured from the reference register that the constraints pick
+at the clock's mean arrival, and each timer picks its own. For ``clk`` the
+sign-off picked ``u_regs.cycle_snapshot[24]``, the layout tool
+``u_bank_xbar.bank_data[326]`` with the sign-off's views and
+``u_queue.gen_bank[3].u_bank.free[40]`` with the kit's. On the long paths of
+the most changed sets the two timers differ by up to 40 ps for setup and
+20 ps for hold (means 0.6 and 2.1 ps).
+
+The flow should go on timing with the kit's revision 0.1.4. The difference
+comes from the capacitance ranges alone, which are the kit's own
+characterization of the load that an input presents, and which make every
+endpoint harder for setup and for hold. Taking the platform's copy instead
+would drop them, and so loosen the kit, which the set-up may not do. The
+sign-off's choice of views is the command's own. The flow's reports
+therefore show up to 0.331 ns less setup slack and 0.082 ns less hold slack
+than sign-off, and the stage margins err on the safe side. The correlation
+sessions above keep the sign-off's views, since they measure against it.
+Every input edge of the kit's views encloses the capacitance of the
+platform's copy, except the rising ``RESET_B`` of ``sg13g2_sdfrbp_1`` and
+``sg13g2_sdfrbp_2``, where the kit gives one value that lies 4.2% below the
+copy (slow) and 0.8% and 5.7% above it (slow and fast). The block uses
+neither cell.
+
+.. code-block:: sh
+
+   python3 scripts/correlate.py liberty    # PNR_RUN from tools/tools.mk
+
+``liberty`` reads each corner's libraries and SPEF from the sign-off's timing
+script and the flow's libraries from the set-up's ``tech.tcl``, runs the four
+sessions, and then reports the paths to the chosen endpoints in four more.
+The run takes about 30 s. It writes ``liberty.rst`` and, among others,
+``endpoints.csv`` (every chosen endpoint with its slack, arrival and the
+parts of its change), ``cells.csv`` (the change of each arc by cell) and
+``libraries.csv`` (the two cell libraries compared cell by cell) into
+``build/liberty_compare``. It fails when a file is missing, when a line of a
+session's output, of the sign-off's results or of a Liberty file cannot be
+read, when the parts of a path do not add up to its arrival and required
+times, when a chosen endpoint has no path, and when the session with the
+sign-off's views misses the sign-off timer at registers by more than 5 ps on
+average on a set or 10 ps at one of the worst. It was seen to fail on three
+bad inputs. With the scan shift constraints, the 200 worst setup endpoints
+held no register to compare. With the typical SPEF in place of the slow one,
+the most changed setup endpoints were 0.119 ns off the sign-off timer on
+average, although the worst stayed within 9.8 ps. With the fast corner's
+timing script missing, it stopped at once.
+
+
 Limits of the measurement
 -------------------------
 
@@ -381,11 +588,12 @@ Limits of the measurement
   arrival errors lean positive. Launch and capture move together, so slack
   moves far less.
 - The flow's stages read the kit's newer cell library, while sign-off reads
-  the platform's copy. Timed with the kit's library and the sign-off SPEF,
-  the 200 endpoints lose 0.008 to 0.298 ns (mean 0.063), and the worst slack
-  is +0.312 ns rather than +0.571 ns. The drops above use the sign-off's
-  library throughout, so a stage's own report shows less slack than these
-  sessions, and the margins err on the safe side.
+  the platform's copy (section Cell library versions). On the first layout,
+  timed with the kit's library and the sign-off SPEF, the 200 endpoints lose
+  0.008 to 0.298 ns (mean 0.063), and the worst slack is +0.312 ns rather
+  than +0.571 ns. The drops above use the sign-off's library throughout, so
+  a stage's own report shows less slack than these sessions, and the margins
+  err on the safe side.
 - The synthesis drop is measured on the netlist with no wires, not on the
   synthesis tool's own estimate of the layout.
 - Only setup at the slow corner is correlated. Hold, the fast corner and the
