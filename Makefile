@@ -104,21 +104,30 @@ FORCE:
 
 # clock tree, routing and final views
 export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_MAX_SKEW SRAM_CLOCK_LEAD SRAM_CLOCK_LEAD_TOLERANCE HOLD_MARGIN ANTENNA_MARGIN RCX_RULES
+export ECO_ROUNDS ECO_CLOCK_GUARD ECO_LEAF_RADIUS ECO_TAP_SHIFT ECO_HOLD_MARGIN
 
 $(eval $(call stage_hash,clock_tree,$(FLOW_DIR)/6_place.odb $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON),CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_MAX_SKEW SRAM_CLOCK_LEAD SRAM_CLOCK_LEAD_TOLERANCE SETUP_MARGIN_CTS HOLD_MARGIN LAYER_ADJUSTMENTS))
 $(eval $(call stage_hash,global_route,$(FLOW_DIR)/7_cts.odb $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON),LAYER_ADJUSTMENTS SETUP_MARGIN_GLOBAL_ROUTE HOLD_MARGIN ANTENNA_MARGIN))
 $(eval $(call stage_hash,detail_route,$(FLOW_DIR)/8_global_route.odb $(FLOW_SCRIPTS)/detail_route.tcl $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON),LAYER_ADJUSTMENTS SLEW_MARGIN CAP_MARGIN RCX_RULES ANTENNA_MARGIN))
-$(eval $(call stage_hash,final,$(FLOW_DIR)/9_route.odb $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON),RCX_RULES))
+$(eval $(call stage_hash,eco,$(FLOW_DIR)/9_route.odb $(FLOW_DIR)/clock_budgets.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON),LAYER_ADJUSTMENTS RCX_RULES ANTENNA_MARGIN SLEW_MARGIN CAP_MARGIN ECO_ROUNDS ECO_CLOCK_GUARD ECO_LEAF_RADIUS ECO_TAP_SHIFT ECO_HOLD_MARGIN))
+$(eval $(call stage_hash,final,$(FLOW_DIR)/10_eco.odb $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON),RCX_RULES))
 
 $(eval $(call stage,clock_tree,7_cts))
 $(eval $(call stage,global_route,8_global_route))
 $(eval $(call stage,detail_route,9_route))
+$(eval $(call stage,eco,10_eco))
 $(eval $(call stage,final,final))
 
-.PHONY: cts global-route route final gds picture-final readme-picture congestion-map clock-targets
+# the clock budgets of the plan, for the post-route stage
+$(FLOW_DIR)/clock_budgets.tcl: flow/clock_targets.toml scripts/check_clocks.py
+	@mkdir -p $(FLOW_DIR)
+	$(PYTHON) scripts/check_clocks.py --budgets flow/clock_targets.toml --write-tcl $@
+
+.PHONY: cts global-route route eco final gds picture-final readme-picture congestion-map clock-targets
 cts: $(FLOW_DIR)/7_cts.odb
 global-route: $(FLOW_DIR)/8_global_route.odb
 route: $(FLOW_DIR)/9_route.odb
+eco: $(FLOW_DIR)/10_eco.odb
 final: $(FLOW_DIR)/final.odb
 
 # stream out, cells and macros merged from the kit's layouts

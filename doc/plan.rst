@@ -277,6 +277,62 @@ The registers of an interface are those that capture one of its inputs or
 launch one of its outputs. The clock target check fails on a figure over its
 budget, and on a clock, corner, group or interface that it cannot measure.
 
+Post-route clock changes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree stage sets the SRAM leads and the register groups from
+placement estimates, and the leads after routing differ from them by up to
+0.13 ns, more than half the spacing of the tree's levels. The ``eco`` stage
+after detailed routing therefore measures the routed block and changes only
+what lies outside the budgets above. It reads the routed database, extracts
+it with the flow's own rules, and times it with the flow's libraries at the
+slow corner. Each budget is narrowed for the stage by a guard of 0.02 ns
+(``ECO_CLOCK_GUARD``). On the layout of release 1.0 the flow's timing put
+every lead window and every group spread wider than sign-off's did (bank 1
+last lead 0.613 against 0.591 ns, bank 7 first lead 0.201 against 0.217 ns,
+planner port registers 0.156 against 0.127 ns), so the guard comes on top of
+a view that is already the more pessimistic one.
+
+An SRAM whose capture registers lie outside its lead window gets a clock
+buffer of its own, from the clock tree list. The buffer is fed from a net up
+the macro's branch for an earlier clock, or from its own net for a later
+one, and stands next to the nearest pin of that net, so that the tree above
+sees one more input and a short wire. Each net and buffer is tried in turn.
+The leads it would give are predicted as the extracted leads plus the change
+that placement estimates give with the buffer in place, and the stage takes
+the one whose leads fall inside the window and nearest its middle. A
+candidate that moves the other loads of the net it taps by more than 5 ps
+(``ECO_TAP_SHIFT``) comes after every one that does not.
+
+A register group whose spread exceeds its budget gets a window as wide as
+the budget less the guard, ending at its latest register. A register below
+the window moves to a leaf net of the same gated branch, with room under the
+fanout limit of 8, whose sinks lie around a point within 100 um of it and
+arrive inside the window. Where there is no such leaf, the early registers of
+one leaf get a clock buffer of their own, fed from that leaf. Early
+registers are raised rather than late ones lowered, since a buffer can
+always add delay, while an earlier leaf may not lie near a late register.
+
+Setup or hold slack below zero, or a slew or capacitance limit broken, on
+the extracted wires is repaired in the same stage, setup to zero and hold to
+0.05 ns. It is the stage where the last violations of a later change are
+mended.
+
+Only the new and resized cells are legalized, and every other cell keeps its
+site. The fill is taken out for the legalizer and put back. Every net whose
+pins changed loses its wires and is routed again incrementally, the antenna
+rounds of the routing stage follow, and the block is extracted again. The
+stage runs up to three such rounds and ends at the first that finds nothing
+outside its budget. It writes each change with its predicted figures, and
+the figures of every round, into its reports.
+
+An earlier clock at an SRAM adds to its read path, which sets the clock, and
+takes as much from the paths into its address, data and mask pins, which
+have more than 5 ns of slack. It also adds to the hold slack of those
+inputs, whose hold time is about 1 ns at the slow corner. A later clock does
+the opposite, within the lead window.
+
+
 
 Pipeline and timing budgets
 ---------------------------

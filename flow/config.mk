@@ -73,5 +73,17 @@ HOLD_MARGIN = 0.1
 ANTENNA_MARGIN = 20
 RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
+# post-route clock stage
+# The guard narrows each clock budget of the plan for the stage, to cover the step
+# from the flow's extraction and libraries to sign-off's. Registers may move only to
+# a leaf whose sinks lie around a point within the radius.
+ECO_ROUNDS = 3
+ECO_CLOCK_GUARD = 0.02
+ECO_LEAF_RADIUS = 100
+# A new SRAM clock buffer may move the other loads of the tree net that it taps by this
+# much at most, unless no net up the branch allows it.
+ECO_TAP_SHIFT = 0.005
+ECO_HOLD_MARGIN = 0.05
+
 # stream out
 SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist

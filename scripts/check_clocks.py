@@ -178,6 +178,29 @@ def measure(data, budgets, corner):
     return rows, leads, errors
 
 
+def tcl_word(value):
+    return "{" + str(value) + "}"
+
+
+def write_tcl(budgets, path):
+    """Budgets as Tcl, for the post-route clock stage of the flow."""
+    lines = []
+    for corner, setting in budgets["corner"].items():
+        low, high = setting["sram_lead"]
+        lines.append(f"dict set sram_lead {corner} {{{low} {high}}}")
+    for name, budget in budgets["clock"].items():
+        lines.append(f"dict set skew_groups {tcl_word(name + ' registers')} "
+                     f"{{kind clock clock {name} skew {budget['skew']}}}")
+    for name, budget in budgets["group"].items():
+        lines.append(f"dict set skew_groups {tcl_word(budget['clock'] + ' gated by ' + name)} "
+                     f"{{kind gate gate {tcl_word(name)} clock {budget['clock']} skew {budget['skew']}}}")
+    for name, budget in budgets["interface"].items():
+        ports = " ".join(budget["ports"])
+        lines.append(f"dict set skew_groups {tcl_word(budget['clock'] + ' ' + name + ' port registers')} "
+                     f"{{kind interface ports {tcl_word(ports)} clock {budget['clock']} skew {budget['skew']}}}")
+    Path(path).write_text("set sram_lead [dict create]\nset skew_groups [dict create]\n" + "\n".join(lines) + "\n")
+
+
 def number(value, width=8):
     return f"{value:{width}.3f}" if value is not None else " " * (width - 1) + "-"
 
@@ -192,6 +215,7 @@ def main():
     parser.add_argument("--tool", default=os.environ.get("PNR_RUN"),
                         help="command that runs a Tcl script in the layout tool (default: $PNR_RUN)")
     parser.add_argument("--out", default="build/clock_targets")
+    parser.add_argument("--write-tcl", metavar="FILE", help="only write the budgets as Tcl into FILE")
     args = parser.parse_args()
 
     errors = []
@@ -204,6 +228,13 @@ def main():
     except (OSError, tomllib.TOMLDecodeError, Missing) as error:
         print(f"check_clocks: FAIL: {error}")
         return 1
+    if args.write_tcl:
+        try:
+            write_tcl(budgets, args.write_tcl)
+        except (KeyError, TypeError, ValueError) as error:
+            print(f"check_clocks: FAIL: {args.budgets} is incomplete: {error!r}")
+            return 1
+        return 0
     if not args.tool:
         print("check_clocks: FAIL: no tool command, give --tool or set PNR_RUN")
         return 1

@@ -41,22 +41,26 @@ def unrouted_nets(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--log", required=True)
+    parser.add_argument("--log", required=True, action="append",
+                        help="router log, once for each stage that routes, in flow order; the first must hold a count")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
-    try:
-        text = open(args.log).read()
-    except OSError as error:
-        print(f"check_route: FAIL: {error}")
-        return 1
-
-    counts = re.findall(r"Number of violations = (\d+)", text)
-    if not counts:
-        print(f"check_route: FAIL: {args.log} has no violation count")
-        return 1
-    violations = int(counts[-1])
+    # a later stage that routes nothing leaves the count of the one before it
+    violations = None
+    for number, log in enumerate(args.log):
+        try:
+            text = open(log).read()
+        except OSError as error:
+            print(f"check_route: FAIL: {error}")
+            return 1
+        counts = re.findall(r"Number of violations = (\d+)", text)
+        if not counts and number == 0:
+            print(f"check_route: FAIL: {log} has no violation count")
+            return 1
+        if counts:
+            violations = int(counts[-1])
     try:
         opens, nets = unrouted_nets(args.def_file)
     except (OSError, ValueError) as error:

@@ -60,7 +60,8 @@ signoff_step early signoff/benitoite_edt.toml --early build/flow/6_place.def --o
 step floorplan make check-floorplan
 step placed_slack python3 scripts/check_slack.py build/flow/reports/place_slack.txt --stage placed --no-hold
 step routed_slack python3 scripts/check_slack.py build/flow/reports/final_slack.txt --stage routed
-step routed_drc python3 scripts/check_route.py --log build/flow/logs/detail_route.log --def build/flow/final.def
+step routed_drc python3 scripts/check_route.py --log build/flow/logs/detail_route.log --log build/flow/logs/eco.log \
+  --def build/flow/final.def
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"

@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set input $::env(FLOW_DIR)/9_route.odb
+set input $::env(FLOW_DIR)/10_eco.odb
 source $::env(FLOW_SCRIPTS)/open.tcl
 source $::env(FLOW_SCRIPTS)/reports.tcl
 set_propagated_clock [all_clocks]
