@@ -153,11 +153,11 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/scripts/picture.tcl
 include tools/equivalence.mk
 include tools/checks.mk
 
-# the small picture of the routed block that the README shows, with the wiring hidden and
-# the pin windows marked
-readme-picture: $(FLOW_DIR)/final.odb flow/scripts/picture_readme.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/final.def IMAGE=doc/layout.png IMAGE_WIDTH=800 \
-		openroad -no_init -no_splash -exit flow/scripts/picture_readme.tcl > $(LOG_DIR)/picture_readme.log 2>&1
+# the small picture of the routed block that the README shows, with the cells shaded by
+# density, the spare cells and the pin windows marked
+readme-picture: $(FLOW_DIR)/final.odb flow/scripts/picture_readme.py flow/scripts/congestion_map.py
+	$(PYTHON) flow/scripts/picture_readme.py --def $(FLOW_DIR)/final.def --lef $(KIT_LEFS) \
+		--width 800 --out doc/layout.png
 
 # global-route overflow over the floorplan
 congestion-map: $(FLOW_DIR)/8_global_route.odb flow/scripts/congestion_map.py
