@@ -24,6 +24,7 @@ export DIE_WIDTH DIE_HEIGHT CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MAX_DIE_AR
 export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
 export RAIL_WIDTH TM1_WIDTH TM1_PITCH TM1_OFFSET TM2_WIDTH TM2_PITCH TM2_OFFSET M5_WIDTH M5_PITCH M5_OFFSET
 export PLACE_DENSITY PLACE_SEED LAYER_ADJUSTMENTS SCAN_CHAINS SCAN_NOT_LAST
+export SPARE_MIX SPARE_PITCH SPARE_REGIONS SPARE_REGION_QUANTILE
 export SLEW_MARGIN CAP_MARGIN SETUP_MARGIN_PLACE SETUP_MARGIN_CTS SETUP_MARGIN_GLOBAL_ROUTE
 
 TECH_FILES := $(addprefix $(TECH_DIR)/,tech.tcl tech.mk tracks.tcl rc.tcl)
@@ -52,7 +53,8 @@ $(eval $(call stage_hash,scan_swap,$(FLOW_DIR)/1_floorplan.odb $(FLOW_SCRIPTS)/s
 $(eval $(call stage_hash,grid,$(FLOW_DIR)/2_scan_swap.odb $(FLOW_SCRIPTS)/grid.tcl $(STAGE_COMMON),RAIL_WIDTH TM1_WIDTH TM1_PITCH TM1_OFFSET TM2_WIDTH TM2_PITCH TM2_OFFSET M5_WIDTH M5_PITCH M5_OFFSET MACRO_HALO))
 $(eval $(call stage_hash,global_place,$(FLOW_DIR)/3_grid.odb $(FLOW_SCRIPTS)/global_place.tcl $(STAGE_COMMON),PLACE_DENSITY PLACE_SEED LAYER_ADJUSTMENTS MACRO_HALO))
 $(eval $(call stage_hash,scan_stitch,$(FLOW_DIR)/4_global_place.odb $(FLOW_SCRIPTS)/scan_stitch.tcl $(STAGE_COMMON),SCAN_CHAINS SCAN_NOT_LAST))
-$(eval $(call stage_hash,detail_place,$(FLOW_DIR)/5_scan_stitch.odb $(FLOW_SCRIPTS)/detail_place.tcl $(STAGE_COMMON),SLEW_MARGIN CAP_MARGIN SETUP_MARGIN_PLACE LAYER_ADJUSTMENTS))
+$(eval $(call stage_hash,spare_cells,$(FLOW_DIR)/5_scan_stitch.odb $(FLOW_SCRIPTS)/spare_cells.tcl $(STAGE_COMMON),SPARE_MIX SPARE_PITCH SPARE_REGIONS SPARE_REGION_QUANTILE MACRO_HALO))
+$(eval $(call stage_hash,detail_place,$(FLOW_DIR)/5_spare_cells.odb $(FLOW_SCRIPTS)/detail_place.tcl $(STAGE_COMMON),SLEW_MARGIN CAP_MARGIN SETUP_MARGIN_PLACE LAYER_ADJUSTMENTS))
 
 # synthesis
 synth: $(NETLIST)
@@ -74,6 +76,7 @@ $(eval $(call stage,scan_swap,2_scan_swap))
 $(eval $(call stage,grid,3_grid))
 $(eval $(call stage,global_place,4_global_place))
 $(eval $(call stage,scan_stitch,5_scan_stitch))
+$(eval $(call stage,spare_cells,5_spare_cells))
 $(eval $(call stage,detail_place,6_place))
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb

@@ -333,7 +333,6 @@ inputs, whose hold time is about 1 ns at the slow corner. A later clock does
 the opposite, within the lead window.
 
 
-
 Pipeline and timing budgets
 ---------------------------
 
@@ -679,6 +678,148 @@ north window. Every signal now leaves a row through its pin window. The
 obstruction is made after the power grid, so it holds off signal routing
 only and leaves the straps in place.
 
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare cells, so that a functional fix after tape-out
+changes the metal masks only. They stand in groups, and every group holds
+the same mix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Cell
+     - Per group
+     - Use
+   * - ``sg13g2_inv_2``
+     - 2
+     - inverter
+   * - ``sg13g2_nand2_2``
+     - 2
+     - two-input NAND
+   * - ``sg13g2_nor2_2``
+     - 2
+     - two-input NOR
+   * - ``sg13g2_a21o_2``
+     - 1
+     - AND-OR, for an added enable or select term
+   * - ``sg13g2_mux2_2``
+     - 1
+     - multiplexer
+   * - ``sg13g2_buf_4``
+     - 1
+     - buffer for a rerouted long wire
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - flip-flop, the scan flop of the chains
+   * - ``sg13g2_tielo``
+     - 4
+     - holds the inputs low
+   * - ``sg13g2_tiehi``
+     - 1
+     - holds the flops' ``RESET_B`` high
+
+A group covers the kind of fix that metal can make, a wrong or missing term
+in a control equation or a missing register, which takes up to about ten
+gates and two flops in one module. A larger fix draws on the groups next to
+it. A group has 25 inputs tied low, and Liberty limits every output to a
+fanout of 8, tie cells included, so it needs four ``sg13g2_tielo``. The two
+resets share one ``sg13g2_tiehi``. A group takes 270.3 um2, a strip of
+71.5 um in one row.
+
+The groups lie on a lattice over the channel, one in the middle of each
+lattice cell. A pitch of 240 um gives 20 columns across the core of
+4865.76 um and 3 rows across the 698.7 um between the halos of the queue
+macros, 60 cells of 243.3 x 232.9 um. Every point of the channel is then
+within 122 um along and 116 um across the channel of a group, about 238 um
+of wire. On Metal3 that is 0.044 pF and under 10 ps of wire delay.
+
+The strips move the registers next to them by a few rows, and the clock
+tree follows such moves. At a pitch of 250 um the tree builder chose a
+shallower tree of 13 levels, whose mean insertion delay after the clock
+tree stage was 2.54 ns against 2.34 ns without spares. At sign-off its
+registers of ``clk`` then spread over 0.310 ns and reached 2.544 ns, over
+both budgets. At 240 um the tree has 13 to 16 levels and a mean insertion
+delay of 2.39 ns, and every clock target holds.
+
+The lanes, the crossbar and the control registers hold the rules that a fix
+is most likely to change: the wave and lock rules, the bank arbitration and
+planner priority, the register map and the cost curve. Each of them gets one
+more group on every inner corner of the lattice that falls in the box
+holding the middle 80% of its cells (``gen_lane*``, ``u_bank_xbar``,
+``u_regs``), cut at 10% on each side. There the nearest group is at most
+about 119 um of wire away, half the distance elsewhere. The boxes are
+measured after global placement, and a corner in two boxes goes to the
+control registers first, then the crossbar. The current layout has these
+groups:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Region
+     - Groups
+     - Logic cells
+     - Flops among them
+   * - Channel lattice
+     - 60
+     - 660
+     - 120
+   * - Lanes
+     - 7
+     - 77
+     - 14
+   * - Crossbar
+     - 4
+     - 44
+     - 8
+   * - Control registers
+     - 1
+     - 11
+     - 2
+   * - Block
+     - 72
+     - 792
+     - 144
+
+With 360 tie cells, the spares take 19,465 um2, 1.1% of the standard-cell
+area.
+
+Every input is tied through a tie cell, never to a rail, and every output
+is left open. Active-low pins (``RESET_B``) are tied high and every other
+input low, the flops' ``CLK``, ``D``, ``SCD`` and ``SCE`` included. The
+groups are placed after scan stitching, which follows global placement.
+Each group stands side by side on legal sites of the row under its lattice
+point, in the row's orientation, and is set ``LOCKED`` before detailed
+placement, so the legalizer moves the other cells around it. The gates and
+tie cells are ``dont_touch``, so that repair neither sizes nor removes them.
+The flops are left free, because a ``dont_touch`` flop stops the clock tree
+builder once its clock pin is on the clock. Every spare's name starts with
+``spare_`` and gives its region and group, as in ``spare_lanes_03_nand2_1``
+and its tie cell ``spare_tie_lanes_03_low_0``.
+
+A spare flop has its clock tied low. It is therefore no sink of the clock
+tree and has no place in the clock targets. It sits on no chain, so the
+eight chains are stitched as before. Clocking the spare flops from the tree instead would add 144 sinks
+to it, and put them in the clock targets and the clock power. With the
+clock tied, the clock, scan and equivalence checks and sign-off need no
+exception or waiver entry for the spares. A fix that uses a spare flop
+connects its ``CLK`` to the nearest leaf net of its clock that has fewer
+than eight sinks, and its ``D`` to the new logic. ``SCE`` and ``SCD`` stay
+tied, so the new register is not scanned.
+
+The project's own checks treat the spares by their names:
+
+* The floorplan check requires every instance named ``spare_*`` to be
+  fixed and no spare flop to sit on a chain. Every other scan flop must sit
+  on a chain.
+* The scan shift check requires the chain lengths to add up to the scan
+  flops of the netlist less those named ``spare_*``.
+* Equivalence needs no rule. Registers are compared free, and an unused
+  spare drives nothing, so it adds registers and no compare point. A used
+  spare is compared like any other cell.
+
 Pin windows
 ~~~~~~~~~~~
 
@@ -747,8 +888,8 @@ ordered by location within its group after a first global placement, to keep
 the shift wiring short. In shift mode ``scan_en`` and ``scan_mode`` open every
 clock gate and bypass the reset synchronizers, and ``ctrl_clk`` runs on the
 same shift clock as ``clk``. The macros are outside the chains, with their
-BIST inputs tied off. A shift simulation through every chain checks the
-stitching.
+BIST inputs tied off, and so are the spare flops (section Spare cells). A
+shift simulation through every chain checks the stitching.
 
 
 Verification

@@ -10,6 +10,7 @@ PREFIX_EDGES = [("upd_", "north"), ("pl_", "south"), ("clk", "south"), ("s_axi_"
                 ("ctrl_phase", "west"), ("rst_n", "west"), ("ctrl_rst_n", "west"), ("scan_", "west")]
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 PASS_THROUGH = re.compile(r"sg13g2_(buf|inv|dlygate4sd\d)_\d+$")
+SPARE_PREFIX = "spare_"
 
 
 def read_make_settings(path):
@@ -70,6 +71,7 @@ def read_def(path):
             match = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", text)
             design["components"][name] = {
                 "master": master,
+                "status": match.group(1) if match else None,
                 "place": (int(match.group(2)), int(match.group(3))) if match else None,
                 "orient": match.group(4) if match else None,
             }
@@ -278,12 +280,29 @@ def main():
         if order and re.search(settings["SCAN_NOT_LAST"].replace("*", ".*"), order[-1]):
             faults.append(f"chain {chain} ends on {order[-1]}")
         lengths.append(len(order))
-    unchained = scan_flops - chained
+    # Spare flops stay off the chains, used by a change or not, and are counted apart.
+    spares = {name: c for name, c in placed["components"].items() if name.startswith(SPARE_PREFIX)}
+    spare_flops = scan_flops & set(spares)
+    unchained = scan_flops - chained - spare_flops
     result.check("scan chains", not faults and len(lengths) == chains,
                  f"{chains} chains of {min(lengths)} to {max(lengths)} flops" + (f"; {faults[0]}" if faults else ""))
     result.check("every flop on a chain", not unchained and all(
         not re.match(r"sg13g2_(dfrbp|dlh|dll)", c["master"]) for c in placed["components"].values()),
-        f"{len(chained)} of {len(scan_flops)} scan flops chained")
+        f"{len(chained - spare_flops)} of {len(scan_flops - spare_flops)} scan flops chained")
+
+    # spare cells
+    loose = sorted(name for name, c in spares.items() if c["status"] != "FIXED")
+    chained_spares = sorted(spare_flops & chained)
+    result.check("spare cells", bool(spares) and not loose and not chained_spares,
+                 f"{len(spares)} spare cells, {len(loose)} not fixed, {len(spare_flops)} spare flops, "
+                 f"{len(chained_spares)} of them on a chain"
+                 + (f", such as {(loose + chained_spares)[0]}" if loose or chained_spares else ""))
+
+    # cells from the set-up's lists
+    allowed = set(open(f"{args.tech}/allowed.txt").read().split())
+    outside = sorted({c["master"] for c in placed["components"].values()} - allowed)
+    result.check("cells from the lists", not outside,
+                 f"{len(outside)} masters outside the set-up's lists" + (f", such as {outside[0]}" if outside else ""))
     return finish(result)
 
 

@@ -43,6 +43,15 @@ LAYER_ADJUSTMENTS = Metal1 0.9 Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.1
 SCAN_CHAINS = 8
 SCAN_NOT_LAST = *first_stage*
 
+# spare cells
+# One group of this mix, tie cells aside, sits in every cell of a lattice over the
+# channel, and one more on each inner lattice corner that falls in the box holding the
+# middle 80% of a region's cells. A corner in two boxes goes to the region named first.
+SPARE_MIX = sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_a21o_2 1 sg13g2_mux2_2 1 sg13g2_buf_4 1 sg13g2_sdfrbpq_1 2
+SPARE_PITCH = 240
+SPARE_REGIONS = registers u_regs.* crossbar u_bank_xbar.* lanes gen_lane*
+SPARE_REGION_QUANTILE = 0.1
+
 # repair
 SLEW_MARGIN = 20
 CAP_MARGIN = 20

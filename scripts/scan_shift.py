@@ -14,14 +14,18 @@ def read_lengths(report):
     return lengths
 
 
-def count_cells(netlist, cell_pattern):
-    pattern = re.compile(r"^\s*(" + cell_pattern + r")\s")
+def count_cells(netlist, cell_pattern, spare_prefix):
+    pattern = re.compile(r"^\s*(" + cell_pattern + r")\s+\\?(\S+)")
     count = 0
+    spares = 0
     with open(netlist) as text:
         for line in text:
-            if pattern.match(line):
+            match = pattern.match(line)
+            if match and match.group(2).startswith(spare_prefix):
+                spares += 1
+            elif match:
                 count += 1
-    return count
+    return count, spares
 
 
 def main():
@@ -32,6 +36,7 @@ def main():
     parser.add_argument("--testbench", required=True)
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--scan-cells", default=r"sg13g2_sdfrbpq_\d+")
+    parser.add_argument("--spare-prefix", default="spare_", help="spare flops, which stay off the chains")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -41,8 +46,8 @@ def main():
     if missing:
         sys.exit(f"scan shift: FAIL, no length for chains {missing} in {args.report}")
 
-    # every scan flop of the netlist must lie on a reported chain
-    flops = count_cells(args.netlist, args.scan_cells)
+    # every scan flop of the netlist but the spares must lie on a reported chain
+    flops, spares = count_cells(args.netlist, args.scan_cells, args.spare_prefix)
     if flops != sum(lengths.values()):
         sys.exit(f"scan shift: FAIL, {flops} scan flops in {args.netlist}, "
                  f"{sum(lengths.values())} in the chains of {args.report}")
@@ -57,7 +62,7 @@ def main():
     (out / "scan_shift.f").write_text("\n".join(arguments) + "\n")
 
     print(f"scan shift: {args.chains} chains, {flops} scan flops, "
-          f"lengths {min(lengths.values())} to {max(lengths.values())}")
+          f"lengths {min(lengths.values())} to {max(lengths.values())}, {spares} spare flops apart")
 
 
 if __name__ == "__main__":

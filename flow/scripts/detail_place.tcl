@@ -1,4 +1,4 @@
-set input $::env(FLOW_DIR)/5_scan_stitch.odb
+set input $::env(FLOW_DIR)/5_spare_cells.odb
 source $::env(FLOW_SCRIPTS)/open.tcl
 
 set_routing_layers -signal $min_signal_layer-$max_signal_layer

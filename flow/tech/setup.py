@@ -76,13 +76,26 @@ NOT_MAPPED = {
     "sg13g2_dlygate4sd1_1": "delay cell, for hold repair only",
     "sg13g2_dlygate4sd2_1": "delay cell, for hold repair only",
     "sg13g2_dlygate4sd3_1": "delay cell, for hold repair only",
-    "sg13g2_tiehi": "tie cell, placed by tie insertion only",
-    "sg13g2_tielo": "tie cell, placed by tie insertion only",
+    "sg13g2_tiehi": "tie cell, placed by tie insertion and for the spare cells",
+    "sg13g2_tielo": "tie cell, placed by tie insertion and for the spare cells",
     "sg13g2_antennanp": "antenna diode, placed by antenna repair only",
     "sg13g2_fill_1": "filler",
     "sg13g2_fill_2": "filler",
     "sg13g2_fill_4": "filler",
     "sg13g2_fill_8": "filler",
+}
+
+# cells that the spare cell stage may place, ahead of any functional change
+SPARE_CELLS = {
+    "sg13g2_inv_2": "spare inverter",
+    "sg13g2_nand2_2": "spare two-input NAND",
+    "sg13g2_nor2_2": "spare two-input NOR",
+    "sg13g2_a21o_2": "spare AND-OR, for an added enable or select term",
+    "sg13g2_mux2_2": "spare multiplexer",
+    "sg13g2_buf_4": "spare buffer, strong enough to drive a rerouted wire across a module",
+    "sg13g2_sdfrbpq_1": "spare flop, the chains' own scan flop, so that a used spare times like the registers beside it",
+    "sg13g2_tielo": "holds the spare cells' inputs low",
+    "sg13g2_tiehi": "holds the spare flops' resets inactive",
 }
 
 
@@ -276,8 +289,8 @@ def main():
     for name, twin in SCAN_TWINS.items():
         if twin not in liberty:
             problems.append(f"scan twin {twin} of {name} is not in Liberty")
-    for name in CLOCK_BUFFERS + HOLD_CELLS + FILL_CELLS + [CLOCK_GATE, DRIVER_CELL, TIE_HIGH[0], TIE_LOW[0],
-                                                             ANTENNA_CELL[0]]:
+    for name in CLOCK_BUFFERS + HOLD_CELLS + FILL_CELLS + list(SPARE_CELLS) + [CLOCK_GATE, DRIVER_CELL, TIE_HIGH[0],
+                                                                               TIE_LOW[0], ANTENNA_CELL[0]]:
         if name not in liberty or name not in macros:
             problems.append(f"cell {name} is missing from Liberty or LEF")
     if problems:
@@ -316,6 +329,12 @@ def main():
         if cell["dont_use"] and listed[name] == "usable":
             sys.exit(f"setup: {name} is dont_use in the kit but usable here")
 
+    # A spare stays in the layout until a change uses it, so it must be a cell that the netlist may hold.
+    listed = dict((row[0], row[1]) for row in table)
+    for name in SPARE_CELLS:
+        if listed[name] == "dont_use":
+            sys.exit(f"setup: spare cell {name} is excluded from the netlist")
+
     dont_use = [row[0] for row in table if row[1] == "dont_use"]
     not_mapped = [row[0] for row in table if row[1] == "not_mapped"]
     usable = [row[0] for row in table if row[1] == "usable"]
@@ -339,6 +358,7 @@ def main():
     (out / "allowed.txt").write_text("\n".join(sorted(allowed + [ANTENNA_CELL[0]] + SRAM_MACROS)) + "\n")
     (out / "clock_buffers.txt").write_text("\n".join(CLOCK_BUFFERS) + "\n")
     (out / "hold_cells.txt").write_text("\n".join(HOLD_CELLS) + "\n")
+    (out / "spare.txt").write_text("".join(f"{name}\t{reason}\n" for name, reason in SPARE_CELLS.items()))
     (out / "scan_twins.txt").write_text("".join(f"{plain}\t{twin}\n" for plain, twin in SCAN_TWINS.items()))
     with open(out / "rc.txt", "w") as handle:
         handle.write(f"{'layer':10} {'R kohm/um':>11} {'C pF/um':>11}  R from / C from\n")
@@ -372,6 +392,7 @@ def main():
         handle.write(f"set clock_buffers {tcl_list(CLOCK_BUFFERS)}\n")
         handle.write(f"set clock_root_buffer {CLOCK_ROOT_BUFFER}\n")
         handle.write(f"set hold_cells {tcl_list(HOLD_CELLS)}\n")
+        handle.write(f"set spare_cells {tcl_list(SPARE_CELLS)}\n")
         handle.write(f"set tie_high {tcl_list(TIE_HIGH)}\n")
         handle.write(f"set tie_low {tcl_list(TIE_LOW)}\n")
         handle.write(f"set fill_cells {tcl_list(FILL_CELLS)}\n")
@@ -417,6 +438,7 @@ def main():
         handle.write(f"NOT_MAPPED_CELLS := {' '.join(not_mapped)}\n")
         handle.write(f"CLOCK_BUFFERS := {' '.join(CLOCK_BUFFERS)}\n")
         handle.write(f"HOLD_CELLS := {' '.join(HOLD_CELLS)}\n")
+        handle.write(f"SPARE_CELLS := {' '.join(SPARE_CELLS)}\n")
         handle.write(f"MIN_SIGNAL_LAYER := {SIGNAL_LAYERS[0]}\n")
         handle.write(f"MAX_SIGNAL_LAYER := {SIGNAL_LAYERS[-1]}\n")
 
