@@ -98,6 +98,13 @@ SPARE_CELLS = {
     "sg13g2_tiehi": "holds the spare flops' resets inactive",
 }
 
+# Input pins whose capacitance in the kit's views does not enclose that of the sign-off's copy.
+# On these the kit gives one value for the edge, not a range.
+CAPACITANCE_EXCEPTIONS = {
+    "sg13g2_sdfrbp_1/RESET_B": "rise value 4.2% below the copy at the slow corner; the block does not use the cell",
+    "sg13g2_sdfrbp_2/RESET_B": "rise value 0.8% (slow) and 5.7% (fast) above the copy; the block does not use the cell",
+}
+
 
 def read_liberty(path):
     cells = {}
@@ -122,6 +129,35 @@ def read_liberty(path):
         elif re.match(r"\s*clock_gating_integrated_cell", line):
             cells[name]["kind"] = "clock_gate"
     return cells
+
+
+def read_input_capacitance(path):
+    # lowest and highest capacitance of each edge of every input pin, as the timer takes it: the
+    # edge's range where Liberty gives one, else its own value
+    found = {}
+    cell = pin = None
+    for line in open(path, encoding="latin-1"):
+        match = re.match(r"\s*(cell|pin)\s*\(\s*\"?([\w$]+)\"?\s*\)", line)
+        if match and match.group(1) == "cell" and line.startswith("  cell"):
+            cell = match.group(2)
+        elif match:
+            pin = f"{cell}/{match.group(2)}"
+        match = re.match(r"\s*(rise|fall)_capacitance(?:\s*:\s*([-\d.e]+)|_range\s*\(\s*([-\d.e]+)\s*,\s*([-\d.e]+))",
+                         line)
+        if match and pin:
+            values = [float(value) for value in match.groups()[1:] if value]
+            key = (pin, match.group(1))
+            if len(values) == 2 or key not in found:
+                found[key] = (min(values), max(values))
+    return found
+
+
+def read_revision(path):
+    for line in open(path, encoding="latin-1"):
+        match = re.match(r"\s*revision\s*:\s*\"?(?:\$Revision:)?\s*([\w.]+)", line)
+        if match:
+            return match.group(1)
+    return "none"
 
 
 def read_tech_lef(path):
@@ -272,6 +308,23 @@ def main():
     for path in [tech_lef, cell_lef] + macro_lefs + [p for group in libs.values() for p in group]:
         if not path.exists():
             sys.exit(f"setup: missing kit file {path}")
+
+    # Sign-off times the cells with the reference flow's copy of this library. Since 0.1.4 the
+    # kit's views give each input a capacitance range, whose ends the timer takes for late and
+    # early paths. They must enclose the copy's capacitance, or the flow would time a lighter
+    # load than sign-off does.
+    for corner, (cell_corner, _) in CORNERS.items():
+        copy = Path(args.platform) / "lib" / f"sg13g2_stdcell_{cell_corner}.lib"
+        if not copy.exists():
+            sys.exit(f"setup: missing the sign-off's copy of the cell library {copy}")
+        kit_bounds = read_input_capacitance(libs[corner][0])
+        for (pin, edge), (low, high) in read_input_capacitance(copy).items():
+            kit_low, kit_high = kit_bounds.get((pin, edge), (low, high))
+            if (kit_low > low * 1.001 or kit_high < high * 0.999) and pin not in CAPACITANCE_EXCEPTIONS:
+                sys.exit(f"setup: {corner}: {pin} takes {kit_low:g} to {kit_high:g} pF on a {edge} in the kit, "
+                         f"{low:g} to {high:g} pF in {copy}")
+        print(f"setup: {corner}: kit cell library {read_revision(libs[corner][0])}, "
+              f"sign-off's copy {read_revision(copy)}")
 
     layers = read_tech_lef(tech_lef)
     site, macros = read_cell_lef(cell_lef)
