@@ -91,7 +91,15 @@ ECO_CLOCK_GUARD = 0.02
 ECO_LEAF_RADIUS = 100
 # A new SRAM clock buffer may move the other loads of the tree net that it taps by this
 # much at most, unless no net up the branch allows it.
-ECO_TAP_SHIFT = 0.005
+ECO_TAP_SHIFT = 0.01
+# A group with more registers than this outside its window is left to the clock tree.
+ECO_MOVE_LIMIT = 64
+# A net further from an SRAM than the reach feeds it only through ECO_SRAM_LONG_BUFFER.
+# A change to an SRAM clock must improve its predicted leads by ECO_PREDICTION, the
+# error seen between predicted and routed leads.
+ECO_SRAM_REACH = 600
+ECO_SRAM_LONG_BUFFER = sg13g2_buf_8
+ECO_PREDICTION = 0.02
 ECO_HOLD_MARGIN = 0.05
 
 # stream out

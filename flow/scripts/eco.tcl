@@ -15,6 +15,7 @@ set guard $::env(ECO_CLOCK_GUARD)
 set db [ord::get_db]
 set changes [open $reports/eco_changes.txt w]
 set figures [open $reports/eco_clock.txt w]
+set candidates [open $reports/eco_candidates.txt w]
 
 proc extract_wires {} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -226,7 +227,7 @@ proc leaf_table {} {
             lassign [[$iterm getInst] getLocation] px py
             set x [expr {$x + $px}]
             set y [expr {$y + $py}]
-            set total [expr {$total + [pin_arrival $iterm]}]
+            set total [expr {$total + [truth_arrival $iterm]}]
             incr count
         }
         dict set table [$net getName] [list $net [clock_group $net] [expr {$x / $count}] [expr {$y / $count}] \
@@ -239,67 +240,81 @@ proc leaf_table {} {
 # Registers below it move to a nearby leaf that arrives inside it, or else their leaf
 # gets a clock buffer of its own.
 proc skew_moves {} {
-    global members skew_groups guard dbu changes
-    set moves {}
+    global members skew_groups guard changes
     set ::early_leaves [dict create]
-    set leaves ""
+    set ::leaves ""
+    set moves {}
     dict for {name pins} $members {
         set width [expr {[dict get $skew_groups $name skew] - $guard}]
-        set arrivals {}
-        foreach iterm $pins {
-            lappend arrivals [list $iterm [pin_arrival $iterm]]
-        }
-        set arrivals [lsort -real -index 1 $arrivals]
-        set values [lmap item $arrivals {lindex $item 1}]
+        set values [lsort -real [lmap iterm $pins {truth_arrival $iterm}]]
         set skew [expr {[lindex $values end] - [lindex $values 0]}]
         if {$skew <= $width} continue
-        if {$leaves eq ""} {
-            set leaves [leaf_table]
-        }
 
         # The window ends at the latest register. Early registers are raised, since a
         # buffer can always add delay, where an earlier leaf may not lie near a late one.
         set start [expr {[lindex $values end] - $width}]
-        set window_low [expr {$start + $guard / 2}]
-        set window_high [expr {$start + $width - $guard / 2}]
-        puts $changes [format "  %s: skew %.3f over %.3f, window %.3f to %.3f" $name $skew $width $start \
-            [expr {$start + $width}]]
-        foreach item $arrivals {
-            lassign $item iterm arrival
-            if {$arrival >= $start && $arrival <= $start + $width} continue
-            set cell [$iterm getInst]
-            set net [$iterm getNet]
-            set group [clock_group $net]
-            lassign [$cell getLocation] x y
-            set chosen ""
-            dict for {leaf_name leaf} $leaves {
-                lassign $leaf leaf_net leaf_group lx ly predicted loads
-                if {$leaf_net eq $net || $leaf_group ne $group || $loads >= 8} continue
-                set distance [expr {hypot($lx - $x, $ly - $y) / $dbu}]
-                if {$distance > $::env(ECO_LEAF_RADIUS)} continue
-                if {$predicted < $window_low || $predicted > $window_high} continue
-                if {$chosen eq "" || $distance < $chosen_distance} {
-                    set chosen $leaf_name
-                    set chosen_distance $distance
-                    set chosen_arrival $predicted
-                }
+        set outside 0
+        foreach value $values {
+            if {$value < $start} {
+                incr outside
             }
-            if {$chosen eq "" && $arrival < $start} {
-                dict lappend ::early_leaves [$net getName] [list $iterm $window_low $window_high]
-                continue
-            }
-            if {$chosen eq ""} {
-                puts $changes [format "    %s at %.3f: no leaf within %s um arrives inside the window" \
-                    [$cell getName] $arrival $::env(ECO_LEAF_RADIUS)]
-                continue
-            }
-            set leaf [dict get $leaves $chosen]
-            lset leaf 5 [expr {[lindex $leaf 5] + 1}]
-            dict set leaves $chosen $leaf
-            lappend moves [list $iterm [lindex $leaf 0]]
-            puts $changes [format "    %s at %.3f to leaf %s at %.3f, %.0f um away" [$cell getName] $arrival \
-                $chosen $chosen_arrival $chosen_distance]
         }
+        puts $changes [format "  %s: skew %.3f over %.3f, window %.3f to %.3f, %d registers below it" $name $skew \
+            $width $start [expr {$start + $width}] $outside]
+        if {$outside > $::env(ECO_MOVE_LIMIT)} {
+            puts $changes "    more than $::env(ECO_MOVE_LIMIT) registers to move, which is work for the clock tree stage"
+            continue
+        }
+        lappend moves {*}[window_moves $pins $start [expr {$start + $width}]]
+    }
+    return $moves
+}
+
+# Registers outside a window move to a leaf nearby whose sinks arrive inside it, with
+# half the guard to spare. An early register without one waits for a buffer of its own.
+proc window_moves {pins start end} {
+    global guard dbu changes
+    if {$::leaves eq ""} {
+        set ::leaves [leaf_table]
+    }
+    set window_low [expr {$start + $guard / 2}]
+    set window_high [expr {$end - $guard / 2}]
+    set moves {}
+    foreach iterm $pins {
+        set arrival [truth_arrival $iterm]
+        if {$arrival >= $start && $arrival <= $end} continue
+        set cell [$iterm getInst]
+        set net [$iterm getNet]
+        set group [clock_group $net]
+        lassign [$cell getLocation] x y
+        set chosen ""
+        dict for {leaf_name leaf} $::leaves {
+            lassign $leaf leaf_net leaf_group lx ly predicted loads
+            if {$leaf_net eq $net || $leaf_group ne $group || $loads >= 8} continue
+            set distance [expr {hypot($lx - $x, $ly - $y) / $dbu}]
+            if {$distance > $::env(ECO_LEAF_RADIUS)} continue
+            if {$predicted < $window_low || $predicted > $window_high} continue
+            if {$chosen eq "" || $distance < $chosen_distance} {
+                set chosen $leaf_name
+                set chosen_distance $distance
+                set chosen_arrival $predicted
+            }
+        }
+        if {$chosen eq "" && $arrival < $start} {
+            dict lappend ::early_leaves [$net getName] [list $iterm $window_low $window_high]
+            continue
+        }
+        if {$chosen eq ""} {
+            puts $changes [format "    %s at %.3f: no leaf within %s um arrives inside the window" \
+                [$cell getName] $arrival $::env(ECO_LEAF_RADIUS)]
+            continue
+        }
+        set leaf [dict get $::leaves $chosen]
+        lset leaf 5 [expr {[lindex $leaf 5] + 1}]
+        dict set ::leaves $chosen $leaf
+        lappend moves [list $iterm [lindex $leaf 0]]
+        puts $changes [format "    %s at %.3f to leaf %s at %.3f, %.0f um away" [$cell getName] $arrival \
+            $chosen $chosen_arrival $chosen_distance]
     }
     return $moves
 }
@@ -389,8 +404,11 @@ proc sram_candidates {macro name done} {
     global block clock_buffers
     set pins [macro_clock_pins $macro]
     set original [[lindex $pins 0] getNet]
+    set branch [sram_branch $macro]
+
+    # nets up the branch, and the nets one level below its start for a later clock
     set nets {}
-    set net [sram_branch $macro]
+    set net $branch
     while {$net ne "" && $net ne "NULL"} {
         set driver [net_driver $net]
         if {$driver eq ""} break
@@ -398,6 +416,16 @@ proc sram_candidates {macro name done} {
         if {![is_repeater [[$driver getInst] getMaster]]} break
         set net [input_net [$driver getInst]]
     }
+    foreach iterm [$branch getITerms] {
+        set cell [$iterm getInst]
+        if {![$iterm isInputSignal] || ![is_repeater [$cell getMaster]] || $cell eq [own_buffer $macro]} continue
+        foreach output [$cell getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+            }
+        }
+    }
+
     set cells [dict get $::captures $name]
     set macro_arrival [truth_arrival [lindex $pins 0]]
     set first_arrivals [lmap cell $cells {expr {[truth_arrival [clock_iterm $cell]] - $macro_arrival}}]
@@ -406,39 +434,85 @@ proc sram_candidates {macro name done} {
     set applied {}
     foreach edit $done {
         lassign $edit done_macro done_master done_net
-        lappend applied [sram_buffer $done_macro $done_master $done_net trial_[llength $applied]]
+        lappend applied [sram_apply $done_macro $done_master $done_net trial_[llength $applied]]
     }
     estimate_parasitics -placement
     set results {}
     foreach net $nets {
-        if {[sink_count $net] + 1 > 8} continue
         set others {}
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal] && [$iterm getInst] ne $macro} {
                 lappend others $iterm [pin_arrival $iterm]
             }
         }
-        foreach master $clock_buffers {
-            set buffer [sram_buffer $macro $master $net trial]
+
+        # A net near the macro may drive its clock pins directly. A buffer that drives a
+        # long wire to the macro is ECO_SRAM_LONG_BUFFER, so that the macro still gets
+        # a sharp clock edge.
+        set reach [lindex [nearest_pin $macro $net] 1]
+        set masters {}
+        if {$reach <= $::env(ECO_SRAM_REACH) && $net ne $original && [sink_count $net] + [llength $pins] <= 8} {
+            lappend masters direct
+        }
+        if {[sink_count $net] + 1 <= 8} {
+            if {$reach > $::env(ECO_SRAM_REACH)} {
+                lappend masters $::env(ECO_SRAM_LONG_BUFFER)
+            } else {
+                lappend masters {*}$clock_buffers
+            }
+        }
+        foreach master $masters {
+            set handle [sram_apply $macro $master $net trial]
             estimate_parasitics -placement
             set leads [capture_leads $macro $cells]
             set shift 0.0
             foreach {iterm old} $others {
                 set shift [expr {max($shift, abs([pin_arrival $iterm] - $old))}]
             }
-            sram_unbuffer $macro $buffer $original
+            sram_undo $macro $handle $original
             set predicted {}
             foreach now $leads old $base truth $first_arrivals {
                 lappend predicted [expr {$truth + $now - $old}]
             }
             set predicted [lsort -real $predicted]
-            lappend results [list $net $master [lindex $predicted 0] [lindex $predicted end] $shift]
+            lappend results [list $net $master [lindex $predicted 0] [lindex $predicted end] $shift $reach]
         }
     }
-    foreach buffer [lreverse $applied] edit [lreverse $done] {
-        sram_unbuffer [lindex $edit 0] $buffer [lindex $edit 3]
+    foreach handle [lreverse $applied] edit [lreverse $done] {
+        sram_undo [lindex $edit 0] $handle [lindex $edit 3]
     }
     return $results
+}
+
+# the macro's clock pins on a net directly, or through a buffer of their own
+proc sram_apply {macro master net name {replace 0}} {
+    global block
+    if {$master ne "direct"} {
+        return [sram_buffer $macro $master $net $name $replace]
+    }
+    set pins [macro_clock_pins $macro]
+    set old [own_buffer $macro]
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+    }
+    if {$replace && $old ne ""} {
+        set old_net [[$old findITerm X] getNet]
+        odb::dbInst_destroy $old
+        odb::dbNet_destroy $old_net
+    }
+    return ""
+}
+
+proc sram_undo {macro handle original} {
+    if {$handle ne ""} {
+        sram_unbuffer $macro $handle $original
+        return
+    }
+    foreach pin [macro_clock_pins $macro] {
+        $pin disconnect
+        $pin connect $original
+    }
 }
 
 # leads of the capture registers over the macro, in their order
@@ -480,19 +554,9 @@ proc sram_branch {macro} {
     return [[lindex [macro_clock_pins $macro] 0] getNet]
 }
 
-proc sram_buffer {macro master net name {replace 0}} {
-    global block db
-    set pins [macro_clock_pins $macro]
-    set old [own_buffer $macro]
-    if {$replace && $old ne ""} {
-        set old_net [[lindex $pins 0] getNet]
-        foreach pin $pins {
-            $pin disconnect
-        }
-        odb::dbInst_destroy $old
-        odb::dbNet_destroy $old_net
-    }
-    lassign [[lindex $pins 0] getAvgXY] found x y
+# the pin of a net nearest the macro's clock pins, and its distance in um
+proc nearest_pin {macro net} {
+    lassign [[lindex [macro_clock_pins $macro] 0] getAvgXY] found x y
     set nearest ""
     foreach iterm [$net getITerms] {
         lassign [$iterm getAvgXY] found px py
@@ -501,6 +565,22 @@ proc sram_buffer {macro master net name {replace 0}} {
             set nearest $distance
             set location [list $px $py]
         }
+    }
+    return [list $location [expr {$nearest / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+}
+
+proc sram_buffer {macro master net name {replace 0}} {
+    global block db
+    set pins [macro_clock_pins $macro]
+    set location [lindex [nearest_pin $macro $net] 0]
+    set old [own_buffer $macro]
+    if {$replace && $old ne ""} {
+        set old_net [[lindex $pins 0] getNet]
+        foreach pin $pins {
+            $pin disconnect
+        }
+        odb::dbInst_destroy $old
+        odb::dbNet_destroy $old_net
     }
     set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
     $buffer setLocation {*}$location
@@ -609,38 +689,64 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     set hold [worst_slack -min]
     set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 
-    # registers outside their group's window, then the sram clocks outside the lead
-    # window less the guard
-    set register_moves [skew_moves]
-    set leaf_edits [leaf_delays]
+    # sram clocks outside the lead window less the guard, then registers outside their
+    # group's window, and the capture registers of a macro whose clock stays
     set sram_edits {}
+    set unchanged {}
     foreach {kind name arrival first last} $state {
         if {$first >= $lead_low + $guard && $last <= $lead_high - $guard} continue
         set macro [$block findInst $name]
         set cells [dict get $captures $name]
         set ranked {}
-        # A candidate that moves the other loads of the net it taps by more than
-        # ECO_TAP_SHIFT comes after every one that does not.
+        # The margin of a set of leads is its distance from the nearer end of the
+        # window. A candidate that moves the other loads of the net it taps by more
+        # than ECO_TAP_SHIFT comes after every one that does not, and a change must
+        # gain more margin than the prediction's error.
         foreach candidate [sram_candidates $macro $name $sram_edits] {
-            lassign $candidate net master low high shift
-            set outside [expr {max(0.0, $lead_low + $guard - $low) + max(0.0, $high - $lead_high + $guard)}]
-            if {$shift > $::env(ECO_TAP_SHIFT)} {
-                set outside [expr {$outside + 1.0}]
-            }
-            set offset [expr {abs(($low + $high) / 2 - ($lead_low + $lead_high) / 2)}]
-            lappend ranked [list $net $master $low $high $outside $offset $shift]
+            lassign $candidate net master low high shift reach
+            set margin [expr {min($low - $lead_low, $lead_high - $high)}]
+            set key [expr {$shift > $::env(ECO_TAP_SHIFT) ? $margin - 1.0 : $margin}]
+            lappend ranked [list $net $master $low $high $key $margin $shift $reach]
+            puts $::candidates [format "%s %s %s: %.0f um, leads %.3f to %.3f, other loads %.3f" $name \
+                [$net getName] $master $reach $low $high $shift]
         }
+        flush $::candidates
         if {[llength $ranked] == 0} {
             puts $changes [format "  %s at %.3f, leads %.3f to %.3f: no net up its branch has room" \
                 $name $arrival $first $last]
             continue
         }
-        set ranked [lsort -real -index 5 $ranked]
-        lassign [lindex [lsort -real -index 4 $ranked] 0] net master low high outside offset shift
-        puts $changes [format "  %s at %.3f, leads %.3f to %.3f: buffer %s from %s, predicted leads %.3f to %.3f, other loads move %.3f" \
-            $name $arrival $first $last $master [$net getName] $low $high $shift]
+        lassign [lindex [lsort -real -decreasing -index 4 $ranked] 0] net master low high key margin shift reach
+        set present [expr {min($first - $lead_low, $lead_high - $last)}]
+        if {$key - $::env(ECO_PREDICTION) <= $present} {
+            puts $changes [format "  %s at %.3f, leads %.3f to %.3f: the best change, %s from %s, predicts %.3f to %.3f, no better" \
+                $name $arrival $first $last $master [$net getName] $low $high]
+            lappend unchanged $name $arrival
+            continue
+        }
+        puts $changes [format "  %s at %.3f, leads %.3f to %.3f: %s from %s, %.0f um away, predicted leads %.3f to %.3f, other loads move %.3f" \
+            $name $arrival $first $last $master [$net getName] $reach $low $high $shift]
         lappend sram_edits [list $macro $master $net [[lindex [macro_clock_pins $macro] 0] getNet]]
     }
+    # A capture register moves only within the window of its clock's registers too, so
+    # that the lead is not bought with register skew.
+    set register_moves [skew_moves]
+    foreach {name arrival} $unchanged {
+        set pins [lmap cell [dict get $captures $name] {clock_iterm $cell}]
+        set low [expr {$arrival + $lead_low + $guard}]
+        set high [expr {$arrival + $lead_high - $guard}]
+        dict for {group budget} $skew_groups {
+            if {[dict get $budget kind] ne "clock" || [dict get $budget clock] ne "clk"} continue
+            set values [lsort -real [lmap iterm [dict get $members $group] {truth_arrival $iterm}]]
+            set low [expr {max($low, [lindex $values end] - [dict get $budget skew] + $guard)}]
+            set high [expr {min($high, [lindex $values end])}]
+        }
+        puts $changes [format "  capture registers of %s, window %.3f to %.3f" $name $low $high]
+        if {$low < $high} {
+            lappend register_moves {*}[window_moves $pins $low $high]
+        }
+    }
+    set leaf_edits [leaf_delays]
     read_spef $::env(FLOW_DIR)/10_eco.spef
 
     if {[llength $sram_edits] + [llength $register_moves] + [llength $leaf_edits] == 0 && $setup >= 0 && $hold >= 0 && $limits == 0} {
@@ -656,7 +762,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     global_route -start_incremental
     foreach edit $sram_edits {
         lassign $edit macro master net
-        sram_buffer $macro $master $net eco_sram_clock_$buffers 1
+        sram_apply $macro $master $net eco_sram_clock_$buffers 1
         incr buffers
     }
     foreach move $register_moves {
@@ -708,6 +814,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 measure "final, extracted"
 close $changes
 close $figures
+close $candidates
 
 check_antennas -report_file $reports/eco_antennas.txt
 report_worst_slack -max -digits 3 > $reports/eco_slack.txt
