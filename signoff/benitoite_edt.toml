@@ -2,10 +2,14 @@ include = "signoff/benitoite_edt.limits.toml"
 design = "design.json"
 patience = 10
 
+# the flow's build folder, given another with -D flow=DIR for a trial layout
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/benitoite_edt.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$flow/synth/benitoite_edt.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
