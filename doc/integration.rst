@@ -322,6 +322,156 @@ measured. ``make ir-share`` holds the sign-off figures to that share.
 The measured drop is from the run record First whole sign-off.
 
 
+Spare cells
+-----------
+
+The block carries 72 groups of spare cells, so that a functional fix after
+tape-out changes the metal masks only. Every group holds two inverters
+(``sg13g2_inv_2``), two two-input NANDs (``sg13g2_nand2_2``), two two-input
+NORs (``sg13g2_nor2_2``), one AND-OR (``sg13g2_a21o_2``), one multiplexer
+(``sg13g2_mux2_2``), one buffer (``sg13g2_buf_4``) and two scan flops
+(``sg13g2_sdfrbpq_1``), with four ``sg13g2_tielo`` and one ``sg13g2_tiehi``
+that hold their inputs. The groups are spread over the channel between the
+macro rows, on a lattice of 20 columns 243.3 um apart and 3 rows 232.9 um
+apart, and are twice as dense by the lanes, the crossbar and the control
+registers. The mix, the count and the lattice are derived in the
+Benitoite-EDT plan, section Spare cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 8 8 8 8 8 8 8 6
+
+   * - Region
+     - Groups
+     - inv_2
+     - nand2_2
+     - nor2_2
+     - a21o_2
+     - mux2_2
+     - buf_4
+     - sdfrbpq_1
+     - tielo
+     - tiehi
+   * - Channel lattice
+     - 60
+     - 120
+     - 120
+     - 120
+     - 60
+     - 60
+     - 60
+     - 120
+     - 240
+     - 60
+   * - Lanes
+     - 7
+     - 14
+     - 14
+     - 14
+     - 7
+     - 7
+     - 7
+     - 14
+     - 28
+     - 7
+   * - Crossbar
+     - 4
+     - 8
+     - 8
+     - 8
+     - 4
+     - 4
+     - 4
+     - 8
+     - 16
+     - 4
+   * - Control registers
+     - 1
+     - 2
+     - 2
+     - 2
+     - 1
+     - 1
+     - 1
+     - 2
+     - 4
+     - 1
+   * - Block
+     - 72
+     - 144
+     - 144
+     - 144
+     - 72
+     - 72
+     - 72
+     - 144
+     - 288
+     - 72
+
+The channel lattice has its groups in the rows at y = 374.2, 608.6 and
+842.9 um, starting at x = 95.5 um and every 243.3 um up to 4718.4 um. The
+denser groups lie between those rows, at y = 491.4 and 725.8 um, at
+x = 1190.4 um (control registers) and from x = 2163.8 to 3380.2 um (lanes and
+crossbar). Each group is one strip of 71.5 um in a single row, starting at
+the x given. ``build/flow/reports/spare_cells.txt`` lists every group with
+its place, and the flow writes it anew from the layout that it builds.
+
+Every spare instance is named ``spare_REGION_NN_KIND_N`` (for example
+``spare_lanes_03_nand2_1`` or ``spare_channel_12_flop_0``), and its tie
+cells ``spare_tie_REGION_NN_low_N`` and ``spare_tie_REGION_NN_high_0``, with
+REGION one of ``channel``, ``lanes``, ``crossbar`` and ``registers``. A
+script finds them by these names. Every input of a spare is on a tie net
+(``spare_tie_..._net``) and every output is open, so a spare that is still
+free has no net on its output pin. ``RESET_B`` of the flops is tied high and
+every other input low, the flops' ``CLK``, ``D``, ``SCD`` and ``SCE``
+included. The spare flops are therefore not sinks of the clock tree and lie
+on no scan chain. Every spare is placed ``LOCKED``, and the gates and tie
+cells are ``dont_touch``.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+A metal-only fix leaves the frozen RTL, scripts and database as they are.
+The changed RTL is a patch, and the fix is a script that starts from the
+final database of the released layout, which ``make final`` rebuilds. It
+runs no stage of the flow, because floorplan, scan swap, grid, placement,
+spare cells, clock tree, the repairs and the post-route clock stage each
+add, move or size cells. The script:
+
+#. Synthesizes the patched RTL and takes the changed registers' input cones
+   from it.
+#. Picks, for each new gate or flop, the nearest free spare of that kind,
+   clears its ``dont_touch``, moves its inputs from the tie nets to the
+   design's nets and connects its output. Logic that the fix no longer needs
+   stays in place with its output disconnected.
+#. Connects the ``CLK`` of a used spare flop to the nearest leaf net of its
+   clock that has fewer than eight sinks, since the kit allows a fanout of 8
+   on clock nets too, and leaves ``SCE`` and ``SCD`` tied. The new register
+   is then not scanned.
+#. Starts an incremental global route, removes the wires of every net whose
+   pins changed, ends the incremental global route and runs detailed
+   routing.
+
+The final views, the extraction and the GDS are then written from the
+patched database in the same way as the final stage and the stream-out write
+them. The fix is signed off with a configuration of its own, with the same
+limits, the new RTL and a ``[frozen]`` table against the released layout.
+That table keeps the ports, pins, outline, placement and base layers. The
+used spare flops join the clock tree, so the frozen clock tree check lists
+them under ``except`` with that reason.
+
+The fix may change the wires and vias on Metal1 to TopMetal2 (Via1 to Via4,
+TopVia1 and TopVia2), and only the signal nets. The grid's straps and rails
+stay as they are. It may not add, remove, resize, move or turn any cell,
+fill and antenna diodes included, and may not change any layer below
+Metal1 (NWell, Activ, GatPoly, pSD, nSD and Cont among them). Antenna
+repair therefore may not add diodes, and a net that breaks an antenna rule
+must be routed again so that it reaches a higher metal near its gate.
+Repair steps that insert buffers or size cells (``repair_design``,
+``repair_timing``) must not run, so a fix must meet timing with the spares
+as placed.
+
+
 Scan and test
 -------------
 

@@ -288,21 +288,31 @@ what lies outside the budgets above. It reads the routed database, extracts
 it with the flow's own rules, and times it with the flow's libraries at the
 slow corner. Each budget is narrowed for the stage by a guard of 0.02 ns
 (``ECO_CLOCK_GUARD``). On the layout of release 1.0 the flow's timing put
-every lead window and every group spread wider than sign-off's did (bank 1
-last lead 0.613 against 0.591 ns, bank 7 first lead 0.201 against 0.217 ns,
-planner port registers 0.156 against 0.127 ns), so the guard comes on top of
-a view that is already the more pessimistic one.
+the figures that lay near a limit up to 0.03 ns further out than sign-off's
+did (bank 1 last lead 0.613 against 0.591 ns, bank 7 first lead 0.201
+against 0.217 ns, planner port registers 0.156 against 0.127 ns), mostly
+because the flow's cell library loads each input with the top of its
+capacitance range. On later layouts the two agreed within a few ps at some
+SRAMs, which the guard covers.
 
-An SRAM whose capture registers lie outside its lead window gets a clock
-buffer of its own, from the clock tree list. The buffer is fed from a net up
-the macro's branch for an earlier clock, or from its own net for a later
-one, and stands next to the nearest pin of that net, so that the tree above
-sees one more input and a short wire. Each net and buffer is tried in turn.
-The leads it would give are predicted as the extracted leads plus the change
-that placement estimates give with the buffer in place, and the stage takes
-the one whose leads fall inside the window and nearest its middle. A
-candidate that moves the other loads of the net it taps by more than 5 ps
-(``ECO_TAP_SHIFT``) comes after every one that does not.
+An SRAM whose capture registers lie outside its lead window gets a new
+feed for its clock pins. It may take a clock buffer of its own, from the
+clock tree list, fed from a net up its branch for an earlier clock, or from
+its own net for a later one. The buffer stands next to the pin of that net
+nearest the macro, so that the tree above sees one more input and a short
+wire. A net within 600 um of the macro (``ECO_SRAM_REACH``) may also drive
+the clock pins directly, which the nets one level below the macro's own net
+offer for a clock a little later. A buffer that drives a longer wire to the
+macro is an ``sg13g2_buf_8``, so that the macro keeps a sharp edge. The
+leads that each candidate would give are predicted as the extracted leads
+plus the change that placement estimates give with the candidate and the
+changes chosen before it in place. Their margin is the distance to the
+nearer end of the window. The stage takes the candidate with the largest
+margin, ranking after the others any that moves the other loads of the net
+it taps by more than 5 ps (``ECO_TAP_SHIFT``). It makes the change only if
+the predicted margin beats the present one by more than 0.02 ns
+(``ECO_PREDICTION``), the largest error seen between predicted and routed
+leads, since a smaller gain may be a loss after routing.
 
 A register group whose spread exceeds its budget gets a window as wide as
 the budget less the guard, ending at its latest register. A register below
@@ -312,6 +322,9 @@ arrive inside the window. Where there is no such leaf, the early registers of
 one leaf get a clock buffer of their own, fed from that leaf. Early
 registers are raised rather than late ones lowered, since a buffer can
 always add delay, while an earlier leaf may not lie near a late register.
+The capture registers of an SRAM whose clock stays, because no change beats
+its present leads, are held to its lead window in the same way, late ones
+moving to an earlier leaf.
 
 Setup or hold slack below zero, or a slew or capacitance limit broken, on
 the extracted wires is repaired in the same stage, setup to zero and hold to
