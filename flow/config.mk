@@ -89,8 +89,8 @@ RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.
 ECO_ROUNDS = 3
 ECO_CLOCK_GUARD = 0.02
 ECO_LEAF_RADIUS = 100
-# A new SRAM clock buffer may move the other loads of the tree net that it taps by this
-# much at most, unless no net up the branch allows it.
+# A new SRAM clock feed may move the other loads of the tree net that it taps by this
+# much at most.
 ECO_TAP_SHIFT = 0.01
 # A group with more registers than this outside its window is left to the clock tree.
 ECO_MOVE_LIMIT = 64

@@ -188,16 +188,19 @@ def write_tcl(budgets, path):
     for corner, setting in budgets["corner"].items():
         low, high = setting["sram_lead"]
         lines.append(f"dict set sram_lead {corner} {{{low} {high}}}")
+    insertion = {name: budget["insertion"] for name, budget in budgets["clock"].items()}
     for name, budget in budgets["clock"].items():
         lines.append(f"dict set skew_groups {tcl_word(name + ' registers')} "
-                     f"{{kind clock clock {name} skew {budget['skew']}}}")
+                     f"{{kind clock clock {name} skew {budget['skew']} insertion {insertion[name]}}}")
     for name, budget in budgets["group"].items():
         lines.append(f"dict set skew_groups {tcl_word(budget['clock'] + ' gated by ' + name)} "
-                     f"{{kind gate gate {tcl_word(name)} clock {budget['clock']} skew {budget['skew']}}}")
+                     f"{{kind gate gate {tcl_word(name)} clock {budget['clock']} skew {budget['skew']} "
+                     f"insertion {insertion[budget['clock']]}}}")
     for name, budget in budgets["interface"].items():
         ports = " ".join(budget["ports"])
         lines.append(f"dict set skew_groups {tcl_word(budget['clock'] + ' ' + name + ' port registers')} "
-                     f"{{kind interface ports {tcl_word(ports)} clock {budget['clock']} skew {budget['skew']}}}")
+                     f"{{kind interface ports {tcl_word(ports)} clock {budget['clock']} skew {budget['skew']} "
+                     f"insertion {insertion[budget['clock']]}}}")
     Path(path).write_text("set sram_lead [dict create]\nset skew_groups [dict create]\n" + "\n".join(lines) + "\n")
 
 

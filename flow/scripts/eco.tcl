@@ -246,26 +246,29 @@ proc skew_moves {} {
     set moves {}
     dict for {name pins} $members {
         set width [expr {[dict get $skew_groups $name skew] - $guard}]
+        set latest [expr {[dict get $skew_groups $name insertion] - $guard}]
         set values [lsort -real [lmap iterm $pins {truth_arrival $iterm}]]
         set skew [expr {[lindex $values end] - [lindex $values 0]}]
-        if {$skew <= $width} continue
+        if {$skew <= $width && [lindex $values end] <= $latest} continue
 
-        # The window ends at the latest register. Early registers are raised, since a
-        # buffer can always add delay, where an earlier leaf may not lie near a late one.
-        set start [expr {[lindex $values end] - $width}]
+        # The window ends at the latest register, or at the insertion budget less the
+        # guard. Early registers are raised, since a buffer adds delay wherever it
+        # stands, where an earlier leaf may not lie near a late register.
+        set end [expr {min([lindex $values end], $latest)}]
+        set start [expr {$end - $width}]
         set outside 0
         foreach value $values {
-            if {$value < $start} {
+            if {$value < $start || $value > $end} {
                 incr outside
             }
         }
-        puts $changes [format "  %s: skew %.3f over %.3f, window %.3f to %.3f, %d registers below it" $name $skew \
-            $width $start [expr {$start + $width}] $outside]
+        puts $changes [format "  %s: skew %.3f of %.3f, window %.3f to %.3f, %d registers outside it" $name $skew \
+            $width $start $end $outside]
         if {$outside > $::env(ECO_MOVE_LIMIT)} {
             puts $changes "    more than $::env(ECO_MOVE_LIMIT) registers to move, which is work for the clock tree stage"
             continue
         }
-        lappend moves {*}[window_moves $pins $start [expr {$start + $width}]]
+        lappend moves {*}[window_moves $pins $start $end]
     }
     return $moves
 }
@@ -301,7 +304,7 @@ proc window_moves {pins start end} {
             }
         }
         if {$chosen eq "" && $arrival < $start} {
-            dict lappend ::early_leaves [$net getName] [list $iterm $window_low $window_high]
+            dict lappend ::early_leaves [$net getName] [list $iterm $window_low $window_high $start $end]
             continue
         }
         if {$chosen eq ""} {
@@ -321,7 +324,8 @@ proc window_moves {pins start end} {
 
 # Early registers that found no later leaf nearby get a clock buffer of their own, fed
 # from their leaf, with the buffer whose predicted arrivals fall nearest the middle of
-# the window. The other registers of the leaf stay where they are.
+# the window, if one brings them all within the guard of it, and so within the budget.
+# The other registers of the leaf stay where they are.
 proc leaf_delays {} {
     global block clock_buffers changes
     set edits {}
@@ -338,10 +342,10 @@ proc leaf_delays {} {
             set offset 0.0
             set predicted {}
             foreach item $registers old $base {
-                lassign $item iterm low high
+                lassign $item iterm low high start end
                 set value [expr {[pin_arrival $iterm] - $old + [truth_arrival $iterm]}]
                 lappend predicted $value
-                set outside [expr {$outside + max(0.0, $low - $value) + max(0.0, $value - $high)}]
+                set outside [expr {max($outside, $start - $value, $value - $end)}]
                 set offset [expr {$offset + abs($value - ($low + $high) / 2)}]
             }
             leaf_unbuffer $net $buffer
@@ -353,6 +357,11 @@ proc leaf_delays {} {
             }
         }
         set values [lsort -real $best_predicted]
+        if {$best_outside > $::guard} {
+            puts $changes [format "    %d early registers on leaf %s: no buffer brings them inside, %s gives %.3f to %.3f" \
+                [llength $registers] $name $best [lindex $values 0] [lindex $values end]]
+            continue
+        }
         puts $changes [format "    %d early registers on leaf %s: buffer %s of their own, predicted %.3f to %.3f" \
             [llength $registers] $name $best [lindex $values 0] [lindex $values end]]
         lappend edits [list $net $best $iterms]
@@ -687,7 +696,8 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     }
     set setup [worst_slack -max]
     set hold [worst_slack -min]
-    set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+                          + [sta::max_fanout_violation_count]}]
 
     # sram clocks outside the lead window less the guard, then registers outside their
     # group's window, and the capture registers of a macro whose clock stays
@@ -700,19 +710,19 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         set ranked {}
         # The margin of a set of leads is its distance from the nearer end of the
         # window. A candidate that moves the other loads of the net it taps by more
-        # than ECO_TAP_SHIFT comes after every one that does not, and a change must
-        # gain more margin than the prediction's error.
+        # than ECO_TAP_SHIFT is dropped, and a change must gain more margin than the
+        # prediction's error.
         foreach candidate [sram_candidates $macro $name $sram_edits] {
             lassign $candidate net master low high shift reach
-            set margin [expr {min($low - $lead_low, $lead_high - $high)}]
-            set key [expr {$shift > $::env(ECO_TAP_SHIFT) ? $margin - 1.0 : $margin}]
-            lappend ranked [list $net $master $low $high $key $margin $shift $reach]
             puts $::candidates [format "%s %s %s: %.0f um, leads %.3f to %.3f, other loads %.3f" $name \
                 [$net getName] $master $reach $low $high $shift]
+            if {$shift > $::env(ECO_TAP_SHIFT)} continue
+            set margin [expr {min($low - $lead_low, $lead_high - $high)}]
+            lappend ranked [list $net $master $low $high $margin $margin $shift $reach]
         }
         flush $::candidates
         if {[llength $ranked] == 0} {
-            puts $changes [format "  %s at %.3f, leads %.3f to %.3f: no net up its branch has room" \
+            puts $changes [format "  %s at %.3f, leads %.3f to %.3f: no net near its branch has room" \
                 $name $arrival $first $last]
             continue
         }
@@ -750,7 +760,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     read_spef $::env(FLOW_DIR)/10_eco.spef
 
     if {[llength $sram_edits] + [llength $register_moves] + [llength $leaf_edits] == 0 && $setup >= 0 && $hold >= 0 && $limits == 0} {
-        puts $changes "  nothing outside its budget"
+        puts $changes "  no change left to make"
         break
     }
 
