@@ -280,9 +280,16 @@ def main():
         if order and re.search(settings["SCAN_NOT_LAST"].replace("*", ".*"), order[-1]):
             faults.append(f"chain {chain} ends on {order[-1]}")
         lengths.append(len(order))
-    # Spare flops stay off the chains, used by a change or not, and are counted apart.
+    # A spare flop whose clock is still tied stays off the chains and is counted apart. One
+    # that a change has put on a clock must be on a chain like every other flop.
     spares = {name: c for name, c in placed["components"].items() if name.startswith(SPARE_PREFIX)}
-    spare_flops = scan_flops & set(spares)
+    clock_net = {}
+    for net, pins in placed["nets"].items():
+        for instance, pin in pins:
+            if pin == "CLK":
+                clock_net[instance] = net
+    spare_flops = {name for name in scan_flops & set(spares)
+                   if clock_net.get(name, "").startswith("spare_tie_")}
     unchained = scan_flops - chained - spare_flops
     result.check("scan chains", not faults and len(lengths) == chains,
                  f"{chains} chains of {min(lengths)} to {max(lengths)} flops" + (f"; {faults[0]}" if faults else ""))

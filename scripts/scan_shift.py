@@ -15,15 +15,19 @@ def read_lengths(report):
 
 
 def count_cells(netlist, cell_pattern, spare_prefix):
-    pattern = re.compile(r"^\s*(" + cell_pattern + r")\s+\\?(\S+)")
+    # A spare flop whose clock is still on its tie net is counted apart, and one that a
+    # change has put on a clock is counted with the chained flops.
+    pattern = re.compile(r"^\s*(" + cell_pattern + r")\s+\\?(\S+)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
     count = 0
     spares = 0
     with open(netlist) as text:
-        for line in text:
-            match = pattern.match(line)
-            if match and match.group(2).startswith(spare_prefix):
+        for match in pattern.finditer(text.read()):
+            clock = re.search(r"\.CLK\(\s*\\?(\S+?)\s*\)", match.group(3))
+            if not clock:
+                sys.exit(f"scan shift: FAIL, no clock pin on {match.group(2)} in {netlist}")
+            if match.group(2).startswith(spare_prefix) and clock.group(1).startswith(spare_prefix + "tie_"):
                 spares += 1
-            elif match:
+            else:
                 count += 1
     return count, spares
 
@@ -36,7 +40,7 @@ def main():
     parser.add_argument("--testbench", required=True)
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--scan-cells", default=r"sg13g2_sdfrbpq_\d+")
-    parser.add_argument("--spare-prefix", default="spare_", help="spare flops, which stay off the chains")
+    parser.add_argument("--spare-prefix", default="spare_", help="spare flops, which stay off the chains while unused")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
