@@ -10,8 +10,9 @@ reason for none, and the testbench run (``+test=NAME``), model or report that
 covers it. Rows O1 to O5 concern ordinary operation, L1 to L5 limits, errors
 and mode changes, B1 to B5 budgets, R1 to R3 a second check of the fixed plan,
 M1 onward the counterexamples found by the reference model and the Murphi
-models, and F1 to F11 a review of the plan's floorplan, IR budget, clock tree
-budgets and stage margins after the layout was closed.
+models, F1 to F11 a review of the plan's floorplan, IR budget, clock tree
+budgets and stage margins after the layout was closed, and S1 to S9 a review
+of the spare cells and the post-route clock changes added for release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -271,6 +272,92 @@ budgets and stage margins after the layout was closed.
      - Recomputed on the frozen outline (core 5.830 mm2 at 60.2%, gaps of
        34.5 um, channel 758.7 um at the queue macros).
      - ``make check-floorplan``
+   * - S1
+     - The post-route stage measures the clock budgets at the slow corner
+       only. A buffer that delays a register's clock by 0.134 ns at the slow
+       corner adds 0.072 ns at the fast one, and a path into that register
+       with +0.03 ns of fast hold slack would end at -0.04 ns unseen.
+     - high
+     - Hold is checked at both corners in the stage's session, which holds
+       the slow and the fast libraries, and repaired there. The plan now
+       says so, and that the fast clock figures are left to the clock target
+       check.
+     - ``eco_slack.txt``, sign-off slack, ``make clock-targets``
+   * - S2
+     - The insertion budget was not held by the stage. With the clock
+       registers at 2.314 to 2.544 ns the window ended at 2.544 ns, over the
+       2.5 ns budget, and the stage could never finish clean.
+     - medium
+     - The window ends at the insertion budget less the guard where the
+       latest register lies beyond it, and later registers move to earlier
+       leaves.
+     - ``make clock-targets``
+   * - S3
+     - One clock buffer adds at least 0.12 ns, more than the 0.105 ns port
+       register window. A register 0.110 ns early lands after the latest
+       register, and the group may stay outside its window.
+     - medium
+     - A buffer is used only where it brings every register it carries
+       within the guard of the window, and so within the budget. The next
+       round measures the group again, and what stays outside is failed by
+       the clock target check. On the release layout the planner port
+       registers ended at 0.040 ns in the flow's view.
+     - ``eco_changes.txt``, ``make clock-targets``
+   * - S4
+     - The SRAM feeds had no stated fanout check. A direct feed from a leaf
+       with eight captures would make a ninth load.
+     - medium
+     - Every feed keeps the tapped net within 8 loads, as the stage already
+       did, and the plan says so. Fanout violations now start a repair in
+       the stage too.
+     - sign-off electrical
+   * - S5
+     - A direct feed over 600 um adds about 0.11 pF to the tapped net and
+       moves its other loads by about 70 ps, while the 5 ps limit only
+       ranked such feeds last, so one could still be taken.
+     - medium
+     - The limit on the tapped net's other loads is a hard one, of 10 ps,
+       which one ``sg13g2_buf_8`` input meets. Feeds over it are dropped.
+     - ``eco_candidates.txt``
+   * - S6
+     - A fix that uses a spare flop left it unscanned, against full scan,
+       and stitching it into a chain would have failed the floorplan and
+       scan checks, which dropped every flop named ``spare_*``.
+     - medium
+     - A used spare flop is stitched into the nearest chain in metal. Both
+       checks set apart only the spare flops whose clock is still on its
+       tie net. Each was seen to fail on a layout with one spare flop taken
+       off its tie net and left off the chains.
+     - ``make check-floorplan``, ``make scan-check``
+   * - S7
+     - The 0.02 ns guard is below the 0.029 ns seen between the flow's and
+       sign-off's planner port skew on release 1.0, and the error may take
+       either sign.
+     - low
+     - Kept at 0.02 ns. A guard of 0.03 ns narrowed the port window below
+       one buffer's delay and left the planner port registers at 0.130 ns.
+       The figures after the stage differed from sign-off's by up to
+       0.018 ns, and the clock target check on sign-off's parasitics fails
+       any budget missed.
+     - ``make clock-targets``
+   * - S8
+     - Connecting a used spare flop to a leaf 238 um away adds 0.047 pF and
+       moves the leaf's other sinks by about 28 ps, which can break a port
+       register window.
+     - low
+     - The integration notes choose the leaf by the shift it causes, allow
+       the group's ``sg13g2_buf_4`` as a clock buffer, and run the clock
+       target check on the patched layout.
+     - integration notes, ``make clock-targets``
+   * - S9
+     - Two distances in the spare cell section did not hold: the bank slice
+       strips lie up to 145 um across the channel from a group (267 um of
+       wire), and the region boxes reach 166 um from the inner corners; the
+       boxes keep about 64% of a region's cells, not 80%.
+     - low
+     - The plan states these figures. No group was added, since a fix there
+       still finds a spare within 270 um, under 10 ps of wire.
+     - plan, section Spare cells
 
 The two Murphi models found no counterexample. The tile-lock model explored
 1,520,544 states and the lane-pipeline model 502,272, each with no error and

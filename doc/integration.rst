@@ -444,10 +444,14 @@ add, move or size cells. The script:
    clears its ``dont_touch``, moves its inputs from the tie nets to the
    design's nets and connects its output. Logic that the fix no longer needs
    stays in place with its output disconnected.
-#. Connects the ``CLK`` of a used spare flop to the nearest leaf net of its
+#. Connects the ``CLK`` of a used spare flop to a nearby leaf net of its
    clock that has fewer than eight sinks, since the kit allows a fanout of 8
-   on clock nets too, and leaves ``SCE`` and ``SCD`` tied. The new register
-   is then not scanned.
+   on clock nets too, or through the group's ``sg13g2_buf_4``, choosing the
+   leaf whose other sinks it moves least. It stitches the flop into the
+   nearest chain (``SCE`` to the scan enable net, ``SCD`` from the flop
+   before it on the chain, and the old successor's ``SCD`` from the new
+   flop's output), so that the block stays fully scanned, and renews the
+   chain report that the scan shift check reads.
 #. Starts an incremental global route, removes the wires of every net whose
    pins changed, ends the incremental global route and runs detailed
    routing.
@@ -458,7 +462,10 @@ them. The fix is signed off with a configuration of its own, with the same
 limits, the new RTL and a ``[frozen]`` table against the released layout.
 That table keeps the ports, pins, outline, placement and base layers. The
 used spare flops join the clock tree, so the frozen clock tree check lists
-them under ``except`` with that reason.
+them under ``except`` with that reason. ``make clock-targets`` and the scan
+checks run on the patched layout too. They count a spare flop whose clock
+is no longer on its tie net as an ordinary scan flop, which must sit on a
+chain.
 
 The fix may change the wires and vias on Metal1 to TopMetal2 (Via1 to Via4,
 TopVia1 and TopVia2), and only the signal nets. The grid's straps and rails

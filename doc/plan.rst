@@ -287,13 +287,22 @@ after detailed routing therefore measures the routed block and changes only
 what lies outside the budgets above. It reads the routed database, extracts
 it with the flow's own rules, and times it with the flow's libraries at the
 slow corner. Each budget is narrowed for the stage by a guard of 0.02 ns
-(``ECO_CLOCK_GUARD``). On the layout of release 1.0 the flow's timing put
-the figures that lay near a limit up to 0.03 ns further out than sign-off's
-did (bank 1 last lead 0.613 against 0.591 ns, bank 7 first lead 0.201
-against 0.217 ns, planner port registers 0.156 against 0.127 ns), mostly
-because the flow's cell library loads each input with the top of its
-capacitance range. On later layouts the two agreed within a few ps at some
-SRAMs, which the guard covers.
+(``ECO_CLOCK_GUARD``). On the layout of release 1.0, before the stage, the
+flow's timing put the figures that lay near a limit up to 0.029 ns further
+out than sign-off's did (bank 1 last lead 0.613 against 0.591 ns, bank 7
+first lead 0.201 against 0.217 ns, planner port registers 0.156 against
+0.127 ns), mostly because the flow's cell library loads each input with the
+top of its capacitance range. After the stage the two differed by up to
+0.018 ns, and in either direction (bank 2 first lead 0.321 against
+0.303 ns). A guard of 0.03 ns narrows the port register window below the
+delay of one clock buffer, and the stage then left the planner port
+registers at 0.130 ns in the flow's view. The guard therefore stays at
+0.02 ns, and the figures after the stage are judged with sign-off's
+parasitics and libraries by the clock target check, which fails on any
+budget missed. The stage's slack check covers both corners, since its
+timing session holds the slow and the fast libraries, and the clock
+figures at the fast corner are left to the clock target check, where they
+lie far inside their budgets.
 
 An SRAM whose capture registers lie outside its lead window gets a new
 feed for its clock pins. It may take a clock buffer of its own, from the
@@ -302,42 +311,55 @@ its own net for a later one. The buffer stands next to the pin of that net
 nearest the macro, so that the tree above sees one more input and a short
 wire. A net within 600 um of the macro (``ECO_SRAM_REACH``) may also drive
 the clock pins directly, which the nets one level below the macro's own net
-offer for a clock a little later. A buffer that drives a longer wire to the
+offer for a clock a little later. Every feed keeps the tapped net within
+the fanout limit of 8, with one more load for a buffer or the macro's clock
+pins for a direct feed. A buffer that drives a longer wire to the
 macro is an ``sg13g2_buf_8``, so that the macro keeps a sharp edge. The
 leads that each candidate would give are predicted as the extracted leads
 plus the change that placement estimates give with the candidate and the
 changes chosen before it in place. Their margin is the distance to the
 nearer end of the window. The stage takes the candidate with the largest
-margin, ranking after the others any that moves the other loads of the net
-it taps by more than 5 ps (``ECO_TAP_SHIFT``). It makes the change only if
+margin among those that move the other loads of the net they tap by 10 ps
+at most (``ECO_TAP_SHIFT``). It makes the change only if
 the predicted margin beats the present one by more than 0.02 ns
 (``ECO_PREDICTION``), the largest error seen between predicted and routed
 leads, since a smaller gain may be a loss after routing.
 
-A register group whose spread exceeds its budget gets a window as wide as
-the budget less the guard, ending at its latest register. A register below
-the window moves to a leaf net of the same gated branch, with room under the
-fanout limit of 8, whose sinks lie around a point within 100 um of it and
-arrive inside the window. Where there is no such leaf, the early registers of
-one leaf get a clock buffer of their own, fed from that leaf. Early
-registers are raised rather than late ones lowered, since a buffer can
-always add delay, while an earlier leaf may not lie near a late register.
+A register group whose spread exceeds its budget less the guard, or whose
+latest register lies beyond the insertion budget less the guard, gets a
+window as wide as the budget less the guard. It ends at the group's latest
+register or at the insertion budget less the guard, whichever is earlier. A
+register outside the window moves to a leaf net of the same gated branch,
+with room under the fanout limit of 8, whose sinks lie around a point within
+100 um of it and arrive inside the window. Where there is no such leaf, the
+early registers of one leaf get a clock buffer of their own, fed from that
+leaf, if one brings all of them within the guard of the window, and so
+within the budget. A buffer adds at least 0.12 ns at the slow corner, more
+than a register a little below the window needs, so a buffered register
+may come to lie after the rest and the next round measures the group
+again. Early registers are raised rather than late ones lowered, since a
+buffer adds delay wherever it stands, while an earlier leaf may not lie
+near a late register. A group with more than 64 registers outside its
+window (``ECO_MOVE_LIMIT``) is left as it is, since that much is the clock
+tree stage's work.
 The capture registers of an SRAM whose clock stays, because no change beats
-its present leads, are held to its lead window in the same way, late ones
-moving to an earlier leaf.
+its present leads, are held in the same way to its lead window, cut to the
+window of all registers of ``clk``, so that a lead is never bought with
+register skew.
 
-Setup or hold slack below zero, or a slew or capacitance limit broken, on
-the extracted wires is repaired in the same stage, setup to zero and hold to
-0.05 ns. It is the stage where the last violations of a later change are
+Setup or hold slack below zero at either corner, or a slew, capacitance or
+fanout limit broken, on the extracted wires is repaired in the same stage,
+setup to zero and hold to 0.05 ns. It is the stage where the last violations of a later change are
 mended.
 
 Only the new and resized cells are legalized, and every other cell keeps its
 site. The fill is taken out for the legalizer and put back. Every net whose
 pins changed loses its wires and is routed again incrementally, the antenna
 rounds of the routing stage follow, and the block is extracted again. The
-stage runs up to three such rounds and ends at the first that finds nothing
-outside its budget. It writes each change with its predicted figures, and
-the figures of every round, into its reports.
+stage runs up to three such rounds and ends at the first that makes no
+change. It writes each change with its predicted figures, and the figures
+of every round, into its reports, and what it leaves outside a budget
+stands there for the clock target check to fail on.
 
 An earlier clock at an SRAM adds to its read path, which sets the clock, and
 takes as much from the paths into its address, data and mask pins, which
@@ -744,9 +766,12 @@ resets share one ``sg13g2_tiehi``. A group takes 270.3 um2, a strip of
 The groups lie on a lattice over the channel, one in the middle of each
 lattice cell. A pitch of 240 um gives 20 columns across the core of
 4865.76 um and 3 rows across the 698.7 um between the halos of the queue
-macros, 60 cells of 243.3 x 232.9 um. Every point of the channel is then
-within 122 um along and 116 um across the channel of a group, about 238 um
-of wire. On Metal3 that is 0.044 pF and under 10 ps of wire delay.
+macros, 60 cells of 243.3 x 232.9 um. Every point between the first and the
+last row of groups is then within 122 um along and 116 um across the
+channel of a group, about 238 um of wire. On Metal3 that is 0.044 pF and
+under 10 ps of wire delay. The bank slices' strips, 58.5 um wide between
+the queue macros' halos and the cell-store macros' halos, lie up to 145 um
+across the channel from the outer rows, about 267 um of wire.
 
 The strips move the registers next to them by a few rows, and the clock
 tree follows such moves. At a pitch of 250 um the tree builder chose a
@@ -759,10 +784,12 @@ delay of 2.39 ns, and every clock target holds.
 The lanes, the crossbar and the control registers hold the rules that a fix
 is most likely to change: the wave and lock rules, the bank arbitration and
 planner priority, the register map and the cost curve. Each of them gets one
-more group on every inner corner of the lattice that falls in the box
-holding the middle 80% of its cells (``gen_lane*``, ``u_bank_xbar``,
-``u_regs``), cut at 10% on each side. There the nearest group is at most
-about 119 um of wire away, half the distance elsewhere. The boxes are
+more group on every inner corner of the lattice that falls in its box
+(``gen_lane*``, ``u_bank_xbar``, ``u_regs``), whose edges cut off 10% of
+the region's cells on each side, in x and in y apart, so that it holds
+about 64% of them. Between the two rows of inner corners the nearest group
+is at most about 119 um of wire away, half the distance elsewhere, and
+toward the box's edges up to 166 um across the channel. The boxes are
 measured after global placement, and a corner in two boxes goes to the
 control registers first, then the crossbar. The current layout has these
 groups:
@@ -814,21 +841,28 @@ and its tie cell ``spare_tie_lanes_03_low_0``.
 
 A spare flop has its clock tied low. It is therefore no sink of the clock
 tree and has no place in the clock targets. It sits on no chain, so the
-eight chains are stitched as before. Clocking the spare flops from the tree instead would add 144 sinks
-to it, and put them in the clock targets and the clock power. With the
-clock tied, the clock, scan and equivalence checks and sign-off need no
-exception or waiver entry for the spares. A fix that uses a spare flop
-connects its ``CLK`` to the nearest leaf net of its clock that has fewer
-than eight sinks, and its ``D`` to the new logic. ``SCE`` and ``SCD`` stay
-tied, so the new register is not scanned.
+eight chains are stitched as before. Clocking the spare flops from the tree
+instead would add 144 sinks to it, and put them in the clock targets and the
+clock power. With the clock tied, the clock, scan and equivalence checks
+and sign-off need no exception or waiver entry for the spares. A fix that
+uses a spare flop connects its ``CLK`` to a leaf net of its clock with fewer
+than eight sinks, or through the group's ``sg13g2_buf_4``, which is on the
+clock tree list, and its ``D`` to the new logic. It also stitches the flop
+into the nearest chain in metal (``SCE`` to the scan enable net, ``SCD``
+from the chain's flop before it, and that flop's old successor's ``SCD``
+from the new flop's output), so that the block stays fully scanned. The
+clock tree targets are then checked again, since the new sink moves the
+leaf's other sinks.
 
 The project's own checks treat the spares by their names:
 
 * The floorplan check requires every instance named ``spare_*`` to be
-  fixed and no spare flop to sit on a chain. Every other scan flop must sit
-  on a chain.
+  fixed and no spare flop whose clock is still on its tie net to sit on a
+  chain. Every other scan flop, a spare flop in use included, must sit on a
+  chain.
 * The scan shift check requires the chain lengths to add up to the scan
-  flops of the netlist less those named ``spare_*``.
+  flops of the netlist less the spare flops whose clock is still on its tie
+  net.
 * Equivalence needs no rule. Registers are compared free, and an unused
   spare drives nothing, so it adds registers and no compare point. A used
   spare is compared like any other cell.
