@@ -312,6 +312,32 @@ layout, the check was run against the slow SPEF of its own sign-off run
 Worst slack on the 200 endpoints was +0.707 ns at global route and +0.670 ns
 at sign-off.
 
+Release 1.1 adds the spare cells and the post-route clock stage, which
+changes SRAM and register clocks after global routing, where the estimate
+cannot see it. On its layout (commit ``8ce8af4``), against the slow SPEF of
+its record run, the same check gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Estimate
+     - Within 5%
+     - Worst error
+     - Mean error
+     - Layers, estimate over extraction
+   * - calibrated
+     - 200 of 200
+     - +3.97%
+     - +2.43%
+     - 0.960 (Metal1) to 1.046 (Metal2)
+
+Worst slack on the 200 endpoints was +0.686 ns at global route and +0.764 ns
+at sign-off. The mean error rose from +1.63% to +2.43%. The largest errors
+are on the reads of banks 3, 7, 6 and 1 (means +3.89%, +3.54%, +3.44% and
++3.10%), whose SRAM clocks the post-route stage moved earlier, against
++1.7% to +2.0% on the banks that it left alone.
+
 
 Stage slack drops
 -----------------

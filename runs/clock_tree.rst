@@ -99,3 +99,133 @@ The bounded tree is about 0.2 ns later at the slow corner, and setup at the
 slow corner fell from +0.807 to +0.670 ns, still above the +0.571 ns of the
 layout before this work. Hold at the fast corner rose from +0.021 to
 +0.048 ns.
+
+
+Post-route clock stage
+======================
+
+The fourth attempt is the ``eco`` stage after detailed routing (Benitoite-EDT
+plan, section Post-route clock changes). It measures the routed block on the
+flow's own extraction and changes only what lies outside the budgets less a
+guard of 0.02 ns. It ran first on the routed database of release 1.0 and then
+on the layout with the spare cells, which has a different tree.
+
+On the release 1.0 layout (commit ``d149f4f``, first form of the stage) it
+gave seven SRAMs a clock buffer of their own, moved three planner port
+registers and six other registers to nearby leaves, and gave the early
+planner registers of seven leaves a buffer of their own. A second round
+mended bank 3, whose last lead the first had pushed to 0.604 ns in the
+flow's view. Sign-off's parasitics then gave (sign-off run with ``--only``
+of the timing checks, then ``check_clocks.py`` on its parasitics)::
+
+    slow   clk registers                   16388    2.081    2.296    2.169    0.215  insertion 2.500, skew 0.250 ok
+    slow   clk planner port registers         49    2.226    2.276    2.249    0.050  skew 0.125 ok
+    slow   gen_bank[7].u_slice.u_sram.u_macro/A_CLK   64    1.694    0.431    0.498    0.564  ok
+    check_clocks: PASS
+
+Bank 7 was fed by an ``sg13g2_buf_4`` from a net four levels up, over about
+1.1 mm of wire, and its clock pin saw a slew of 0.553 ns at the slow corner.
+Two forms that were tried next to avoid that long, weak wire failed and were
+dropped. A buffer placed beside the macro, with the long wire on the tapped
+net instead, moved the tapped nets' other loads by up to 62 ps, and the
+register skew rose to 0.343 ns in the flow's view, so the second round
+routed 3,001 nets again and the run took 16 minutes. Forcing an
+``sg13g2_buf_16`` over long wires moved the tapped nets' other loads by 6 to
+13 ps through its input capacitance. The stage now puts an ``sg13g2_buf_8``
+on wires over 600 um, ranks the candidates by their margin to the lead
+window, and makes a change only where it gains more than 0.02 ns of margin,
+the largest error seen between predicted and routed leads.
+
+On the layout with the spare cells, the first run, with a reach of 300 um and
+a limit of 5 ps on the tapped nets' other loads, found no acceptable change
+for bank 1 (leads 0.193 to 0.327 ns) or bank 5 and held their capture
+registers to their lead windows instead. After that round the register skew
+stood at 0.309 ns in the flow's view, and the second round began to move 421
+registers, so it was stopped by hand. Only the capture windows, which had no
+bound from the clock's own window, could raise registers that far. Capture registers now move only
+within the window of their clock's registers as well, a group with more
+than 64 registers outside its window is left to the clock tree stage, and
+the limit on the tapped nets' other loads is 10 ps, which an
+``sg13g2_buf_8`` meets. With these rules one round sufficed::
+
+    gen_bank\[1\]... at 1.874, leads 0.193 to 0.327: sg13g2_buf_8 from clknet_11_114_0_clk, 770 um away, predicted leads 0.338 to 0.479
+    gen_bank\[3\]... at 1.808, leads 0.229 to 0.368: sg13g2_buf_8 from clknet_9_5_0_clk, 639 um away, predicted leads 0.412 to 0.556
+    gen_bank\[5\]... at 1.626, leads 0.456 to 0.598: sg13g2_buf_4 from clknet_9_11_0_clk, 569 um away, predicted leads 0.383 to 0.531
+    gen_bank\[6\]... at 1.843, leads 0.305 to 0.339: sg13g2_buf_4 from clknet_9_5_0_clk, 543 um away, predicted leads 0.456 to 0.499
+    gen_bank\[7\]... at 1.807, leads 0.250 to 0.323: direct from clknet_10_15_0_clk, 195 um away, predicted leads 0.407 to 0.499
+    clk planner port registers: skew 0.142 over 0.105, window 2.118 to 2.223, 34 registers below it
+    nets routed again: 37
+    round 2
+      nothing outside its budget
+
+The planner port registers below the window got buffers of their own on
+twelve leaves. The review of this stage (Benitoite-EDT design review, rows
+S1 to S9) then bounded the window by the insertion budget, made the 10 ps
+limit on the tapped net's other loads a hard one and buffered early
+registers only where all of them land within the guard of the window. On
+the same routed database (commit ``8ce8af4``) the stage then made the same
+SRAM changes, buffered eleven of the twelve leaves in its first round and
+the last in its second, and found nothing more to change in its third. The
+planner port registers came to 0.040 ns in the flow's view. With sign-off's
+parasitics from the record run of release 1.1 (2026-12-23, 09:03 to 09:25)
+the figures are those of the first form of the stage on this layout, to
+the picosecond:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Slow corner, sign-off parasitics
+     - Release 1.0
+     - Spare cells, stage
+     - Budget
+   * - ``clk`` register skew (ns)
+     - 0.200
+     - 0.202
+     - 0.25
+   * - planner port register skew (ns)
+     - 0.127
+     - 0.052
+     - 0.125
+   * - update port register skew (ns)
+     - 0.051
+     - 0.037
+     - 0.125
+   * - SRAM leads, lowest and highest (ns)
+     - 0.217 and 0.591
+     - 0.303 and 0.572
+     - 0.30 and 0.60
+   * - setup slack, slow (ns)
+     - +0.670
+     - +0.764
+     - 0
+   * - hold slack, fast (ns)
+     - +0.048
+     - +0.072
+     - 0
+
+The check of the clock tree targets passed at both corners (``make
+clock-targets`` on the record run's parasitics). The flow's view and
+sign-off's differ by up to 0.03 ns at a lead, and not always in the same
+direction: bank 2 stood at 0.321 ns in the flow's view, 1 ps inside the
+guard, and at 0.303 ns in sign-off's.
+
+The worst setup paths after the stage are bank 2's reads, which the stage
+left alone because its lead was inside the guarded window::
+
+    0.764 gen_bank[2].u_slice.u_sram.u_macro -> gen_bank[2].u_slice.read_data[7]$_DFF_P_
+    0.767 gen_bank[2].u_slice.u_sram.u_macro -> gen_bank[2].u_slice.read_data[4]$_DFF_P_
+
+Bank 7's reads, the worst at +0.670 ns in release 1.0, gained room from its
+earlier clock. The worst hold paths at the fast corner are now a planner
+register pair whose launch was delayed with its leaf, and the data into
+queue bank 3, which the stage did not touch::
+
+    0.072 u_planner_port.stage_valid[6]$_DFF_PP0_ -> u_planner_port.stage_valid[5]$_DFF_PP0_
+    0.075 u_queue.gen_bank[3].u_bank.input_entry[12]$_DFFE_PP_ -> u_queue.gen_bank[3].u_bank.u_sram.u_macro
+
+Queue bank 3 and bank 6, whose SRAM inputs held the worst hold in release
+1.0 (+0.048 to +0.059 ns), have more hold slack now, bank 6 because its
+clock is earlier. The SRAM input setup paths, which an earlier SRAM clock
+costs, keep 5.2 ns or more at the slow corner in a timing session of the
+project's own with sign-off's libraries and parasitics.
