@@ -382,6 +382,12 @@ synthesis, -0.029 at placement, 0.075 at the clock tree and 0.049 at global
 route (means -0.061, -0.220, -0.006 and 0.011). The margins, taken from the
 two earlier layouts, cover them.
 
+On the layout of release 1.1 (commit ``8ce8af4``, ``make margins`` against
+its record run) the worst drops are 3.989 ns at synthesis, 1.071 at
+placement, 1.034 at the clock tree and 0.468 at global route (means -0.048,
+-0.250, -0.053 and -0.053), all within the margins of 4.5, 1.45, 1.2 and
+0.6 ns.
+
 Uncalibrated, the worst drop at global route on the first layout was
 1.499 ns (mean 0.199). At synthesis the largest drops fall on
 ``gen_lane[1].u_lane.select_near`` and ``u_update_in.new_word``. The path of

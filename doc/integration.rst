@@ -138,17 +138,17 @@ its clock tree paths.
      - typical
      - fast
    * - Clock tree path, min
-     - 1.216 ns
-     - 0.784 ns
-     - 0.542 ns
+     - 1.421 ns
+     - 0.914 ns
+     - 0.636 ns
    * - Clock tree path, max
-     - 1.909 ns
-     - 1.220 ns
-     - 0.841 ns
+     - 2.067 ns
+     - 1.329 ns
+     - 0.926 ns
    * - Minimum period of the model
-     - 7.716 ns
-     - 4.727 ns
-     - 3.137 ns
+     - 7.259 ns
+     - 4.604 ns
+     - 3.162 ns
 
 
 Resets
@@ -312,14 +312,15 @@ measured. ``make ir-share`` holds the sign-off figures to that share.
    * - Budget per rail
      - 3% (36 mV of 1.2 V)
    * - Block drop measured, from the feed points
-     - 0.27% on ``VDD`` and 0.30% on ``VSS`` (3.3 and 3.6 mV) at 133.6 mW,
-       workload activity
+     - 0.29% on ``VDD`` and 0.29% on ``VSS`` (3.54 and 3.42 mV) at
+       134.5 mW, workload activity
    * - Share of the block
      - 0.5% (6 mV)
    * - Share left to the SoC grid, up to the feed points
      - 2.5% (30 mV)
 
-The measured drop is from the run record First whole sign-off.
+The measured drop is from the record run of release 1.1 (run record First
+whole sign-off, section Record run of release 1.1).
 
 
 Spare cells
@@ -575,8 +576,7 @@ Open items
 
    * - Item
      - State
-   * - Clock tree targets
-     - The planner port registers spread over 0.127 ns against the block's
-       budget of 0.125 ns, and one bank SRAM is clocked 0.22 to 0.34 ns ahead
-       of its capture registers against 0.30 to 0.60 ns. Sign-off's timing
-       passes with these figures.
+   * - Metal-only fix
+     - The procedure under Spare cells has not been exercised on this base.
+       The first fix should be made on a copy and signed off before it is
+       taken into the SoC.

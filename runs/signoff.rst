@@ -127,3 +127,68 @@ six cores::
 
 The bench's runs took 41 s in all, over the 40 s that the command advises,
 which slows the gate-level and mutant checks but fails nothing.
+
+
+Record run of release 1.1
+=========================
+
+The layout of commit ``8ce8af4``, with the spare cells and the post-route
+clock stage, was judged by one run of every check but drc with
+``--record``, on a clean checkout of that commit with an empty ``build``
+(flow to GDS in 303 s, then the sign-off command on eight cores from 09:03
+to 09:25 on 2026-12-23). It wrote ``runs/signoff.csv``, which the release
+bars compare with. The kit's DRC ran apart with its extra rules::
+
+    PASS  slack        42 of 42 items passed, 254 s
+    PASS  power        3 of 3 items passed, 709 s
+    PASS  routing      6 of 6 items passed, 983 s
+    PASS  ir           2 of 2 items passed, 1214 s
+    PASS  lvs          11 of 11 items passed, 1231 s
+    PASS  mutants      2 of 2 items passed, 1296 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: ... cell_area_um2=2.1385e+06 ... power_mw=134.47 period_ns=8 setup_slack_ns=0.76414 hold_slack_ns=0.07208 ...
+    SIGNOFF PARTIAL benitoite_edt (not signed off): 28 passed; not applicable: frozen, rebuilt, levels, faults, record; not run: drc
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - setup slack, func, slow (ns)
+     - +0.670
+     - +0.764
+   * - hold slack, func, fast (ns)
+     - +0.048
+     - +0.072
+   * - setup slack, shift, slow (ns)
+     - +34.11
+     - +34.27
+   * - power, workload, typical (mW)
+     - 133.6
+     - 134.5
+   * - IR drop, VDD and VSS
+     - 0.27% and 0.30%
+     - 0.29% and 0.29% (3.54 and 3.42 mV)
+   * - mutants, all and control
+     - 29 and 14 of 30 and 20
+     - 29 and 14 of 30 and 20
+   * - coverage, lines and branches
+     - 99.8% and 99.1%
+     - 99.8% and 99.1%
+   * - placed cells, without fill
+     - 133,826
+     - 135,817
+   * - cell area (mm2)
+     - 2.113
+     - 2.138
+   * - wire length (m)
+     - 8.67
+     - 8.67
+
+The spare cells add 1,152 cells and 0.025 mm2 of cell area. Power on the
+workload rose by 0.85 mW, which was not broken down further. LVS,
+equivalence with the synthesized netlist, the RTL check and the gate-level
+runs passed with the spares in, and the structure check passed with the 24
+unread inputs that the configuration lists. The bench's simulation on the
+RTL took 37.5 s (figure ``rtl_simulation_s``).
