@@ -3,7 +3,7 @@ Runs
 
 The RTL is frozen at commit 2c837a3, the RTL of the whole sign-off run. A
 later RTL change needs a reason from a report, a review row or a failing test.
-Release 1.0 is commit 829e7eb.
+Release 1.0 is commit 829e7eb, and release 1.1 is commit 4e448a0.
 
 One row for each run that decided something. Slack figures are at the slow
 corner for setup and the fast corner for hold. "Estimated" figures come from
@@ -153,4 +153,74 @@ command on the routed layout.
      - 0
      - 0
      - 5.97 die, 2.113 cells
+     - release
+   * - Cell library versions, 200 setup and 200 hold endpoints
+     - d23f7af, layout of 2f693ca
+     - GDS, timing only
+     - +0.637 kit library, +0.670 sign-off's
+     - 0
+     - +0.033 kit library, +0.048 sign-off's
+     -
+     -
+     - 5.97 die
+     - doc: parasitic correlation
+   * - Post-route clock stage, layout of 1.0
+     - d149f4f
+     - eco, timing and clock targets
+     - +0.761, sign-off
+     - 0
+     - +0.050, sign-off
+     -
+     - 0
+     - 5.97 die
+     - clock_tree
+   * - Spare cells, 15 sign-off checks
+     - 47f19e8
+     - GDS, LVS, power, IR
+     - +0.802, sign-off
+     - 0
+     - +0.072, sign-off
+     -
+     - 0
+     - 5.97 die, 2.138 cells
+     -
+   * - Post-route clock stage, spare layout, first rules
+     - working tree after 2b62dba
+     - eco, stopped in round 2
+     - +0.751, estimated
+     -
+     -
+     -
+     -
+     - 5.97 die
+     - clock_tree
+   * - Post-route clock stage, spare layout
+     - 6f34c5e
+     - eco, timing and clock targets
+     - +0.764, sign-off
+     - 0
+     - +0.072, sign-off
+     - 1
+     - 0
+     - 5.97 die, 2.138 cells
+     - clock_tree
+   * - Record run 1.1, every check but drc
+     - 8ce8af4
+     - GDS, 28 checks
+     - +0.764, sign-off
+     - 0
+     - +0.072, sign-off
+     - 1
+     - 0
+     - 5.97 die, 2.138 cells
+     - signoff
+   * - Release 1.1, make signoff and make handoff
+     - 4e448a0
+     - GDS, every check
+     - +0.764, sign-off
+     - 0
+     - +0.072, sign-off
+     - 1
+     - 0
+     - 5.97 die, 2.138 cells
      - release

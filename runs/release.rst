@@ -1,3 +1,64 @@
+Release 1.1
+===========
+
+Release 1.1 is commit 4e448a0. It adds the spare cells, the post-route clock
+stage and the abstract's supply pins to release 1.0, with the RTL unchanged.
+``make signoff`` and then ``make handoff`` ran on a clean checkout of it, with
+an empty ``build``, on 2026-12-23 from 09:28 to 10:09, with eight cores for the
+sign-off command while the extra-rule DRC of the same layout ran beside it. The
+flow built the layout of commit 8ce8af4 again, byte for byte in its DEF, in
+241 s.
+
+The sign-off command at the release bars::
+
+    PASS  slack        42 of 42 items passed, 404 s
+    PASS  clocks       16 of 16 items passed, 620 s
+    PASS  lvs          11 of 11 items passed, 1904 s
+    PASS  drc          3 of 3 items passed, 2062 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: ... power_mw=134.47 period_ns=8 setup_slack_ns=0.76414 hold_slack_ns=0.07208 ...
+    SIGNOFF PASS benitoite_edt: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's own checks that ``make signoff`` runs after it::
+
+    signoff: release passed in 2080 s
+    signoff: scan_shift passed in 6 s
+    signoff: reset_xcheck passed in 1 s
+    signoff: floorplan passed in 6 s
+    signoff: clock_targets passed in 10 s
+    signoff: ir_share passed in 1 s
+    signoff: correlation passed in 51 s
+    signoff: 8 passed, 0 failed
+
+Lines from those checks::
+
+    scan shift: PASS, 8 chains, 16635 flops, at least 64 bits through each chain in 2144 shift cycles
+    check_clocks: PASS
+    ir_share: VDD  0.295% against 0.5%  ok
+    ir_share: VSS  0.285% against 0.5%  ok
+    Arrivals at the 200 worst setup endpoints: 200 within 5%, error worst +3.97%, mean +2.43% ...
+
+``make handoff`` built every view in 74 s and its check passed, with the
+supply pins on the straps::
+
+    abstract_supply: TopMetal2 opened along 32 supply straps
+    check_handoff: supply pins on TopMetal2: VDD 16 straps, VSS 16 straps, all offered, 64 feed points on them
+    check_handoff: PASS
+
+The abstract's ``VDD`` pin begins::
+
+    PIN VDD
+      DIRECTION INOUT ;
+      USE POWER ;
+      PORT
+        LAYER TopMetal2 ;
+          RECT  10.08 1195.64 4875.84 1197.84 ;
+
+Against release 1.0, setup slack at the slow corner rose from +0.670 to
++0.764 ns and hold slack at the fast corner from +0.048 to +0.072 ns, and the
+clock tree targets, which 1.0 missed, now pass. The pending list is empty.
+
+
 Release 1.0
 ===========
 
