@@ -214,6 +214,16 @@ command on the routed layout.
      - 0
      - 5.97 die, 2.138 cells
      - signoff
+   * - Kit DRC with the extra rules, 1.1
+     - 8ce8af4 layout
+     - GDS, drc
+     -
+     -
+     -
+     -
+     - 0 markers
+     - 5.97 die
+     - release
    * - Release 1.1, make signoff and make handoff
      - 4e448a0
      - GDS, every check

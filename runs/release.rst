@@ -54,6 +54,15 @@ The abstract's ``VDD`` pin begins::
         LAYER TopMetal2 ;
           RECT  10.08 1195.64 4875.84 1197.84 ;
 
+At the release bars a block of over 10,000 cells is checked with the kit's
+main rules only. The extra rules ran apart on the same layout, as
+``signoff run signoff/benitoite_edt.toml --only drc`` on the checkout of
+commit 8ce8af4 from 09:28 to 11:20, and found no marker::
+
+    Number of DRC errors for maximum rule set: 0
+    KLayout DRC run for maximum ruleSet completed in 4009.2 seconds
+    PASS  drc          3 of 3 items passed, 6678 s
+
 Against release 1.0, setup slack at the slow corner rose from +0.670 to
 +0.764 ns and hold slack at the fast corner from +0.048 to +0.072 ns, and the
 clock tree targets, which 1.0 missed, now pass. The pending list is empty.
