@@ -789,9 +789,9 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0xED7B0100 + LANES
+     - 0xED7B0200 + LANES
      - no
-     - [31:16] 0xED7B, [15:8] version 0x01, [7:0] LANES.
+     - [31:16] 0xED7B, [15:8] version 0x02, [7:0] LANES.
    * - 0x004
      - CTRL
      - RW
@@ -824,12 +824,13 @@ Register map
      - 0x00000000
      - no
      - [0] overflow event. [1] high-water reached. [2] became idle.
+       [3] overflow drained.
    * - 0x018
      - IRQ_ENABLE
      - RW
      - 0x00000000
      - no
-     - [2:0] enable for the IRQ_STATUS bits.
+     - [3:0] enable for the IRQ_STATUS bits.
    * - 0x020
      - CURVE_B1
      - RW
@@ -916,7 +917,7 @@ Register map
      - Snapshot of lane i's pop counter. Reads 0 for i at or above LANES.
 
 Unlisted bits read as 0 and are ignored on write. At the default LANES = 2, ID reads
-0xED7B0102.
+0xED7B0202.
 
 STATUS fields
 ~~~~~~~~~~~~~
@@ -1006,9 +1007,27 @@ IRQ_STATUS and IRQ_ENABLE is set in both, so it follows them by one
    * - 2
      - became idle
      - The map becomes settled (STATUS bit 5 rises).
+   * - 3
+     - overflow drained
+     - STATUS bit 3 (overflow pending) falls, that is, the overflow map is
+       empty and the occupancy is at or below the low mark after an overflow.
 
 Events are collected in the core and handed to the control domain at
-``ctrl_clk`` edges, so every event is recorded once, however short.
+``ctrl_clk`` edges, so every event is recorded once, however short. The
+event of bit 3 is taken at the ``clk`` edge after STATUS bit 3 falls.
+
+A core reset clears the overflow map, so STATUS bit 3 falls with it. That
+fall is not an event: a core reset in the middle of an overflow never sets
+bit 3, and an event of any bit that the core holds but has not yet handed to
+the control domain is lost in the reset. A control reset clears IRQ_STATUS
+and IRQ_ENABLE and leaves the overflow running in the core. If the overflow
+drains while the control domain is in reset, or in the four ``clk`` cycles
+after it leaves reset, bit 3 may or may not be set, as for every event (see
+Control reset alone). A later drain sets it.
+
+Revision 1.1 of the block (ID version 0x01) has IRQ_STATUS and IRQ_ENABLE
+bits [2:0] only. Revision 1.2 (version 0x02) adds bit 3 of both and changes
+nothing else at the ports or in the registers.
 
 
 Counters and snapshot
