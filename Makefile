@@ -203,3 +203,4 @@ signoff:
 
 # views for chip integration
 include flow/handoff.mk
+include flow/metal_fix.mk

@@ -70,8 +70,74 @@ hash per stage in ``build/flow/hash`` records.
      - ``final.gds``
      - the kit's cell and SRAM layouts merged in
 
-``make final gds`` runs them all, and ``make signoff`` runs them and then the
-sign-off. ``make handoff`` writes the views for chip integration.
+``make final gds`` runs them all, and ``make signoff`` runs them, the
+metal-only change below, and then the sign-off. ``make handoff`` writes the
+views for chip integration.
+
+Revisions and metal-only changes
+--------------------------------
+
+Revision 1.1 is the taped-out base, and its RTL, bench and scripts in
+``rtl/``, ``tb/`` and ``flow/`` stay as they are, so that make rebuilds its
+layout in ``build/flow`` exactly. A later revision is a set of patches in
+``eco/`` (``rtl.patch`` for the RTL, ``tb.patch`` for the bench), which
+``make eco-source`` applies with ``patch -p1`` to a copy of ``rtl/``, ``tb/``
+and ``design.json`` in ``build/eco/source``. It also writes
+``build/eco/design.json``, the revision's design file with the copied paths,
+which the revision's sign-off configuration ``signoff/benitoite_edt_rev12.toml``
+reads. Revision 1.0 and 1.1 are built from their commits (see the README).
+
+A metal-only change keeps every cell of the base where it is and changes
+wires and vias only, with the spare cells (plan, section Spare cells) taking
+the new logic. ``make metal-fix metal-fix-gds`` runs it into ``build/eco``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Step
+     - Output
+     - Work
+   * - synthesis
+     - ``synth/benitoite_edt.v``
+     - the patched RTL, with the base's script and settings
+   * - patch
+     - ``patch/patch.json``, ``patch/patch.txt``
+     - registers whose next state differs from the base (by simulation of
+       both netlists), and for each a small function over nets of the base
+       layout, mapped onto the spare cell types
+   * - spares and routing
+     - ``metal_fix_edit.def``, ``metal_fix_routed.def``
+     - each new gate and flop on the nearest suitable free spare, new flops
+       clocked from a nearby leaf of their register's clock and stitched
+       into a chain, changed nets routed on Metal1 to Metal3 with every other
+       net held; rounds until the route leaves no fault
+   * - splice
+     - ``metal_fix.def``
+     - the routed nets put into the edited layout, branches joined to the
+       wires that they were added to
+   * - final
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
+     - router check of the joined wiring, extraction, timing reports
+   * - GDS
+     - ``final.gds``
+     - as for the base
+
+No repair, resizing, placement or clock tree step runs. The patch is found by
+the script, not written by hand, and sign-off proves it: ``equiv`` compares the
+changed layout with the synthesized revision, and ``frozen`` with the base's
+final DEF. The reports ``metal_fix_spares.txt`` (each spare, its function and
+nets, the clock leaf and chain link of each used flop),
+``metal_fix_rerouted_nets.txt`` and ``metal_fix_branches.txt`` in
+``build/eco/reports`` record what a change used.
+
+The router moves other nets' wires to make way, whatever their dont_touch or
+wire type, so the routing session holds every net that the change does not
+touch as special wiring of its own shapes. A net that gains a pin keeps its
+wires, and its new pins are joined by a branch net that ends on the old pin
+nearest to them. A net that loses a pin is routed anew. Spares whose pins lie
+under other wires are taken last, and a round whose route leaves a fault is
+run again with the cells beside the fault avoided.
 
 Technology set-up
 -----------------
@@ -198,6 +264,10 @@ gives its own values for the settings below, and keeps the others.
      - The guard covers the step from the flow's extraction and cell
        library to sign-off's, and the other values the prediction error
        and the reach of a clock change, measured on this block.
+   * - ``METAL_FIX_*``
+     - The spare cell types, the layers that a metal-only change may use,
+       the fanout limit of a tapped net, the cost of a spare whose pins lie
+       under other wires, and the router's iterations and rounds.
 
 Constraints stand in ``constraints/``, one file a mode, and a block writes
 its own from its interface. ``design.json`` names the top, the RTL files,

@@ -104,3 +104,17 @@ ECO_HOLD_MARGIN = 0.05
 
 # stream out
 SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# metal-only change
+# The patch of a later revision is mapped onto these spare cells, on the lower layers
+# only, and no other net's wires move. A spare whose pins lie under other wires costs as
+# much as this much more distance (um), and a round whose route leaves faults is run
+# again, avoiding the cells beside them.
+METAL_FIX_SPARE_LOGIC = sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21o_2 sg13g2_mux2_2 sg13g2_buf_4
+METAL_FIX_SPARE_FLOP = sg13g2_sdfrbpq_1
+METAL_FIX_BOTTOM_LAYER = Metal1
+METAL_FIX_TOP_LAYER = Metal3
+METAL_FIX_MAX_FANOUT = 8
+METAL_FIX_CROSSED_PENALTY = 100
+METAL_FIX_ROUTE_ITERATIONS = 10
+METAL_FIX_ROUNDS = 8
