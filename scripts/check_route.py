@@ -45,6 +45,7 @@ def main():
                         help="router log, once for each stage that routes, in flow order; the first must hold a count")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--prefix", default="", help="put before the pending keys, for a layout other than the flow's")
     args = parser.parse_args()
 
     # a later stage that routes nothing leaves the count of the one before it
@@ -81,7 +82,7 @@ def main():
         pass
 
     errors = []
-    for key, figure in (("routed_drc", violations), ("routed_opens", opens)):
+    for key, figure in ((args.prefix + "routed_drc", violations), (args.prefix + "routed_opens", opens)):
         print(f"check_route: {key} {figure}{' (pending)' if key in pending else ''}")
         if figure and key not in pending:
             errors.append(f"{key}: {figure}, not in pending")

@@ -54,6 +54,9 @@ signoff_step() {
 
 cores=$(nproc)
 signoff_step function signoff/benitoite_edt.toml --only lock,design,bench,coverage,mutants -j "$cores" --out build/ci/signoff_function
+step revision_source make eco-source
+signoff_step function_rev12 signoff/benitoite_edt_rev12.toml --only lock,design,bench,coverage,mutants -j "$cores" \
+  --out build/ci/signoff_function_rev12
 step flow make final
 step equivalence make equivalence
 signoff_step early signoff/benitoite_edt.toml --early build/flow/6_place.def --out build/ci/signoff_early
@@ -62,6 +65,10 @@ step placed_slack python3 scripts/check_slack.py build/flow/reports/place_slack.
 step routed_slack python3 scripts/check_slack.py build/flow/reports/final_slack.txt --stage routed
 step routed_drc python3 scripts/check_route.py --log build/flow/logs/detail_route.log --log build/flow/logs/eco.log \
   --def build/flow/final.def
+step metal_fix make metal-fix
+step metal_fix_slack python3 scripts/check_slack.py build/eco/reports/final_slack.txt --stage routed
+step metal_fix_drc python3 scripts/check_route.py --log build/eco/logs/final.log --def build/eco/final.def \
+  --prefix metal_fix_
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"

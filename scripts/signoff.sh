@@ -1,6 +1,7 @@
 #!/bin/bash
-# builds the block to GDS, runs the sign-off command at the release bars and the project's
-# own checks, keeps going after a failure, and ends with one summary line; extra arguments
+# builds the revision 1.1 layout and its metal-only change to revision 1.2 to GDS, runs the
+# sign-off command at the release bars on revision 1.2 and the project's own checks on its
+# layout, keeps going after a failure, and ends with one summary line; extra arguments
 # (such as --record) go to the sign-off command
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -31,19 +32,23 @@ step() {
 release() {
   local out=build/signoff_logs/release.out
   local status=0
-  signoff run signoff/benitoite_edt.toml --release "$@" >"$out" 2>&1 || status=$?
+  signoff run signoff/benitoite_edt_rev12.toml --release "$@" >"$out" 2>&1 || status=$?
   cat "$out"
   [ "$status" -eq 0 ] && tail -n 1 "$out" | grep -q '^SIGNOFF PASS'
 }
 
-step flow make final gds
+# The correlation of estimates with extraction and the stage margins belong to the stages
+# of the revision 1.1 layout, which the metal-only change does not run again.
+fix=build/eco
+step flow make final gds eco-source
+step metal_fix make metal-fix metal-fix-gds
 step release release "$@"
-step scan_shift make scan-check
-step reset_xcheck make xcheck
-step floorplan make check-floorplan
-step clock_targets make clock-targets
-step ir_share make ir-share
-step correlation make correlation
+step scan_shift make scan-check SCAN_NETLIST=$fix/final.v SCAN_REPORT=$fix/reports/scan_chains.txt CHECK_DIR=$fix/checks
+step reset_xcheck make xcheck XCHECK_FILES="$(python3 -c 'import json; print(" ".join(json.load(open("build/eco/design.json"))["files"]))')" \
+  CHECK_DIR=$fix/checks
+step floorplan make check-floorplan-fix
+step clock_targets make clock-targets-fix
+step ir_share make ir-share SIGNOFF_DIR=build/signoff/benitoite_edt-rev12
 
 echo "signoff: failed steps: ${failures[*]:-none}"
 echo "signoff: $passed passed, $failed failed"
