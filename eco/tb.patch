@@ -1,6 +1,15 @@
 --- a/tb/edt_tb.sv
 +++ b/tb/edt_tb.sv
-@@ -55,6 +55,11 @@
+@@ -21,6 +21,8 @@
+   localparam int COMMIT_MARGIN = 32;
+ 
+   localparam int SETTLE_TIMEOUT = 150000;
++  // at about seven cycles per sweep step, a pass is then past tile 650 and far from its end
++  localparam int HIDDEN_CLEAR_DELAY = 10000;
+   localparam int AXI_TIMEOUT = 64;
+ 
+   localparam logic [1:0] RESP_OKAY = 2'b00;
+@@ -55,6 +57,11 @@
    localparam int STATUS_MAP_DONE = 6;
  
    localparam int IRQ_OVERFLOW = 0;
@@ -12,7 +21,7 @@
  
    // ports
  
-@@ -303,7 +308,7 @@
+@@ -303,7 +310,7 @@
      case (word_offset(address))
        ADDR_CTRL: return 32'h0000001F;
        ADDR_MARKS: return 32'h0FFF0FFF;
@@ -21,7 +30,7 @@
        ADDR_CURVE_B1, ADDR_CURVE_B2, ADDR_CURVE_B3: return 32'h00007FFF;
        ADDR_MAP_ADDR: return 32'h00000FFF;
        default: return 32'h0000FFFF;
-@@ -511,8 +516,52 @@
+@@ -511,8 +518,52 @@
      end
    endtask
  
@@ -74,7 +83,7 @@
    bit axi_request_write;
    int axi_request_address;
    logic [31:0] axi_request_data;
-@@ -523,9 +572,14 @@
+@@ -523,9 +574,14 @@
  
    initial begin
      axi_request = 1'b0;
@@ -90,7 +99,7 @@
          bus_write(axi_request_address, axi_request_data, axi_request_strobe, axi_result_response, axi_result_done);
        else bus_read(axi_request_address, axi_result_data, axi_result_response, axi_result_done);
        axi_request = 1'b0;
-@@ -541,6 +595,11 @@
+@@ -541,6 +597,11 @@
      wait (!axi_request);
    endtask
  
@@ -102,7 +111,7 @@
    task automatic axi_write(input int address, input logic [31:0] data, input logic [3:0] strobe,
                             output logic [1:0] response, output bit done);
      axi_access(1'b1, address, data, strobe);
-@@ -580,7 +639,7 @@
+@@ -580,7 +641,7 @@
      logic [31:0] data;
      logic [31:0] expected;
      reg_read_now(address, data);
@@ -111,7 +120,7 @@
      else expected = reg_file[word_offset(address)];
      if (data !== expected) fail($sformatf("register %h reads %h, expected %h", address, data, expected));
    endtask
-@@ -910,7 +969,7 @@
+@@ -910,7 +971,7 @@
    task automatic read_lanes();
      logic [31:0] id;
      reg_read(ADDR_ID, id);
@@ -120,7 +129,7 @@
      lanes = int'(id[7:0]);
      if (lanes < 2 || lanes > 5) fail($sformatf("ID gives %0d lanes", lanes));
    endtask
-@@ -1352,6 +1411,7 @@
+@@ -1352,6 +1413,7 @@
      planner_drain();
      $display("FIGURE lane_throughput %0.4f", lowest);
      if (lowest < THROUGHPUT_TARGET) fail($sformatf("lane throughput %0.4f below %0.1f", lowest, THROUGHPUT_TARGET));
@@ -128,7 +137,7 @@
      if (planner_max_latency > PLANNER_LATENCY_LIMIT)
        fail($sformatf("planner latency %0d above %0d", planner_max_latency, PLANNER_LATENCY_LIMIT));
      check_map("workload", 48);
-@@ -1394,20 +1454,51 @@
+@@ -1394,21 +1456,79 @@
      planner_check = CHECK_LIVE;
    endtask
  
@@ -139,6 +148,8 @@
 +
    task automatic run_o3_scene();
      snapshot_t counters;
++    longint held_start;
++    bit held_done;
      logic [31:0] flags;
 +    logic [31:0] status;
 +    int rises;
@@ -182,9 +193,35 @@
 -    if ((counters.overflow != 0) != flags[IRQ_OVERFLOW])
 +    if ((counters.overflow != 0) != flags[IRQ_OVERFLOW] || flags[IRQ_DRAINED])
        fail($sformatf("%0d overflow events but IRQ_STATUS %h", counters.overflow, flags));
++
++    // clears made during a pass keep their entries through the whole next pass of 4096 tiles, so once the
++    // table is full, the clear after the one that waited for the first pass must be held. Only 1024 cycles
++    // are watched, to save run time
++    clear(10, 10);
++    clk_cycles(200);
++    for (int k = 1; k < 10; k++) clear(10 + 18 * (k % 7), 10 + 18 * (k / 7));
++    held_start = cycle;
++    held_done = 1'b0;
++    fork
++      begin
++        clear(10 + 18 * 3, 28);
++        held_done = 1'b1;
++      end
++    join_none
++    while (!held_done && cycle < held_start + 1024) clk_drive();
++    if (held_done)
++      fail($sformatf("clear table: a clear taken %0d cycles after the first pass ended, so entries made during that pass retired with it",
++                     cycle - held_start));
++    note($sformatf("clear table: stream held from %0d to %0d with the table full", held_start, cycle));
++
++    // the core reset ends the remaining passes
++    core_reset_pulse();
++    wait_core_ready();
++    wait (held_done);
    endtask
  
-@@ -1527,6 +1618,7 @@
+   task automatic run_bank_hog();
+@@ -1527,6 +1647,7 @@
      planner_random = 1'b0;
      planner_drain();
      check_map("random", 48);
@@ -192,7 +229,7 @@
    endtask
  
    // interrupt and stream watch for the overflow hold
-@@ -1549,6 +1641,146 @@
+@@ -1549,6 +1670,146 @@
      end
    end
  
@@ -339,7 +376,7 @@
    task automatic check_irq(logic expected, string tag);
      ctrl_cycles(3);
      ctrl_sample();
-@@ -1658,7 +1890,7 @@
+@@ -1658,7 +1919,7 @@
      check_all_registers();
      read_status(status);
      if (status !== 32'h00000022) fail($sformatf("STATUS %h on an idle empty map", status));
@@ -348,7 +385,7 @@
      reg_read(ADDR_IRQ_STATUS, data);
      if (data !== 32'h0) fail($sformatf("IRQ_STATUS %h after clearing every bit", data));
      read_only = '{ADDR_MAP_DATA_LO, ADDR_MAP_DATA_HI, ADDR_OVERFLOW_COUNT, ADDR_CYCLES_LO, ADDR_CYCLES_HI, ADDR_POPS,
-@@ -1745,7 +1977,7 @@
+@@ -1745,7 +2006,7 @@
      insert(90, 40);
      wait_idle("irq scene");
      reg_read(ADDR_IRQ_STATUS, data);
@@ -357,7 +394,7 @@
      check_irq(1'b1, "high-water enabled");
      reg_write(ADDR_IRQ_STATUS, 32'h0);
      reg_write(ADDR_IRQ_STATUS, 32'h6, 4'hE);
-@@ -1859,13 +2091,15 @@
+@@ -1859,13 +2120,15 @@
    task automatic run_reset_ctrl();
      cost_curve_t steep;
      logic [31:0] data;
@@ -374,7 +411,7 @@
      reg_write(ADDR_CTRL, 32'h1B);
      commit();
      insert_random(24);
-@@ -1877,6 +2111,11 @@
+@@ -1877,6 +2140,11 @@
      join_none
      clk_cycles(1500 + random_below(500));
  
@@ -386,7 +423,7 @@
      pulse_started = 1'b0;
      pulse_done = 1'b0;
      fork
-@@ -1898,8 +2137,19 @@
+@@ -1898,8 +2166,19 @@
      reg_check(ADDR_CURVE_B1);
      check_all_registers();
      check_irq(1'b0, "after control reset");
@@ -407,15 +444,37 @@
      wait (churn_done);
      planner_random = 1'b0;
      planner_drain();
-@@ -2173,6 +2423,7 @@
+@@ -2173,10 +2452,18 @@
      int watched[$];
      int order[$];
      logic [31:0] burst[$];
 +    int rises;
++    int plus_x[$];
++    int plus_y[$];
      start_up();
  
++    // (100,20) is surrounded by four obstacles, so that its clear starts a pass and raises no other cell
++    plus_x = '{100, 99, 101, 100, 100};
++    plus_y = '{20, 20, 20, 19, 21};
++
      // a cleared obstacle hidden behind two others, with cell (20,20) naming C and its neighbours A or B
-@@ -2257,7 +2508,7 @@
+     insert(32, 25);
++    foreach (plus_x[k]) insert(plus_x[k], plus_y[k]);
+     wait_idle("hidden clear, C");
+     insert(33, 21);
+     insert(31, 27);
+@@ -2192,6 +2479,10 @@
+         else hidden = record == make_record(STATE_VALID, 33, 21) || record == make_record(STATE_VALID, 31, 27);
+         if (!hidden) fail($sformatf("hidden clear: cell (%0d,%0d) holds %h before C is cleared", x, y, record));
+       end
++
++    // C is cleared in the middle of a pass, after the pass has visited the tile of (20,20)
++    clear(100, 20);
++    clk_cycles(HIDDEN_CLEAR_DELAY);
+     clear(32, 25);
+ 
+     // the clear table keeps an entry for at least one pass of 4096 tiles
+@@ -2257,7 +2548,7 @@
  
      // overflow while the stream keeps offering commands
      reg_write(ADDR_CTRL, 32'h1);
@@ -424,7 +483,7 @@
      reg_write(ADDR_IRQ_ENABLE, 32'h1);
      commit();
      irq_rise_edge = -1;
-@@ -2282,11 +2533,23 @@
+@@ -2282,11 +2573,23 @@
      if (upd_ready === 1'b1) fail("overflow hold: upd_ready high when the overflow was signalled");
      reg_write(ADDR_CTRL, 32'h1F);
      commit();
