@@ -1,4 +1,6 @@
 HANDOFF_DIR ?= build/handoff
+# the released layout: revision 1.2, the metal-only change of the 1.1 layout in build/flow
+HANDOFF_FROM ?= build/eco
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_BASE := $(HANDOFF_DIR)/$(DESIGN_TOP)
 HANDOFF_SDC := $(HANDOFF_BASE)_model.sdc
@@ -21,22 +23,31 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_BASE),.gds .lef .v _pg.v .sdc) \
 
 define handoff_session
 	@mkdir -p $(HANDOFF_LOGS)
-	$(3) $(PNR_RUN) -log $(HANDOFF_LOGS)/$(1).log flow/scripts/handoff_$(2).tcl > /dev/null 2>&1 \
+	FLOW_DIR=$(HANDOFF_FROM) $(3) $(PNR_RUN) -log $(HANDOFF_LOGS)/$(1).log flow/scripts/handoff_$(2).tcl > /dev/null 2>&1 \
 		|| { grep -E 'ERROR|Error' $(HANDOFF_LOGS)/$(1).log | tail -5; tail -5 $(HANDOFF_LOGS)/$(1).log; exit 1; }
 endef
 
 .PHONY: handoff
 .NOTPARALLEL: handoff
 handoff: $(HANDOFF_VIEWS) scripts/check_handoff.py
-	$(PYTHON) scripts/check_handoff.py --dir $(HANDOFF_DIR) --top $(DESIGN_TOP) --def $(FLOW_DIR)/final.def \
+	$(PYTHON) scripts/check_handoff.py --dir $(HANDOFF_DIR) --top $(DESIGN_TOP) --def $(HANDOFF_FROM)/final.def \
 		--corners $(HANDOFF_CORNERS) --clearance $(STRAP_CLEARANCE) --feeds signoff/$(DESIGN_TOP).toml
+ifneq ($(HANDOFF_FROM),$(FLOW_DIR))
+	@$(MAKE) --no-print-directory $(HANDOFF_DIR)/base/$(DESIGN_TOP).lef HANDOFF_FROM=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR)/base
+	@if cmp -s $(HANDOFF_BASE).lef $(HANDOFF_DIR)/base/$(DESIGN_TOP).lef; then \
+		echo "handoff: the abstract, its pins and its supply feed points are those of the base layout"; \
+	else \
+		echo "handoff: FAIL, the abstract differs from the base layout's"; \
+		diff $(HANDOFF_BASE).lef $(HANDOFF_DIR)/base/$(DESIGN_TOP).lef | head -20; exit 1; \
+	fi
+endif
 
-$(HANDOFF_BASE).gds: $(FLOW_DIR)/final.gds
+$(HANDOFF_BASE).gds: $(HANDOFF_FROM)/final.gds
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
 # abstract, netlists and nominal parasitics
-$(addprefix $(HANDOFF_BASE),.lef .v _pg.v _typ_1p20V_25C.spef) &: $(FLOW_DIR)/final.odb \
+$(addprefix $(HANDOFF_BASE),.lef .v _pg.v _typ_1p20V_25C.spef) &: $(HANDOFF_FROM)/final.odb \
 		flow/scripts/handoff_views.tcl flow/scripts/abstract_supply.py $(TECH_DIR)/tech.tcl
 	$(call handoff_session,views,views)
 	$(PYTHON) flow/scripts/abstract_supply.py --lef $(HANDOFF_BLOCKED_LEF) --clearance $(STRAP_CLEARANCE) \
@@ -54,10 +65,10 @@ $(HANDOFF_SDC): $(FLOW_SDC)
 	@mkdir -p $(HANDOFF_DIR)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(HANDOFF_BASE)_%.lib: $(HANDOFF_BASE)_%.spef $(HANDOFF_SDC) $(FLOW_DIR)/final.odb \
+$(HANDOFF_BASE)_%.lib: $(HANDOFF_BASE)_%.spef $(HANDOFF_SDC) $(HANDOFF_FROM)/final.odb \
 		flow/scripts/handoff_model.tcl $(TECH_DIR)/tech.tcl
 	$(call handoff_session,model_$*,model,HANDOFF_CORNER=$*)
 
-$(HANDOFF_BASE).sdc: $(HANDOFF_BASE)_slow_1p08V_125C.spef $(FLOW_SDC) $(FLOW_DIR)/final.odb \
+$(HANDOFF_BASE).sdc: $(HANDOFF_BASE)_slow_1p08V_125C.spef $(FLOW_SDC) $(HANDOFF_FROM)/final.odb \
 		flow/scripts/handoff_sdc.tcl $(TECH_DIR)/tech.tcl
 	$(call handoff_session,sdc,sdc)

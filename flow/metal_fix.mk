@@ -98,3 +98,10 @@ clock-targets-fix: $(ECO_DIR)/final.odb scripts/check_clocks.py flow/scripts/clo
 	$(PYTHON) scripts/check_clocks.py --tool "$(PNR_RUN)" --database $(ECO_DIR)/final.odb \
 		--spef slow=$(FIX_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef --spef fast=$(FIX_SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef \
 		--budgets flow/clock_targets.toml --out $(ECO_DIR)/clock_targets
+
+# masks that the change alters, from the GDS files of the base and the change
+METAL_FIX_LAYERS := Metal1 Via1 Metal2 Via2 Metal3
+.PHONY: masks
+masks: $(FLOW_DIR)/final.gds $(ECO_DIR)/final.gds flow/scripts/compare_masks.py
+	$(PYTHON_EXE) flow/scripts/compare_masks.py --base $(FLOW_DIR)/final.gds --changed $(ECO_DIR)/final.gds \
+		--map $(LAYER_MAP) --allowed $(METAL_FIX_LAYERS) --key metal_fix_masks --out $(ECO_DIR)/reports/masks.txt

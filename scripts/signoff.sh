@@ -42,6 +42,7 @@ release() {
 fix=build/eco
 step flow make final gds eco-source
 step metal_fix make metal-fix metal-fix-gds
+step masks make masks
 step release release "$@"
 step scan_shift make scan-check SCAN_NETLIST=$fix/final.v SCAN_REPORT=$fix/reports/scan_chains.txt CHECK_DIR=$fix/checks
 step reset_xcheck make xcheck XCHECK_FILES="$(python3 -c 'import json; print(" ".join(json.load(open("build/eco/design.json"))["files"]))')" \

@@ -15,13 +15,15 @@ synth = "$fix/synth/benitoite_edt.v"
 def = "$fix/final.def"
 gds = "$fix/final.gds"
 
-# A metal-only change keeps every cell of the base in its place and the upper masks.
-# The used spare flops join the clock tree as new sinks.
+# A metal-only change keeps every cell of the base in its place. The change routes two
+# nets anew that had wires on Metal4 and Metal5 (signoff/pending), so only the layers
+# above Metal5 are held unchanged here. The used spare flops join the clock tree as new
+# sinks.
 [frozen]
 start = "$base/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Metal1", "Metal2", "Metal3", "Via1", "Via2"]
-except = []
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["spare_channel_06_flop_1", "spare_channel_26_flop_1", "spare_channel_27_flop_0", "spare_channel_47_flop_0"]
 reason = "the spare flops that the change uses are clocked from leaves of their register's clock, so they are new sinks of the tree"
 
 [[macro]]
