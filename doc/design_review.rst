@@ -11,8 +11,11 @@ covers it. Rows O1 to O5 concern ordinary operation, L1 to L5 limits, errors
 and mode changes, B1 to B5 budgets, R1 to R3 a second check of the fixed plan,
 M1 onward the counterexamples found by the reference model and the Murphi
 models, F1 to F11 a review of the plan's floorplan, IR budget, clock tree
-budgets and stage margins after the layout was closed, and S1 to S9 a review
-of the spare cells and the post-route clock changes added for release 1.1.
+budgets and stage margins after the layout was closed, S1 to S9 a review
+of the spare cells and the post-route clock changes added for release 1.1,
+and E1 to E5 a review of the revision 1.2 change (specification rows, RTL
+patch, patch script, spare choice, clocking and scan stitching) made before
+its layout was signed off.
 
 .. list-table::
    :header-rows: 1
@@ -358,6 +361,55 @@ of the spare cells and the post-route clock changes added for release 1.1.
      - The plan states these figures. No group was added, since a fix there
        still finds a spare within 270 um, under 10 ps of wire.
      - plan, section Spare cells
+
+   * - E1
+     - The endpoint ``u_regs.irq`` moves from its old D net to a spare
+       ``sg13g2_a21o_2``, so the old net loses a pin and is routed anew on
+       Metal1 to Metal3. That net had a 372 um Metal5 trunk, two Metal4 jogs
+       and their vias, which the new route drops, so Via3 to Metal5 change.
+       A net all of whose old pins a later round avoided (``u_regs._1875_``)
+       is routed anew too and loses a Metal4 segment.
+     - high
+     - Not fixed in the stage: the router routes a net whole and cannot cut
+       a wire back to a branch point, so the upper shapes of a net that
+       loses a pin are lost. The mask target stays open with the figure
+       (two nets, Via3, Metal4, Via4 and Metal5), and the frozen table holds
+       only the layers above Metal5 unchanged. A net whose old pins were all
+       avoided could keep its wires and take its nearest pin as the anchor
+       anyway; that was not tried on this layout.
+     - ``frozen``, run record Metal-only change
+   * - E2
+     - The four used spare flops move from their tie nets to clock leaves,
+       so the frozen clock tree gains four sinks and fails without an
+       exception.
+     - medium
+     - The flops are listed under ``except`` by name, with the reason.
+     - ``frozen``
+   * - E3
+     - The patch rests on random simulation of the two netlists (two rounds
+       of 65,536 vectors), so a net that matched by chance would land a wrong
+       connection, and CI times and routes the change but proves nothing
+       about it.
+     - medium
+     - Sign-off's ``equiv`` proves the changed layout against the synthesized
+       revision, and ``rtl`` against its sources. CI does not run them.
+     - ``equiv``, ``rtl``
+   * - E4
+     - The round filter skips every router fault that involves one changed
+       net alone, so a Metal2 spacing fault of ``u_regs._1373_`` beside its
+       branch's anchor survived the splice, and the stage finished with the
+       router's check counting one fault.
+     - medium
+     - The count stands in the pending list (``metal_fix_routed_drc``), and
+       CI's route check fails on any other count. The kit's DRC judges the
+       merged shapes at sign-off.
+     - CI ``metal_fix_drc``, ``drc``
+   * - E5
+     - The clock leaf search counted a net that feeds a clock gate's clock
+       pin as a leaf, so a spare flop could be clocked above leaf level.
+     - low
+     - Only nets that drive flop clock pins count as leaves.
+     - ``metal_fix_spares.txt``, ``make clock-targets-fix``
 
 The two Murphi models found no counterexample. The tile-lock model explored
 1,520,544 states and the lane-pipeline model 502,272, each with no error and

@@ -432,52 +432,89 @@ cells are ``dont_touch``.
 Metal-only change
 ~~~~~~~~~~~~~~~~~
 
-A metal-only fix leaves the frozen RTL, scripts and database as they are.
-The changed RTL is a patch, and the fix is a script that starts from the
-final database of the released layout, which ``make final`` rebuilds. It
-runs no stage of the flow, because floorplan, scan swap, grid, placement,
-spare cells, clock tree, the repairs and the post-route clock stage each
-add, move or size cells. The script:
+A metal-only change leaves the RTL, scripts and database of the base as they
+are. The changed RTL and bench are patches in ``eco/``, and the change is a
+set of make stages that start from the final database of the base, which
+``make final`` rebuilds (Benitoite-EDT flow, section Revisions and
+metal-only changes). No stage of the flow runs again, because floorplan,
+scan swap, grid, placement, spare cells, clock tree, the repairs and the
+post-route clock stage each add, move or size cells. Revision 1.2 was made
+this way, in these steps:
 
-#. Synthesizes the patched RTL and takes the changed registers' input cones
-   from it.
-#. Picks, for each new gate or flop, the nearest free spare of that kind,
-   clears its ``dont_touch``, moves its inputs from the tie nets to the
-   design's nets and connects its output. Logic that the fix no longer needs
-   stays in place with its output disconnected.
-#. Connects the ``CLK`` of a used spare flop to a nearby leaf net of its
-   clock that has fewer than eight sinks, since the kit allows a fanout of 8
-   on clock nets too, or through the group's ``sg13g2_buf_4``, choosing the
-   leaf whose other sinks it moves least. It stitches the flop into the
-   nearest chain (``SCE`` to the scan enable net, ``SCD`` from the flop
-   before it on the chain, and the old successor's ``SCD`` from the new
-   flop's output), so that the block stays fully scanned, and renews the
-   chain report that the scan shift check reads.
-#. Starts an incremental global route, removes the wires of every net whose
-   pins changed, ends the incremental global route and runs detailed
-   routing.
+#. The patched RTL is synthesized with the base's script. Both netlists are
+   simulated on the same random values of ports, register outputs and SRAM
+   outputs, and a register whose next state differs, or that the base lacks,
+   is a changed register.
+#. For each changed register, a small function of nets that the base
+   layout already holds is found (the old input of the register among them,
+   so that the old logic keeps serving) and mapped onto the spare types
+   ``sg13g2_inv_2``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2``,
+   ``sg13g2_a21o_2`` and ``sg13g2_mux2_2``. A signal that repair buffered
+   into several nets may be taken from the copy nearest the spare that reads
+   it, if that net has fewer than eight loads.
+#. Each new gate and flop goes to the nearest free spare of its type.
+   Spares whose pins lie under other nets' Metal1 or Metal2 wires are taken
+   last. The spare's ``dont_touch`` is lifted for the edit, its inputs move
+   from the tie nets to the design's nets and its output gets a net of its
+   own. The old logic stays in place, with its output on no register.
+#. A used spare flop is clocked from the nearest leaf of its register's
+   clock with fewer than eight sinks, and stitched into a chain between two
+   flops on leaves of that clock (``SCD`` from the flop before it, the old
+   successor's ``SCD`` from the new flop, ``SCE`` from the successor's scan
+   enable net). The chain report that the scan shift check reads gets the
+   new lengths.
+#. A net that lost a pin loses its wires and is routed anew on Metal1 to
+   Metal3. A net that only gained pins keeps its wires, and its new pins are
+   joined by a branch net, routed on Metal1 to Metal3, that ends on the old
+   pin nearest to them. Every other net is held as special wiring of its own
+   shapes, so that the router cannot move it. A round whose route leaves a
+   fault is run again with the spares and pins beside the fault avoided.
+#. The routed nets and branches are spliced into the edited layout, the
+   router checks the joined wiring, and the final views, extraction and GDS
+   are written as for the base.
 
-The final views, the extraction and the GDS are then written from the
-patched database in the same way as the final stage and the stream-out write
-them. The fix is signed off with a configuration of its own, with the same
-limits, the new RTL and a ``[frozen]`` table against the released layout.
-That table keeps the ports, pins, outline, placement and base layers. The
-used spare flops join the clock tree, so the frozen clock tree check lists
-them under ``except`` with that reason. ``make clock-targets`` and the scan
-checks run on the patched layout too. They count a spare flop whose clock
-is no longer on its tie net as an ordinary scan flop, which must sit on a
-chain.
+A change may not add, remove, resize, move or turn any cell, fill and
+antenna diodes included, and may not change any layer below Metal1. An
+antenna fault must therefore be cured by routing. ``repair_design``,
+``repair_timing`` and the post-route clock stage's buffers do not run, so a
+change must meet timing with the spares as placed.
 
-The fix may change the wires and vias on Metal1 to TopMetal2 (Via1 to Via4,
-TopVia1 and TopVia2), and only the signal nets. The grid's straps and rails
-stay as they are. It may not add, remove, resize, move or turn any cell,
-fill and antenna diodes included, and may not change any layer below
-Metal1 (NWell, Activ, GatPoly, pSD, nSD and Cont among them). Antenna
-repair therefore may not add diodes, and a net that breaks an antenna rule
-must be routed again so that it reaches a higher metal near its gate.
-Repair steps that insert buffers or size cells (``repair_design``,
-``repair_timing``) must not run, so a fix must meet timing with the spares
-as placed.
+The change is signed off with a configuration of its own,
+``signoff/benitoite_edt_rev12.toml``, with the same limits, the revision's
+RTL and bench, and a ``[frozen]`` table against the base's final DEF that
+keeps the ports, pins, pin order, outline, placement, base layers and the
+clock tree. The used spare flops are new sinks of the tree and are listed
+under ``except`` by name.
+
+
+Revision 1.2
+~~~~~~~~~~~~
+
+Revision 1.2 adds the overflow-drained interrupt, IRQ_STATUS and IRQ_ENABLE
+bit 3, and reads ID version 0x02 (ID 0xED7B0202 at LANES = 2). Nothing else
+changes at the ports or in the registers (Benitoite-EDT interface, sections
+Register map and Interrupt). Software tells the revisions apart by ID bits
+[15:8].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Register
+     - Change from revision 1.1
+   * - ID (0x000)
+     - [15:8] reads 0x02.
+   * - IRQ_STATUS (0x014)
+     - [3] overflow drained, set when STATUS bit 3 falls, write 1 to clear.
+   * - IRQ_ENABLE (0x018)
+     - [3] enables bit 3 onto ``irq``.
+
+The layout is the 1.1 layout with 18 spare gates and 4 spare flops put to
+use. Every cell stands where it stood in 1.1, the abstract, pins and supply
+feed points are those of 1.1, and the masks below Metal1 are unchanged. The
+masks that differ, from the two GDS files, are Metal1, Via1, Metal2, Via2
+and Metal3 for the new wiring, and Via3, Metal4, Via4 and Metal5 where two
+nets were routed anew and lost upper wires (run record Metal-only change).
 
 
 Scan and test
@@ -576,7 +613,8 @@ Open items
 
    * - Item
      - State
-   * - Metal-only fix
-     - The procedure under Spare cells has not been exercised on this base.
-       The first fix should be made on a copy and signed off before it is
-       taken into the SoC.
+   * - Upper masks of the metal-only change
+     - Revision 1.2 changes Via3, Metal4, Via4 and Metal5 on two nets, where
+       the target is Metal1 to Metal3 and Via1 to Via2 only. A net that
+       loses a pin is routed anew, and the router cannot cut its old wire
+       back to a branch point.

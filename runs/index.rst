@@ -3,7 +3,8 @@ Runs
 
 The RTL is frozen at commit 2c837a3, the RTL of the whole sign-off run. A
 later RTL change needs a reason from a report, a review row or a failing test.
-Release 1.0 is commit 829e7eb, and release 1.1 is commit 4e448a0.
+Release 1.0 is commit 829e7eb, and release 1.1 is commit 4e448a0. Revision
+1.2 is a metal-only change of the 1.1 layout and is not released.
 
 One row for each run that decided something. Slack figures are at the slow
 corner for setup and the fast corner for hold. "Estimated" figures come from
@@ -234,3 +235,23 @@ command on the routed layout.
      - 0
      - 5.97 die, 2.138 cells
      - release
+   * - Metal-only change to revision 1.2
+     - 9302f02
+     - GDS of the change
+     - +0.751, estimated
+     - 0
+     - +0.049, estimated
+     -
+     - 1
+     - 5.97 die
+     - metal_fix
+   * - Sign-off of revision 1.2
+     - 9302f02
+     - GDS, every check
+     - met, 42 of 42
+     - 0
+     - met, 42 of 42
+     -
+     - 1
+     - 5.97 die
+     - metal_fix

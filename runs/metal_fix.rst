@@ -1,0 +1,124 @@
+Metal-only change to revision 1.2
+=================================
+
+Revision 1.2 (IRQ_STATUS and IRQ_ENABLE bit 3, ID version 0x02) was made as a
+metal-only change of the 1.1 layout by ``make metal-fix metal-fix-gds`` on
+the layout that ``make final gds`` rebuilds from commit 4e448a0's scripts
+(``build/flow/final.def``, the 1.1 layout). These runs decided the stage's
+form. The last one is the layout that the sign-off run below judged.
+
+Patch
+-----
+
+Synthesis of the patched RTL and the patch search took 19 s and 64 s. The
+search found four new registers and four whose next state changed, and no
+other difference over two rounds of 65,536 random vectors::
+
+    new registers: u_regs.event_pending[3], u_regs.irq_enable[3], u_regs.irq_status[3], u_regs.overflow_before
+    changed registers: u_regs.irq, u_regs.s_axi_rdata[3], u_regs.s_axi_rdata[8], u_regs.s_axi_rdata[9]
+    spare cells after sharing: sg13g2_a21o_2 6 of 72, sg13g2_inv_2 2 of 144, sg13g2_nand2_2 6 of 144,
+      sg13g2_nor2_2 4 of 144, sg13g2_sdfrbpq_1 4 of 144
+
+Each changed register keeps its old input as one input of its patch, so the
+read-data mux of 1.1 still serves bits 3, 8 and 9 and the patch adds one to
+four gates a register. Copying the synthesized cone of ``s_axi_rdata[3]``
+instead would have taken 47 to 49 cells.
+
+Routing attempts
+----------------
+
+The first attempts used a two-cell patch (one flop, one inverter) to learn
+how the router treats other nets, and then the real patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Attempt
+     - Result
+     - Cause
+   * - Incremental route of the changed nets on Metal1 to Metal3, other nets
+       as they are (two-cell patch)
+     - 0 faults, but three other nets moved on Metal2 and Metal3, and a
+       tapped net with Metal4 and Metal5 wires was routed anew
+     - The router moves other wires to make way, dont_touch or not, and a
+       net whose layers are set loses its upper wires.
+   * - Every other net held as special wiring, tapped nets keep their wires
+       (real patch, spares far from pins under wires)
+     - 79 nets routed, 0 faults, no other net moved; 106 Metal4 and 62 Metal5
+       shapes added by long branches
+     - Spares chosen away from pins under other wires lay up to 600 um from
+       their inputs, and branches of that length went up.
+   * - As above, with no global-routing capacity above Metal3
+     - 9 faults, 53 Metal4 and 17 Metal5 shapes
+     - The detailed router leaves its guides for long branches.
+   * - Tapped nets' old wires held as special wiring of the net itself
+     - 175 faults after 388 s, and 266 to 180 over eight rounds
+     - The router does not join a net's own special wiring, and routes all
+       its pins again.
+   * - Branch nets from the new pins to the nearest old pin, rounds that
+       avoid the cells beside faults (the stage)
+     - 6 rounds (16, 13, 2, 2, 2 and 0 faults), 76 nets routed (54 anew, 22
+       branches), 13 doubled vias dropped at the joins, 1 router fault left
+     - see below
+
+The stage's run (18 min 56 s, four threads) used 22 spares within 640 um of
+``u_regs``: the flops went on ``clknet_leaf_1270_clk`` and
+``clknet_leaf_1421_clk`` (core clock) and ``clknet_leaf_24__2837_`` and
+``clknet_leaf_40__2837_`` (control clock), and into chains 1, 2, 3 and 6,
+which grew to 2,080 or 2,081 flops. The flow's own timing after extraction
+is that of the base, setup +0.751 ns and hold +0.049 ns, and the worst path
+through a used spare has +1.207 ns (``ctrl_phase`` into the event flop).
+
+Masks
+-----
+
+``make masks`` compares the two GDS files cell by cell::
+
+    Metal1          8/0      138 differences
+    Metal2         10/0      650 differences
+    Via1           19/0      137 differences
+    Via2           29/0      512 differences
+    Metal3         30/0      517 differences
+    Via3           49/0        4 differences
+    Metal4         50/0        7 differences
+    Via4           66/0        2 differences
+    Metal5         67/0        3 differences
+
+The target is Metal1 to Metal3 and Via1 to Via2 only. Two nets miss it. The
+old input net of ``u_regs.irq`` loses a pin, so it is routed anew on the
+lower layers, and its 372 um Metal5 trunk, two Metal4 jogs and their vias
+go. ``u_regs._1875_`` is routed anew because every one of its old pins lay
+beside a fault in some round, and its Metal4 segment goes. The router
+cannot cut a wire back to a branch point, which is what keeping those upper
+wires needs. The miss stands in the pending list as ``metal_fix_masks``.
+No other net outside the patch has other wires.
+
+Sign-off
+--------
+
+``signoff run signoff/benitoite_edt_rev12.toml -j 8`` on this layout, with
+the frozen table then keeping Metal1 to Metal3 and no exceptions, passed
+equiv (6 of 6), rtl (7 of 7), lvs, slack (42 of 42), electrical, clocks,
+crossings, structure, power, ir, gatesim (24 of 24) and mutants. Two checks
+failed::
+
+    FAIL  frozen       6 of 12 items passed
+        fail clock_tree: 4 changes: spare_channel_06_flop_1 (was on spare_tie_channel_06_low_2.L_LO, is on clkbuf_leaf_24__2837_.X), ...
+        fail layer/Metal1: 61 changes: ...
+    FAIL  routing      5 of 6 items passed
+        fail rules/Metal_Spacing/Metal2: 1 in .../routing/violations.txt: u_regs._1373_ at 1312.322 504.232 um
+
+The frozen failures were the configuration's: ``layers`` names the layers
+that must stay, and the four used spare flops are new clock sinks. The
+table now keeps the layers above Metal5 and lists the four flops. The
+routing fault is a Metal2 spacing between a branch and its own net's old
+wire beside the anchor pin. The rounds count such a fault as no fault,
+because most faults between a branch and its own net vanish when the two
+are joined, and this one does not. It stands in the pending list. Counting
+same-net spacing faults in the rounds, so that another anchor is taken, is
+the next step, and it was not run.
+
+Own checks on the changed layout: scan shift through all eight chains
+(16,639 flops, used spare flops included), the four-state reset run on the
+1.2 RTL and the floorplan and scan check (21 of 21) passed.
