@@ -74,3 +74,39 @@ together, and under its load in the whole run of a68a403 the bench would take
 about 44 s. Nothing more could be cut without losing a check: a faster
 hidden-clear scene saved 25,000 cycles but let mutant 24 survive, and was
 taken back.
+
+Revision 1.2
+------------
+
+The revision 1.2 bench added the checks of the new interrupt bit and two
+scenes for the control survivors, and CI's run of the 1.2 configuration on
+commit efe35ce caught 29 of the 30 mutants over all modules (21 survives, as
+above) and 16 of the 20 in control logic (97, 101, 102 and 109 survive).
+
+``o3_scene`` now fills the clear table part way through a sweep pass and
+requires that no further clear is taken in the 1024 cycles after the pass
+ends, since the entries stay for the whole next pass. Mutant 108 takes a
+clear 24 cycles after the pass ends. ``review_cases`` boxes an obstacle in
+by four others and clears it part way through a pass, and mutant 91 (lane 1,
+slot 0 of the lock table's update check) then reads cost 200 where 254 is
+due at (101, 20). That catch depends on a race that this seed hits, and a
+later change of RTL or bench can lose it. The two scenes cost 45,655 cycles
+(1,010,926 in all). Under the load of a sign-off run on the same machine the
+runs took 55 s, against the 40 s that the sign-off command advises, and no
+quiet measurement was made.
+
+Mutant 101 leaves slots 70 and 71 of queue bank 1 unused. At most two
+entries then wait in the bank's input buffer until a pop frees a slot, and
+every count at the ports (fullness, overflow, occupancy, ``upd_ready``,
+STATUS) is unchanged, so only the pop order moves, which the interface leaves
+free (section Queue and pop order). The four runs that overflow the queue
+pass with it. Mutant 109 acts only when the queue is full while the overflow
+sweep pushes. With the low mark raised to 2047 it gave 2,379 overflow events
+against 2,383, and both runs settled to the exact map, so the only difference
+at the ports is the overflow count, which the interface does not fix.
+
+Each of the eight faults of the new logic under ``tests/cases``, listed as a
+``[[fault]]`` of the revision's sign-off configuration, failed the 1.2 bench
+when it was planted by hand (``drain_clear_wins`` in ``review_cases`` only,
+the others in two or more runs). The sign-off command's own run of them has
+not finished on this commit.
