@@ -114,7 +114,9 @@ METAL_FIX_SPARE_LOGIC = sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21o_2 
 METAL_FIX_SPARE_FLOP = sg13g2_sdfrbpq_1
 METAL_FIX_BOTTOM_LAYER = Metal1
 METAL_FIX_TOP_LAYER = Metal3
+# routing and cut layers that the change may alter, up to the top layer above
+METAL_FIX_CHANGEABLE_LAYERS = Metal1 Via1 Metal2 Via2 Metal3
 METAL_FIX_MAX_FANOUT = 8
 METAL_FIX_CROSSED_PENALTY = 100
 METAL_FIX_ROUTE_ITERATIONS = 10
-METAL_FIX_ROUNDS = 8
+METAL_FIX_ROUNDS = 12

@@ -35,7 +35,7 @@ $(ECO_NETLIST): $(ECO_DESIGN) tools/synth.tcl $(SYNTH_SDC) $(TECH_FILES)
 # types, over nets of the revision 1.1 layout
 METAL_FIX_LIBERTY := $(KIT_DIR)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 export METAL_FIX_SPARE_FLOP METAL_FIX_BOTTOM_LAYER METAL_FIX_TOP_LAYER METAL_FIX_MAX_FANOUT
-export METAL_FIX_CROSSED_PENALTY METAL_FIX_ROUTE_ITERATIONS
+export METAL_FIX_CROSSED_PENALTY METAL_FIX_ROUTE_ITERATIONS METAL_FIX_CHANGEABLE_LAYERS PYTHON
 
 $(eval $(call stage_hash,metal_fix_patch,$(FLOW_DIR)/final.v $(ECO_NETLIST) flow/scripts/metal_fix_patch.py,METAL_FIX_SPARE_LOGIC))
 $(ECO_DIR)/patch/patch.json: $(HASH_DIR)/metal_fix_patch
@@ -45,11 +45,12 @@ $(ECO_DIR)/patch/patch.json: $(HASH_DIR)/metal_fix_patch
 		> $(ECO_DIR)/patch.log 2>&1 || { tail -5 $(ECO_DIR)/patch.log; exit 1; }
 	@grep -E '^(new|changed) registers' $(ECO_DIR)/patch/patch.txt
 
-# The layout step runs in rounds: a round whose route leaves faults beside a spare or a
-# pin is run again with those cells avoided.
+# The layout step runs in rounds: a round whose route, or whose wiring once the branches
+# are joined, leaves faults beside a spare or a pin is run again with those cells avoided.
 METAL_FIX_STAGE_FILES := $(FLOW_DIR)/final.odb $(ECO_DIR)/patch/patch.json flow/scripts/metal_fix_tcl.py \
-	flow/scripts/metal_fix.tcl flow/scripts/metal_fix_splice.py $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON)
-$(eval $(call stage_hash,metal_fix,$(METAL_FIX_STAGE_FILES),METAL_FIX_SPARE_FLOP METAL_FIX_BOTTOM_LAYER METAL_FIX_TOP_LAYER METAL_FIX_MAX_FANOUT METAL_FIX_CROSSED_PENALTY METAL_FIX_ROUTE_ITERATIONS METAL_FIX_ROUNDS))
+	flow/scripts/metal_fix.tcl flow/scripts/metal_fix_cut.py flow/scripts/metal_fix_splice.py \
+	flow/scripts/metal_fix_check.tcl $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON)
+$(eval $(call stage_hash,metal_fix,$(METAL_FIX_STAGE_FILES),METAL_FIX_SPARE_FLOP METAL_FIX_BOTTOM_LAYER METAL_FIX_TOP_LAYER METAL_FIX_MAX_FANOUT METAL_FIX_CROSSED_PENALTY METAL_FIX_ROUTE_ITERATIONS METAL_FIX_ROUNDS METAL_FIX_CHANGEABLE_LAYERS))
 $(ECO_DIR)/metal_fix.def: $(HASH_DIR)/metal_fix
 	@mkdir -p $(ECO_DIR)/reports $(ECO_DIR)/logs
 	$(PYTHON) flow/scripts/metal_fix_tcl.py --patch $(ECO_DIR)/patch/patch.json --out $(ECO_DIR)/patch/patch.tcl
@@ -59,6 +60,12 @@ $(ECO_DIR)/metal_fix.def: $(HASH_DIR)/metal_fix
 			METAL_FIX_SCAN_REPORT=$(FLOW_DIR)/reports/scan_chains.txt \
 			$(PNR_RUN) -log $(ECO_DIR)/logs/metal_fix_$$round.log $(FLOW_SCRIPTS)/metal_fix.tcl > /dev/null 2>&1 \
 			|| { grep -E 'ERROR|Error' $(ECO_DIR)/logs/metal_fix_$$round.log | tail -5; exit 1; }; \
+		$(PYTHON) flow/scripts/metal_fix_splice.py --edit $(ECO_DIR)/metal_fix_edit.def \
+			--routed $(ECO_DIR)/metal_fix_routed.def --nets $(ECO_DIR)/reports/metal_fix_rerouted_nets.txt \
+			--branches $(ECO_DIR)/reports/metal_fix_branches.txt --out $@ || exit 1; \
+		FLOW_DIR=$(ECO_DIR) $(PNR_RUN) -log $(ECO_DIR)/logs/metal_fix_check_$$round.log \
+			$(FLOW_SCRIPTS)/metal_fix_check.tcl > /dev/null 2>&1 \
+			|| { grep -E 'ERROR|Error' $(ECO_DIR)/logs/metal_fix_check_$$round.log | tail -5; exit 1; }; \
 		faults=$$(head -1 $(ECO_DIR)/metal_fix_faults.txt); \
 		echo "metal fix: round $$round, $$faults faults"; \
 		[ "$$faults" -eq 0 ] && break; \
@@ -66,9 +73,6 @@ $(ECO_DIR)/metal_fix.def: $(HASH_DIR)/metal_fix
 		tail -n +2 $(ECO_DIR)/metal_fix_faults.txt >> $(ECO_DIR)/metal_fix_avoid.txt; \
 	done
 	cp $(ECO_DIR)/reports/metal_fix_drc.rpt $(ECO_DIR)/reports/metal_fix_route_faults.rpt
-	$(PYTHON) flow/scripts/metal_fix_splice.py --edit $(ECO_DIR)/metal_fix_edit.def --routed $(ECO_DIR)/metal_fix_routed.def \
-		--nets $(ECO_DIR)/reports/metal_fix_rerouted_nets.txt --branches $(ECO_DIR)/reports/metal_fix_branches.txt \
-		--out $@
 
 # joined wiring checked, final views and extracted timing
 $(eval $(call stage_hash,metal_fix_final,$(ECO_DIR)/metal_fix.def flow/scripts/metal_fix_final.tcl $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON),RCX_RULES))
@@ -100,8 +104,7 @@ clock-targets-fix: $(ECO_DIR)/final.odb scripts/check_clocks.py flow/scripts/clo
 		--budgets flow/clock_targets.toml --out $(ECO_DIR)/clock_targets
 
 # masks that the change alters, from the GDS files of the base and the change
-METAL_FIX_LAYERS := Metal1 Via1 Metal2 Via2 Metal3
 .PHONY: masks
 masks: $(FLOW_DIR)/final.gds $(ECO_DIR)/final.gds flow/scripts/compare_masks.py
 	$(PYTHON_EXE) flow/scripts/compare_masks.py --base $(FLOW_DIR)/final.gds --changed $(ECO_DIR)/final.gds \
-		--map $(LAYER_MAP) --allowed $(METAL_FIX_LAYERS) --key metal_fix_masks --out $(ECO_DIR)/reports/masks.txt
+		--map $(LAYER_MAP) --allowed $(METAL_FIX_CHANGEABLE_LAYERS) --key metal_fix_masks --out $(ECO_DIR)/reports/masks.txt

@@ -5,6 +5,13 @@ The router's last violation count must be zero, and no signal net with two
 or more connections may be left without wires in the routed DEF, unless a row routed_drc or routed_opens in the pending list names
 the miss. A row whose figure is met must be removed. A log without the
 router's final count fails.
+
+A metal-only change keeps the wires of a dead branch on the held layers of a net
+that lost a pin, or leaves them as a floating piece (metal_fix_floating_*), and
+the checker marks each free end of them as a dead end. With --markers and
+--cut-nets, the dead ends on the nets that the change cut and on the floating
+pieces are counted apart; every other marker stays a violation, and the report
+must hold as many markers as the log's count.
 """
 import argparse
 import re
@@ -39,6 +46,28 @@ def unrouted_nets(path):
     return opens, nets
 
 
+def dead_ends(markers, cut_report, count):
+    """Markers that are dead ends on cut nets, from the checker's report of the last run."""
+    cut = set()
+    for line in open(cut_report):
+        match = re.match(r"^(\S+): cut,", line)
+        if match:
+            cut.add(match.group(1))
+    text = open(markers).read()
+    entries = re.findall(r"violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n", text)
+    listed = len(re.findall(r"violation type:", text))
+    if len(entries) != listed:
+        raise ValueError(f"{markers}: {listed} markers, {len(entries)} of them read")
+    if listed != count:
+        raise ValueError(f"{markers}: {listed} markers against the log's count of {count}")
+    found = 0
+    for kind, sources in entries:
+        names = [re.sub(r"^(net|inst):", "", source) for source in sources.split()]
+        if kind.strip() == "DeadEnd" and len(names) == 1 and (names[0] in cut or names[0].startswith("metal_fix_floating_")):
+            found += 1
+    return found, len(cut)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--log", required=True, action="append",
@@ -46,7 +75,12 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--prefix", default="", help="put before the pending keys, for a layout other than the flow's")
+    parser.add_argument("--markers", help="the checker's marker report of the last log")
+    parser.add_argument("--cut-nets", help="report of the nets that a metal-only change cut back from lost pins")
     args = parser.parse_args()
+    if bool(args.markers) != bool(args.cut_nets):
+        print("check_route: FAIL: --markers and --cut-nets go together")
+        return 1
 
     # a later stage that routes nothing leaves the count of the one before it
     violations = None
@@ -62,6 +96,14 @@ def main():
             return 1
         if counts:
             violations = int(counts[-1])
+    if args.markers:
+        try:
+            kept, cut = dead_ends(args.markers, args.cut_nets, violations)
+        except (OSError, ValueError) as error:
+            print(f"check_route: FAIL: {error}")
+            return 1
+        print(f"check_route: {kept} dead ends of kept wires on {cut} cut nets, not counted")
+        violations -= kept
     try:
         opens, nets = unrouted_nets(args.def_file)
     except (OSError, ValueError) as error:

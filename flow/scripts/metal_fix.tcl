@@ -305,6 +305,7 @@ global_route -start_incremental
 # output nets of the items
 set changed [dict create]
 set lost [dict create]
+set lost_pins [dict create]
 set gained [dict create]
 proc touch {net} {
     global changed
@@ -327,6 +328,7 @@ proc reconnect {iterm net} {
     touch [$iterm getNet]
     if {[$iterm getNet] ne "NULL"} {
         dict set ::lost [[$iterm getNet] getName] 1
+        dict lappend ::lost_pins [[$iterm getNet] getName] $iterm
         $iterm disconnect
     }
     $iterm connect $net
@@ -581,6 +583,125 @@ foreach line $lines {
 close $report
 
 # routing of the changed nets
+# A net that lost a pin and has wires above the changeable layers keeps them: the shapes
+# that served only the lost pins are cut away on the changeable layers, back to where the
+# wires branch to a kept pin, and the net then counts as one that only gained pins. If
+# the rest would join fewer than two pins, it is cut from them all, its shapes on the
+# held layers stay in place as a net of their own without pins, and the net is routed
+# anew (metal_fix_cut.py).
+proc pin_line {net kind iterm} {
+    set layers [lsort -unique [lmap mpin [[$iterm getMTerm] getMPins] {
+        lsort -unique [lmap box [$mpin getGeometry] {[$box getTechLayer] getName}]}]]
+    if {[llength $layers] != 1} {
+        error "metal fix: pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is on layers $layers"
+    }
+    set box [$iterm getBBox]
+    return "PIN $net $kind [lindex $layers 0] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+set to_cut {}
+dict for {name net} $changed {
+    if {[dict exists $lost_pins $name] && [lindex [wire_summary $net] 0] > $held_level} {
+        lappend to_cut $net
+    }
+}
+set cut_nets [dict create]
+set floating [dict create]
+close [open $out_dir/reports/metal_fix_cut_nets.txt w]
+if {[llength $to_cut]} {
+    set table [open $out_dir/metal_fix_cut_pins.txt w]
+    foreach layer [[[ord::get_db] getTech] getLayers] {
+        if {[$layer getType] eq "ROUTING"} {
+            puts $table "WIDTH [$layer getName] [$layer getWidth]"
+        }
+    }
+    foreach via [concat [[[ord::get_db] getTech] getVias] [$block getVias]] {
+        puts $table "VIA [$via getName] [[$via getBottomLayer] getName] [[$via getTopLayer] getName]"
+        foreach box [$via getBoxes] {
+            puts $table "VIABOX [$via getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        }
+    }
+    foreach net $to_cut {
+        set name [$net getName]
+        foreach iterm [dict get $lost_pins $name] {
+            puts $table [pin_line $name lost $iterm]
+        }
+        set new_pins [expr {[dict exists $gained $name] ? [dict get $gained $name] : {}}]
+        foreach iterm [$net getITerms] {
+            if {[lsearch -exact $new_pins $iterm] < 0} {
+                puts $table [pin_line $name kept $iterm]
+            }
+        }
+    }
+    close $table
+    write_def $out_dir/metal_fix_uncut.def
+    set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
+    puts [exec {*}$python $::env(FLOW_SCRIPTS)/metal_fix_cut.py --def $out_dir/metal_fix_uncut.def \
+        --pins $out_dir/metal_fix_cut_pins.txt --changeable {*}$::env(METAL_FIX_CHANGEABLE_LAYERS) \
+        --out $out_dir/metal_fix_cut_wires.txt --report $out_dir/reports/metal_fix_cut_nets.txt]
+    file delete $out_dir/metal_fix_uncut.def
+    set tech [[ord::get_db] getTech]
+    set file [open $out_dir/metal_fix_cut_wires.txt]
+    set encoder ""
+    foreach line [split [read $file] "\n"] {
+        set fields [split $line " "]
+        switch -- [lindex $fields 0] {
+            NET {
+                set net [$block findNet [lindex $fields 1]]
+                odb::dbWire_destroy [$net getWire]
+                set encoder [odb::new_dbWireEncoder]
+                $encoder begin [odb::dbWire_create $net]
+                dict set cut_nets [$net getName] $net
+            }
+            FLOAT {
+                # the net is routed anew, and its rest on the held layers stays in place
+                # on a net without pins
+                set net [$block findNet [lindex $fields 1]]
+                odb::dbWire_destroy [$net getWire]
+                set piece [odb::dbNet_create $block metal_fix_floating_[dict size $floating]]
+                dict set floating [$piece getName] [$net getName]
+                set encoder [odb::new_dbWireEncoder]
+                $encoder begin [odb::dbWire_create $piece]
+            }
+            PATH {
+                $encoder newPath [$tech findLayer [lindex $fields 1]] ROUTED
+            }
+            POINT {
+                $encoder addPoint [lindex $fields 1] [lindex $fields 2]
+            }
+            VIA {
+                set via [$tech findVia [lindex $fields 1]]
+                if {$via ne "NULL"} {
+                    $encoder addTechVia $via
+                } else {
+                    $encoder addVia [$block findVia [lindex $fields 1]]
+                }
+            }
+            RECT {
+                $encoder addRect {*}[lrange $fields 1 4]
+            }
+            END {
+                $encoder end
+                odb::delete_dbWireEncoder $encoder
+                set encoder ""
+            }
+            "" {}
+            default {
+                error "metal fix: unread line in the cut wires: $line"
+            }
+        }
+    }
+    close $file
+    if {$encoder ne ""} {
+        error "metal fix: the cut wires end inside a net"
+    }
+    dict for {name net} $cut_nets {
+        dict unset lost $name
+        if {![dict exists $gained $name]} {
+            dict set gained $name {}
+        }
+    }
+}
+
 # A net that lost a pin, or is new, loses its wires and is routed anew on the lower
 # layers.
 set routed_anew {}
@@ -606,22 +727,27 @@ set count 0
 dict for {name net} $changed {
     if {[lsearch -exact $routed_anew $net] >= 0} continue
     set new_pins [dict get $gained $name]
+    # a net cut back from a lost pin that gained none keeps its wires as they are now
+    if {![llength $new_pins]} continue
     set points [lmap iterm $new_pins {point_of $iterm}]
     set middle [centre $points]
+    # the nearest old pin that no earlier round avoided, or else the nearest old pin, since
+    # routing the net anew would lose its wires on the held layers
     set anchor ""
-    set anchor_distance 1e12
-    foreach iterm [$net getITerms] {
-        if {[lsearch -exact $new_pins $iterm] >= 0 || [dict exists $avoid [[$iterm getInst] getName]]} continue
-        if {[distance [point_of $iterm] $middle] < $anchor_distance} {
-            set anchor $iterm
-            set anchor_distance [distance [point_of $iterm] $middle]
+    foreach pass {avoiding any} {
+        set anchor_distance 1e12
+        foreach iterm [$net getITerms] {
+            if {[lsearch -exact $new_pins $iterm] >= 0} continue
+            if {$pass eq "avoiding" && [dict exists $avoid [[$iterm getInst] getName]]} continue
+            if {[distance [point_of $iterm] $middle] < $anchor_distance} {
+                set anchor $iterm
+                set anchor_distance [distance [point_of $iterm] $middle]
+            }
         }
+        if {$anchor ne ""} break
     }
     if {$anchor eq ""} {
-        # every old pin was avoided, so the whole net is routed anew
-        odb::dbWire_destroy [$net getWire]
-        lappend routed_anew $net
-        continue
+        error "metal fix: net $name has no old pin to join"
     }
     set branch [odb::dbNet_create $block metal_fix_branch_$count]
     incr count
@@ -679,17 +805,21 @@ set_net_routing -layers $::env(METAL_FIX_BOTTOM_LAYER)-$::env(METAL_FIX_TOP_LAYE
 global_route -verbose
 detailed_route -output_drc $reports/metal_fix_drc.rpt -droute_end_iter $::env(METAL_FIX_ROUTE_ITERATIONS) -verbose 1
 
-# faults of the route
-# A branch that meets its own net's wires at the anchor pin is no fault, since the two
-# are one net. Every other fault marks the used spares and anchor pins near it, which the
-# next round avoids.
+# faults of the route, for the log
+# The round is judged on the joined wiring (metal_fix_check.tcl): a fault between a
+# branch and its own net's wires at the anchor pin mostly goes away when the join drops
+# the branch's via that doubles an old one, and the router's report names no net for
+# held wiring, so that such a fault can't be told from one with another net here.
 set file [open $reports/metal_fix_drc.rpt]
 set text [read $file]
 close $file
 set faults 0
 set next_avoid [dict create]
-foreach {all sources x1 y1 x2 y2} [regexp -all -inline \
-        {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+set read_faults [regexp -all {violation type:} $text]
+set parsed 0
+foreach {all type sources x1 y1 x2 y2} [regexp -all -inline \
+        {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $text] {
+    incr parsed
     set names [lsort -unique [lmap source [regexp -all -inline {\S+} $sources] {
         regsub {^(net|inst):} $source {}}]]
     set own [lsort -unique [lmap name $names {expr {[dict exists $branches $name] ? [dict get $branches $name] : $name}}]]
@@ -704,10 +834,19 @@ foreach {all sources x1 y1 x2 y2} [regexp -all -inline \
         }
     }
 }
+if {$parsed != $read_faults} {
+    error "metal fix: $read_faults faults in the router's report, $parsed of them read"
+}
 set file [open $out_dir/metal_fix_faults.txt w]
 puts $file $faults
 foreach name [dict keys $next_avoid] {
     puts $file $name
+}
+close $file
+# the cells that the check of the joined wiring may mark
+set file [open $out_dir/metal_fix_round_cells.txt w]
+foreach inst [lsort -unique [concat [dict values $chosen] $anchors]] {
+    puts $file [$inst getName]
 }
 close $file
 puts "metal fix: $faults faults left by the router, near [dict size $next_avoid] cells"

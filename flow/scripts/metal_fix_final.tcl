@@ -34,6 +34,13 @@ detailed_route -check_only -output_drc $reports/metal_fix_final_drc.rpt -verbose
 set opens [check_wiring]
 puts "metal fix: $opens wiring faults"
 check_antennas -report_file $reports/metal_fix_antennas.txt
+set file [open $reports/metal_fix_antennas.txt]
+set antenna_faults [regexp -all {VIOLATED} [read $file]]
+close $file
+puts "metal fix: $antenna_faults antenna violations"
+if {$antenna_faults} {
+    error "metal fix: $antenna_faults antenna violations in the joined wiring"
+}
 
 # final views
 write_db $out_dir/final.odb
