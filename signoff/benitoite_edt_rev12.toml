@@ -15,14 +15,13 @@ synth = "$fix/synth/benitoite_edt.v"
 def = "$fix/final.def"
 gds = "$fix/final.gds"
 
-# A metal-only change keeps every cell of the base in its place. The change routes two
-# nets anew that had wires on Metal4 and Metal5 (signoff/pending), so only the layers
-# above Metal5 are held unchanged here. The used spare flops join the clock tree as new
-# sinks.
+# A metal-only change keeps every cell of the base in its place, and changes only
+# Metal1 to Metal3 and Via1 to Via2, so every layer from Via3 up is held unchanged here.
+# The used spare flops join the clock tree as new sinks.
 [frozen]
 start = "$base/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 except = ["spare_channel_06_flop_1", "spare_channel_26_flop_1", "spare_channel_27_flop_0", "spare_channel_47_flop_0"]
 reason = "the spare flops that the change uses are clocked from leaves of their register's clock, so they are new sinks of the tree"
 
