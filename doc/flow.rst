@@ -110,15 +110,17 @@ the new logic. ``make metal-fix metal-fix-gds`` runs it into ``build/eco``:
      - ``metal_fix_edit.def``, ``metal_fix_routed.def``
      - each new gate and flop on the nearest suitable free spare, new flops
        clocked from a nearby leaf of their register's clock and stitched
-       into a chain, changed nets routed on Metal1 to Metal3 with every other
-       net held; rounds until the route leaves no fault
-   * - splice
+       into a chain, nets that lose a pin cut back on the lower layers,
+       changed nets routed on Metal1 to Metal3 with every other net held
+   * - splice and check
      - ``metal_fix.def``
      - the routed nets put into the edited layout, branches joined to the
-       wires that they were added to
+       wires that they were added to, and the joined wiring checked for
+       router faults and antenna ratios; rounds until it has none
    * - final
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
-     - router check of the joined wiring, extraction, timing reports
+     - router, wiring and antenna checks of the joined wiring, extraction,
+       timing reports
    * - GDS
      - ``final.gds``
      - as for the base
@@ -135,9 +137,28 @@ The router moves other nets' wires to make way, whatever their dont_touch or
 wire type, so the routing session holds every net that the change does not
 touch as special wiring of its own shapes. A net that gains a pin keeps its
 wires, and its new pins are joined by a branch net that ends on the old pin
-nearest to them. A net that loses a pin is routed anew. Spares whose pins lie
-under other wires are taken last, and a round whose route leaves a fault is
-run again with the cells beside the fault avoided.
+nearest to them. A net that loses a pin and has no wires above Metal3 is
+routed anew. One with wires above Metal3 is cut back instead
+(``flow/scripts/metal_fix_cut.py``): the shapes on the lost pin, and from
+there each dangling shape on Metal1 to Metal3 and Via1 to Via2, are taken
+away back to the branch point, and a Metal3 landing under a Via3 stays. If
+what is left still joins two pins, the net keeps it and takes branches like a
+net that gained pins. If it joins fewer, it is cut from its last pin too: the
+net is routed anew, and its wires above Metal3, with their landings, stay in
+place on a net of their own without pins (``metal_fix_floating_N``). So no
+mask above Via2 changes. The router's check lists the ends of such a piece as
+wiring faults, not as violations, and ``scripts/check_route.py`` counts them
+apart with ``--markers`` and ``--cut-nets``.
+
+Spares whose pins lie under other wires are taken last. Each round is judged
+on the joined wiring, not on the route: the router's report names no net for
+held wiring, so a branch meeting its own net's old via can't be told there
+from a fault with another net, and most such meetings go away when the join
+keeps one via. The check of the joined layout (``metal_fix_check.tcl``) runs
+the router's rule check and the antenna check, since a long branch adds metal
+to the gates it reaches and the change may add no diode. A round with a fault
+or an antenna violation is run again with the used spares and anchor pins
+beside it avoided, up to ``METAL_FIX_ROUNDS``.
 
 Technology set-up
 -----------------

@@ -463,15 +463,20 @@ this way, in these steps:
    successor's ``SCD`` from the new flop, ``SCE`` from the successor's scan
    enable net). The chain report that the scan shift check reads gets the
    new lengths.
-#. A net that lost a pin loses its wires and is routed anew on Metal1 to
-   Metal3. A net that only gained pins keeps its wires, and its new pins are
-   joined by a branch net, routed on Metal1 to Metal3, that ends on the old
-   pin nearest to them. Every other net is held as special wiring of its own
-   shapes, so that the router cannot move it. A round whose route leaves a
-   fault is run again with the spares and pins beside the fault avoided.
-#. The routed nets and branches are spliced into the edited layout, the
-   router checks the joined wiring, and the final views, extraction and GDS
-   are written as for the base.
+#. A net that lost a pin and has no wires above Metal3 loses its wires and
+   is routed anew on Metal1 to Metal3. One with wires above Metal3 is cut
+   back on Metal1 to Metal3 from the lost pin to its branch point. Where the
+   rest would join fewer than two pins, the net is routed anew and its wires
+   above Metal3 stay in place as a piece of metal without pins. A net that
+   only gained pins keeps its wires, and its new pins are joined by a branch
+   net, routed on Metal1 to Metal3, that ends on the old pin nearest to them.
+   Every other net is held as special wiring of its own shapes, so that the
+   router cannot move it.
+#. The routed nets and branches are spliced into the edited layout, and the
+   joined wiring is checked by the router's rule check and the antenna
+   check. A round with a fault is run again with the spares and pins beside
+   the fault avoided. The final views, extraction and GDS are then written
+   as for the base.
 
 A change may not add, remove, resize, move or turn any cell, fill and
 antenna diodes included, and may not change any layer below Metal1. An

@@ -57,48 +57,75 @@ how the router treats other nets, and then the real patch.
      - The router does not join a net's own special wiring, and routes all
        its pins again.
    * - Branch nets from the new pins to the nearest old pin, rounds that
-       avoid the cells beside faults (the stage)
+       avoid the cells beside faults of the route
      - 6 rounds (16, 13, 2, 2, 2 and 0 faults), 76 nets routed (54 anew, 22
        branches), 13 doubled vias dropped at the joins, 1 router fault left
+       in the joined wiring, Via3 to Metal5 changed on two nets
+     - A fault between a branch and its own net's wires was taken for none.
+       A net that loses a pin, or whose old pins were all avoided, is routed
+       anew and loses its upper wires.
+   * - As above, and a net that loses a pin cut back from it on Metal1 to
+       Metal3, keeping the rest; rounds judged on the joined wiring
+     - not converging in 7 rounds (16, 12, 3, 6, 9, 29, 3 faults)
+     - The old input of ``u_regs.irq`` then joins only its driver, whose pin
+       is the only anchor for the new branch, and the branch shorted with
+       ``u_regs._2261_`` there in every round.
+   * - As above, with the anchor pin's old Metal1, Metal2, Via1 and Via2
+       shapes left out of the held wiring
+     - 14 and 78 faults in two rounds, stopped
+     - The branches then lay over the old shapes, and the joins gave opens
+       and overlaps.
+   * - A net whose rest would join fewer than two pins is routed anew and
+       its upper wires stay as a piece without pins; antenna check in each
+       round (the stage)
+     - 4 rounds (13, 36, 1 and 0 faults, the 1 an antenna ratio of 212
+       against 200 on Metal3), no router fault, masks Metal1 to Metal3 and
+       Via1 to Via2 only
      - see below
 
-The stage's run (18 min 56 s, four threads) used 22 spares within 640 um of
-``u_regs``: the flops went on ``clknet_leaf_1270_clk`` and
-``clknet_leaf_1421_clk`` (core clock) and ``clknet_leaf_24__2837_`` and
-``clknet_leaf_40__2837_`` (control clock), and into chains 1, 2, 3 and 6,
-which grew to 2,080 or 2,081 flops. The flow's own timing after extraction
-is that of the base, setup +0.751 ns and hold +0.049 ns, and the worst path
-through a used spare has +1.207 ns (``ctrl_phase`` into the event flop).
+The stage's run on 2026-12-24 (``make metal-fix metal-fix-gds``, four
+threads, 00:09 to 00:25, of it 64 s the patch search and four rounds of
+about four minutes) used 22 spares within 640 um of ``u_regs``: 6
+``sg13g2_a21o_2``, 6 ``sg13g2_nand2_2``, 4 ``sg13g2_nor2_2``, 2
+``sg13g2_inv_2`` and 4 ``sg13g2_sdfrbpq_1``. The flops went on
+``clknet_leaf_1270_clk`` and ``clknet_leaf_1421_clk`` (core clock) and
+``clknet_leaf_24__2837_`` and ``clknet_leaf_40__2837_`` (control clock),
+and into chains 1, 2, 3 and 6, which grew to 2,080 or 2,081 flops. 75 nets
+were routed, 23 of them branches joined with 14 doubled vias dropped. The
+old input net of ``u_regs.irq`` (``u_regs._1782_``) lost its only load, so
+the cut left it joining its driver alone: it was routed anew, and its
+Metal3 landings, Via3, Metal4, Via4 and the 372 um Metal5 trunk stay in
+place as ``metal_fix_floating_0``, whose 11 free ends the router's wiring
+check lists. The router's check of the joined wiring found no violation,
+and the antenna check none. The flow's own timing after extraction is that
+of the base, setup +0.751 ns and hold +0.049 ns. The worst setup path
+through a used spare has +1.102 ns (``ctrl_phase`` into the event flop), and
+the worst hold path +0.204 ns (a used spare flop into the next flop of its
+chain).
 
 Masks
 -----
 
 ``make masks`` compares the two GDS files cell by cell::
 
-    Metal1          8/0      138 differences
+    Metal1          8/0      150 differences
     Metal2         10/0      650 differences
-    Via1           19/0      137 differences
-    Via2           29/0      512 differences
-    Metal3         30/0      517 differences
-    Via3           49/0        4 differences
-    Metal4         50/0        7 differences
-    Via4           66/0        2 differences
-    Metal5         67/0        3 differences
+    Via1           19/0      149 differences
+    Via2           29/0      500 differences
+    Metal3         30/0      501 differences
+    masks: 5 layers differ, 0 outside Metal1 Via1 Metal2 Via2 Metal3
 
-The target is Metal1 to Metal3 and Via1 to Via2 only. Two nets miss it. The
-old input net of ``u_regs.irq`` loses a pin, so it is routed anew on the
-lower layers, and its 372 um Metal5 trunk, two Metal4 jogs and their vias
-go. ``u_regs._1875_`` is routed anew because every one of its old pins lay
-beside a fault in some round, and its Metal4 segment goes. The router
-cannot cut a wire back to a branch point, which is what keeping those upper
-wires needs. The miss stands in the pending list as ``metal_fix_masks``.
-No other net outside the patch has other wires.
+The target, Metal1 to Metal3 and Via1 to Via2 only, is met. Every layer
+from Via3 up, and every layer below Metal1, is as in 1.1. The first sign-off
+run below was of the earlier layout, in which Via3 to Metal5 changed on two
+nets.
 
-Sign-off
---------
+First sign-off run, earlier layout
+----------------------------------
 
-``signoff run signoff/benitoite_edt_rev12.toml -j 8`` on this layout, with
-the frozen table then keeping Metal1 to Metal3 and no exceptions, passed
+``signoff run signoff/benitoite_edt_rev12.toml -j 8`` on the layout of the
+fifth attempt above (2026-12-23), with the frozen table then keeping Metal1
+to Metal3 and no exceptions, passed
 equiv (6 of 6), rtl (7 of 7), lvs, slack (42 of 42), electrical, clocks,
 crossings, structure, power, ir, gatesim (24 of 24) and mutants. Two checks
 failed::
@@ -111,14 +138,12 @@ failed::
 
 The frozen failures were the configuration's: ``layers`` names the layers
 that must stay, and the four used spare flops are new clock sinks. The
-table now keeps the layers above Metal5 and lists the four flops. The
-routing fault is a Metal2 spacing between a branch and its own net's old
-wire beside the anchor pin. The rounds count such a fault as no fault,
-because most faults between a branch and its own net vanish when the two
-are joined, and this one does not. It stands in the pending list. Counting
-same-net spacing faults in the rounds, so that another anchor is taken, is
-the next step, and it was not run.
+table now keeps every layer from Via3 up and lists the four flops. The
+routing fault was a Metal2 spacing between a branch and its own net's old
+wire beside the anchor pin, which the rounds then took for no fault. The
+stage now judges each round on the joined wiring, which found such faults
+and avoided them.
 
-Own checks on the changed layout: scan shift through all eight chains
-(16,639 flops, used spare flops included), the four-state reset run on the
-1.2 RTL and the floorplan and scan check (21 of 21) passed.
+Own checks on that layout: scan shift through all eight chains (16,639
+flops, used spare flops included), the four-state reset run on the 1.2 RTL
+and the floorplan and scan check (21 of 21) passed.
