@@ -50,7 +50,7 @@ $(ECO_DIR)/patch/patch.json: $(HASH_DIR)/metal_fix_patch
 METAL_FIX_STAGE_FILES := $(FLOW_DIR)/final.odb $(ECO_DIR)/patch/patch.json flow/scripts/metal_fix_tcl.py \
 	flow/scripts/metal_fix.tcl flow/scripts/metal_fix_cut.py flow/scripts/metal_fix_splice.py \
 	flow/scripts/metal_fix_check.tcl $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON)
-$(eval $(call stage_hash,metal_fix,$(METAL_FIX_STAGE_FILES),METAL_FIX_SPARE_FLOP METAL_FIX_BOTTOM_LAYER METAL_FIX_TOP_LAYER METAL_FIX_MAX_FANOUT METAL_FIX_CROSSED_PENALTY METAL_FIX_ROUTE_ITERATIONS METAL_FIX_ROUNDS METAL_FIX_CHANGEABLE_LAYERS))
+$(eval $(call stage_hash,metal_fix,$(METAL_FIX_STAGE_FILES),METAL_FIX_SPARE_FLOP METAL_FIX_BOTTOM_LAYER METAL_FIX_TOP_LAYER METAL_FIX_MAX_FANOUT METAL_FIX_CROSSED_PENALTY METAL_FIX_ROUTE_ITERATIONS METAL_FIX_ROUNDS METAL_FIX_CHANGEABLE_LAYERS ROUTER_DEAD_END_MARKER))
 $(ECO_DIR)/metal_fix.def: $(HASH_DIR)/metal_fix
 	@mkdir -p $(ECO_DIR)/reports $(ECO_DIR)/logs
 	$(PYTHON) flow/scripts/metal_fix_tcl.py --patch $(ECO_DIR)/patch/patch.json --out $(ECO_DIR)/patch/patch.tcl
@@ -75,7 +75,7 @@ $(ECO_DIR)/metal_fix.def: $(HASH_DIR)/metal_fix
 	cp $(ECO_DIR)/reports/metal_fix_drc.rpt $(ECO_DIR)/reports/metal_fix_route_faults.rpt
 
 # joined wiring checked, final views and extracted timing
-$(eval $(call stage_hash,metal_fix_final,$(ECO_DIR)/metal_fix.def flow/scripts/metal_fix_final.tcl $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON),RCX_RULES))
+$(eval $(call stage_hash,metal_fix_final,$(ECO_DIR)/metal_fix.def flow/scripts/metal_fix_final.tcl $(ROUTER_WIRING_HOOK) $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON),RCX_RULES))
 $(ECO_DIR)/final.odb: $(HASH_DIR)/metal_fix_final
 	FLOW_DIR=$(ECO_DIR) $(PNR_RUN) -log $(ECO_DIR)/logs/final.log $(FLOW_SCRIPTS)/metal_fix_final.tcl > /dev/null 2>&1 \
 		|| { grep -E 'ERROR|Error' $(ECO_DIR)/logs/final.log | tail -5; exit 1; }
@@ -90,6 +90,13 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/scripts/gds_merge.py
 metal-fix: $(ECO_DIR)/final.odb
 metal-fix-gds: $(ECO_DIR)/final.gds
 $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb ;
+
+# router check of the changed layout, dead ends of kept wires apart
+.PHONY: metal-fix-route-check
+metal-fix-route-check: $(ECO_DIR)/final.odb scripts/check_route.py
+	$(PYTHON) scripts/check_route.py --log $(ECO_DIR)/logs/final.log --def $(ECO_DIR)/final.def --prefix metal_fix_ \
+		--markers $(ECO_DIR)/reports/metal_fix_final_drc.rpt --cut-nets $(ECO_DIR)/reports/metal_fix_cut_nets.txt \
+		--dead-end-marker $(ROUTER_DEAD_END_MARKER)
 
 # own checks on the changed layout
 FIX_SIGNOFF_DIR ?= build/signoff/benitoite_edt-rev12

@@ -46,7 +46,7 @@ def unrouted_nets(path):
     return opens, nets
 
 
-def dead_ends(markers, cut_report, count):
+def dead_ends(markers, cut_report, count, marker):
     """Markers that are dead ends on cut nets, from the checker's report of the last run."""
     cut = set()
     for line in open(cut_report):
@@ -63,7 +63,7 @@ def dead_ends(markers, cut_report, count):
     found = 0
     for kind, sources in entries:
         names = [re.sub(r"^(net|inst):", "", source) for source in sources.split()]
-        if kind.strip() == "DeadEnd" and len(names) == 1 and (names[0] in cut or names[0].startswith("metal_fix_floating_")):
+        if kind.strip() == marker and len(names) == 1 and (names[0] in cut or names[0].startswith("metal_fix_floating_")):
             found += 1
     return found, len(cut)
 
@@ -77,9 +77,10 @@ def main():
     parser.add_argument("--prefix", default="", help="put before the pending keys, for a layout other than the flow's")
     parser.add_argument("--markers", help="the checker's marker report of the last log")
     parser.add_argument("--cut-nets", help="report of the nets that a metal-only change cut back from lost pins")
+    parser.add_argument("--dead-end-marker", help="the checker's name for a wire end that meets nothing")
     args = parser.parse_args()
-    if bool(args.markers) != bool(args.cut_nets):
-        print("check_route: FAIL: --markers and --cut-nets go together")
+    if not (bool(args.markers) == bool(args.cut_nets) == bool(args.dead_end_marker)):
+        print("check_route: FAIL: --markers, --cut-nets and --dead-end-marker go together")
         return 1
 
     # a later stage that routes nothing leaves the count of the one before it
@@ -98,7 +99,7 @@ def main():
             violations = int(counts[-1])
     if args.markers:
         try:
-            kept, cut = dead_ends(args.markers, args.cut_nets, violations)
+            kept, cut = dead_ends(args.markers, args.cut_nets, violations, args.dead_end_marker)
         except (OSError, ValueError) as error:
             print(f"check_route: FAIL: {error}")
             return 1

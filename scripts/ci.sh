@@ -67,8 +67,7 @@ step routed_drc python3 scripts/check_route.py --log build/flow/logs/detail_rout
   --def build/flow/final.def
 step metal_fix make metal-fix
 step metal_fix_slack python3 scripts/check_slack.py build/eco/reports/final_slack.txt --stage routed
-step metal_fix_drc python3 scripts/check_route.py --log build/eco/logs/final.log --def build/eco/final.def \
-  --prefix metal_fix_ --markers build/eco/reports/metal_fix_final_drc.rpt --cut-nets build/eco/reports/metal_fix_cut_nets.txt
+step metal_fix_drc make metal-fix-route-check
 step masks make gds metal-fix-gds masks
 
 echo "ci: failed steps: ${failures[*]:-none}"

@@ -60,7 +60,7 @@ foreach {all type sources x1 y1 x2 y2} [regexp -all -inline \
         {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $text] {
     incr read
     set names [lmap source [regexp -all -inline {\S+} $sources] {regsub {^(net|inst):} $source {}}]
-    if {[string trim $type] eq "DeadEnd" && [llength $names] == 1
+    if {[string trim $type] eq $::env(ROUTER_DEAD_END_MARKER) && [llength $names] == 1
             && ([dict exists $cut_nets [lindex $names 0]] || [string match metal_fix_floating_* [lindex $names 0]])} {
         incr dead_ends
         continue

@@ -31,8 +31,7 @@ source $::env(FLOW_SCRIPTS)/reports.tcl
 global_connect
 check_placement -verbose
 detailed_route -check_only -output_drc $reports/metal_fix_final_drc.rpt -verbose 1
-set opens [check_wiring]
-puts "metal fix: $opens wiring faults"
+source $::env(ROUTER_WIRING_HOOK)
 check_antennas -report_file $reports/metal_fix_antennas.txt
 set file [open $reports/metal_fix_antennas.txt]
 set antenna_faults [regexp -all {VIOLATED} [read $file]]
