@@ -694,6 +694,26 @@ if {[llength $to_cut]} {
     if {$encoder ne ""} {
         error "metal fix: the cut wires end inside a net"
     }
+
+    # A net without pins gets an empty connection section in extracted SPEF, which
+    # timing can't read, so a floating piece is kept as special wiring, which
+    # extraction leaves out.
+    dict for {name base} $floating {
+        set piece [$block findNet $name]
+        set special [odb::dbSWire_create $piece ROUTED]
+        odb::dbWireShapeItr_begin $iterator [$piece getWire]
+        while {[odb::dbWireShapeItr_next $iterator $shape]} {
+            if {[odb::dbShape_isVia $shape]} {
+                lassign [odb::dbShape_getViaXY $shape] x y
+                odb::dbSBox_create $special [odb::dbShape_getTechVia $shape] $x $y NONE
+            } else {
+                odb::dbSBox_create $special [odb::dbShape_getTechLayer $shape] [odb::dbShape_xMin $shape] \
+                    [odb::dbShape_yMin $shape] [odb::dbShape_xMax $shape] [odb::dbShape_yMax $shape] NONE
+            }
+        }
+        odb::dbWire_destroy [$piece getWire]
+        $piece setSpecial
+    }
     dict for {name net} $cut_nets {
         dict unset lost $name
         if {![dict exists $gained $name]} {
