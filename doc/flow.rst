@@ -145,8 +145,10 @@ away back to the branch point, and a Metal3 landing under a Via3 stays. If
 what is left still joins two pins, the net keeps it and takes branches like a
 net that gained pins. If it joins fewer, it is cut from its last pin too: the
 net is routed anew, and its wires above Metal3, with their landings, stay in
-place on a net of their own without pins (``metal_fix_floating_N``). So no
-mask above Via2 changes. The router's check lists the ends of such a piece as
+place as special wiring of a net of their own without pins
+(``metal_fix_floating_N``). Extraction leaves special wiring out, which
+matters because a net without pins gets an empty connection section in the
+SPEF, which timing can't read. So no mask above Via2 changes. The router's check lists the ends of such a piece as
 wiring faults, not as violations, and ``scripts/check_route.py`` counts them
 apart with ``--markers`` and ``--cut-nets``.
 

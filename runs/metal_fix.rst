@@ -120,6 +120,23 @@ from Via3 up, and every layer below Metal1, is as in 1.1. The first sign-off
 run below was of the earlier layout, in which Via3 to Metal5 changed on two
 nets.
 
+Record run with the piece as a plain net
+----------------------------------------
+
+The first run with ``--record`` (clean checkout of commit 59b0064, every
+check but the kit DRC, 01:02 to 01:53, eight cores) read the layout in which
+``metal_fix_floating_0`` was a plain net without pins. 20 checks passed,
+among them frozen (16 of 16), equiv (6 of 6), rtl (7 of 7), routing, antenna,
+lvs, gatesim (24 of 24), bench, coverage, mutants and faults (8 of 8). Every
+check that reads the extracted parasitics stopped::
+
+    ERROR parasitics   0 of 1 items passed, 317 s
+        error run: openroad exited with 1: [ERROR STA-1670] .../parasitics/slow_1p08V_125C.spef line 1927825, syntax error
+
+The extraction wrote ``*D_NET *40500`` (the piece) with an empty ``*CONN``
+section. The stage now keeps the piece as special wiring, which extraction
+leaves out, with the same shapes.
+
 First sign-off run, earlier layout
 ----------------------------------
 
