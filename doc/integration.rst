@@ -515,11 +515,14 @@ Register map and Interrupt). Software tells the revisions apart by ID bits
      - [3] enables bit 3 onto ``irq``.
 
 The layout is the 1.1 layout with 18 spare gates and 4 spare flops put to
-use. Every cell stands where it stood in 1.1, the abstract, pins and supply
-feed points are those of 1.1, and the masks below Metal1 are unchanged. The
-masks that differ, from the two GDS files, are Metal1, Via1, Metal2, Via2
-and Metal3 for the new wiring, and Via3, Metal4, Via4 and Metal5 where two
-nets were routed anew and lost upper wires (run record Metal-only change).
+use. Every cell stands where it stood in 1.1, and the masks below Metal1 and
+from Via3 up are unchanged. The masks that differ, from the two GDS files,
+are Metal1, Via1, Metal2, Via2 and Metal3 (run record Metal-only change).
+The upper wires of the old input net of ``u_regs.irq``, which lost its only
+load, stay in place as special wiring without pins
+(``metal_fix_floating_0``), so the DEF of revision 1.2 holds a special net
+that 1.1 lacks. Extraction leaves it out. ``make handoff`` compares the abstract of
+revision 1.2 with that of 1.1.
 
 
 Scan and test
@@ -618,8 +621,6 @@ Open items
 
    * - Item
      - State
-   * - Upper masks of the metal-only change
-     - Revision 1.2 changes Via3, Metal4, Via4 and Metal5 on two nets, where
-       the target is Metal1 to Metal3 and Via1 to Via2 only. A net that
-       loses a pin is routed anew, and the router cannot cut its old wire
-       back to a branch point.
+   * - Release of revision 1.2
+     - The sign-off run at the release bars, ``make handoff`` and the
+       extra-rule DRC of the revision 1.2 layout have not run yet.
