@@ -29,17 +29,12 @@ endef
 
 .PHONY: handoff
 .NOTPARALLEL: handoff
-handoff: $(HANDOFF_VIEWS) scripts/check_handoff.py
+handoff: $(HANDOFF_VIEWS) scripts/check_handoff.py scripts/compare_abstracts.py
 	$(PYTHON) scripts/check_handoff.py --dir $(HANDOFF_DIR) --top $(DESIGN_TOP) --def $(HANDOFF_FROM)/final.def \
 		--corners $(HANDOFF_CORNERS) --clearance $(STRAP_CLEARANCE) --feeds signoff/$(DESIGN_TOP).toml
 ifneq ($(HANDOFF_FROM),$(FLOW_DIR))
 	@$(MAKE) --no-print-directory $(HANDOFF_DIR)/base/$(DESIGN_TOP).lef HANDOFF_FROM=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR)/base
-	@if cmp -s $(HANDOFF_BASE).lef $(HANDOFF_DIR)/base/$(DESIGN_TOP).lef; then \
-		echo "handoff: the abstract, its pins and its supply feed points are those of the base layout"; \
-	else \
-		echo "handoff: FAIL, the abstract differs from the base layout's"; \
-		diff $(HANDOFF_BASE).lef $(HANDOFF_DIR)/base/$(DESIGN_TOP).lef | head -20; exit 1; \
-	fi
+	$(PYTHON) scripts/compare_abstracts.py $(HANDOFF_BASE).lef $(HANDOFF_DIR)/base/$(DESIGN_TOP).lef
 endif
 
 $(HANDOFF_BASE).gds: $(HANDOFF_FROM)/final.gds
