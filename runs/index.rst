@@ -255,3 +255,23 @@ command on the routed layout.
      - 1
      - 5.97 die
      - metal_fix
+   * - Metal-only change, upper wires kept
+     - 0f21124
+     - GDS of the change
+     - +0.751, estimated
+     - 0
+     - +0.049, estimated
+     -
+     - 0
+     - 5.97 die
+     - metal_fix
+   * - Record run of revision 1.2
+     - a67dca0
+     - GDS, every check but the kit DRC
+     - +0.764, sign-off
+     - 0
+     - +0.072, sign-off
+     -
+     - 0
+     - 5.97 die, 2.138 cells
+     - metal_fix

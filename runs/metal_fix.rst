@@ -120,6 +120,61 @@ from Via3 up, and every layer below Metal1, is as in 1.1. The first sign-off
 run below was of the earlier layout, in which Via3 to Metal5 changed on two
 nets.
 
+Record run
+----------
+
+``signoff run signoff/benitoite_edt_rev12.toml --record --only ...`` with
+every check but the kit DRC ran on a clean checkout of commit a67dca0 from
+02:22 to 03:14 (eight cores), after ``make final gds eco-source metal-fix
+metal-fix-gds`` had built both layouts in 24 min. The 1.1 layout came out with
+the release's DEF (sha1 6a6f0db4), the 1.2 layout with DEF sha1 999e78bd. It
+wrote the 14 figures of ``benitoite_edt-rev12`` in ``runs/signoff.csv``::
+
+    PASS  equiv        6 of 6 items passed, 565 s
+    PASS  slack        42 of 42 items passed, 888 s
+    PASS  routing      6 of 6 items passed, 2184 s
+    PASS  lvs          11 of 11 items passed, 2782 s
+    PASS  rtl          7 of 7 items passed, 2626 s
+    PASS  faults       8 of 8 items passed, 355 s
+    FAIL  frozen       14 of 16 items passed, 1558 s
+        fail layer/Metal4: 2 changes: metal_fix_floating_0 (wire 200 new at 907.2 509.36), u_regs._1782_ (wire gone from 907.2 509.46)
+        fail layer/Metal5: 2 changes: metal_fix_floating_0 (wire 200 new at 907.1 509.46), u_regs._1782_ (wire gone from 907.2 509.46)
+        note: clock_tree: frozen.except allows 4 changes
+    figures: ... power_mw=134.46 period_ns=8 setup_slack_ns=0.76414 hold_slack_ns=0.072116 ...
+    SIGNOFF FAIL benitoite_edt-rev12 (not signed off): 29 passed; failed: frozen; not applicable: rebuilt, levels, record; not run: drc
+
+Every other check passed, among them bench (runs 61 s in all, over the 40 s
+advice), coverage, mutants (29 of 30 and 16 of 20, survivors 21, 97, 101,
+102 and 109 as in the mutant record), gatesim (24 of 24), antenna, power
+(134.46 mW), ir, clocks, electrical and corners. Setup +0.764 ns and hold
++0.072 ns are those of 1.1: the worst paths do not pass through the change.
+
+The frozen failure is of the kept upper wires. Their shapes are those of
+1.1, as the GDS comparison above shows, but they moved from the net
+``u_regs._1782_`` to special wiring of ``metal_fix_floating_0``, and frozen
+compares each wire with its net. With the piece as a plain net (below),
+frozen passed. Keeping the wires on ``u_regs._1782_`` itself, as a floating
+part of the net routed anew, is the next step, and it was not tried. Both
+rows are in the pending list.
+
+Own checks on this layout, in the same checkout::
+
+    scan shift: PASS, 8 chains, 16639 flops, at least 64 bits through each chain in 2145 shift cycles
+    xcheck: PASS, no unknown control output, core checked in 806 cycles and control in 803, ready at clk edge 519
+    21 passed, 0 failed
+    check_clocks: PASS
+    ir_share: PASS, 2 nets within 0.5%
+
+``make handoff`` in that checkout, with the pin-by-pin abstract comparison
+of commit abfc298 added, built every view and passed::
+
+    check_handoff: supply pins on TopMetal2: VDD 16 straps, VSS 16 straps, all offered, 64 feed points on them
+    check_handoff: PASS
+    compare_abstracts: 212 pins, their shapes and the obstructions are those of the base
+
+The first comparison, byte for byte, failed only because the supply pins
+come first in the 1.2 abstract.
+
 Record run with the piece as a plain net
 ----------------------------------------
 
