@@ -621,6 +621,11 @@ Open items
 
    * - Item
      - State
+   * - Frozen upper layers of revision 1.2
+     - The kept Metal4 and Metal5 wires have the shapes of 1.1 but belong to
+       special wiring of a net without pins, and sign-off's ``frozen`` check
+       compares each wire with its net, so it fails on both layers.
    * - Release of revision 1.2
-     - The sign-off run at the release bars, ``make handoff`` and the
-       extra-rule DRC of the revision 1.2 layout have not run yet.
+     - The sign-off run at the release bars, ``make handoff`` from the
+       release commit and the extra-rule DRC of the revision 1.2 layout have
+       not run yet. ``make handoff`` passed on the record run's checkout.
