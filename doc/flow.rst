@@ -145,12 +145,22 @@ away back to the branch point, and a Metal3 landing under a Via3 stays. If
 what is left still joins two pins, the net keeps it and takes branches like a
 net that gained pins. If it joins fewer, it is cut from its last pin too: the
 net is routed anew, and its wires above Metal3, with their landings, stay in
-place as special wiring of a net of their own without pins
-(``metal_fix_floating_N``). Extraction leaves special wiring out, which
-matters because a net without pins gets an empty connection section in the
-SPEF, which timing can't read. So no mask above Via2 changes. The router's check lists the ends of such a piece as
-wiring faults, not as violations, and ``scripts/check_route.py`` counts them
-apart with ``--markers`` and ``--cut-nets``.
+place. While the changed nets are routed and checked, they are held as
+special wiring of a net without pins (``metal_fix_floating_N``). The final
+step (``metal_fix_final.tcl``) puts them back on the net itself and joins them
+to its new route with one of the vias that the cut took away from under them,
+where the new route's metal lies under that via's place; the via's lower
+enclosure is filled out to the route's shape there, so that the two leave no
+notch. A piece that no such via joins stops the stage. So no mask above Via2
+changes, every wire on the held layers keeps its net, as sign-off's
+``frozen`` check compares them, and no metal is left without a pin, which
+the router's extraction refuses. Two other forms were tried and failed
+(run record Metal-only change): special wiring of a net of its own fails
+``frozen``, and a plain net without pins gets an empty connection section in
+sign-off's extracted SPEF, which its timing can't read. The router's check
+lists the free ends of kept wires on a cut or rejoined net as dead ends, and
+its wiring check as wiring faults, not as violations; ``scripts/check_route.py``
+counts them apart with ``--markers`` and ``--cut-nets``.
 
 Spares whose pins lie under other wires are taken last. Each round is judged
 on the joined wiring, not on the route: the router's report names no net for

@@ -75,7 +75,8 @@ $(ECO_DIR)/metal_fix.def: $(HASH_DIR)/metal_fix
 	cp $(ECO_DIR)/reports/metal_fix_drc.rpt $(ECO_DIR)/reports/metal_fix_route_faults.rpt
 
 # joined wiring checked, final views and extracted timing
-$(eval $(call stage_hash,metal_fix_final,$(ECO_DIR)/metal_fix.def flow/scripts/metal_fix_final.tcl $(ROUTER_WIRING_HOOK) $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON),RCX_RULES))
+$(ECO_DIR)/metal_fix_cut_wires.txt: $(ECO_DIR)/metal_fix.def ;
+$(eval $(call stage_hash,metal_fix_final,$(ECO_DIR)/metal_fix.def $(ECO_DIR)/metal_fix_cut_wires.txt flow/scripts/metal_fix_final.tcl $(ROUTER_WIRING_HOOK) $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON),RCX_RULES))
 $(ECO_DIR)/final.odb: $(HASH_DIR)/metal_fix_final
 	FLOW_DIR=$(ECO_DIR) $(PNR_RUN) -log $(ECO_DIR)/logs/final.log $(FLOW_SCRIPTS)/metal_fix_final.tcl > /dev/null 2>&1 \
 		|| { grep -E 'ERROR|Error' $(ECO_DIR)/logs/final.log | tail -5; exit 1; }

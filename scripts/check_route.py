@@ -7,10 +7,10 @@ the miss. A row whose figure is met must be removed. A log without the
 router's final count fails.
 
 A metal-only change keeps the wires of a dead branch on the held layers of a net
-that lost a pin, or leaves them as a floating piece (metal_fix_floating_*), and
-the checker marks each free end of them as a dead end. With --markers and
---cut-nets, the dead ends on the nets that the change cut and on the floating
-pieces are counted apart; every other marker stays a violation, and the report
+that lost a pin, joined to the net's wires, or as a floating piece apart from the
+net's new route, and the checker marks each free end of them as a dead end. With
+--markers and --cut-nets, the dead ends on the nets that the change cut or
+floated are counted apart; every other marker stays a violation, and the report
 must hold as many markers as the log's count.
 """
 import argparse
@@ -50,7 +50,7 @@ def dead_ends(markers, cut_report, count, marker):
     """Markers that are dead ends on cut nets, from the checker's report of the last run."""
     cut = set()
     for line in open(cut_report):
-        match = re.match(r"^(\S+): cut,", line)
+        match = re.match(r"^(\S+): (?:cut|floated),", line)
         if match:
             cut.add(match.group(1))
     text = open(markers).read()
@@ -63,7 +63,7 @@ def dead_ends(markers, cut_report, count, marker):
     found = 0
     for kind, sources in entries:
         names = [re.sub(r"^(net|inst):", "", source) for source in sources.split()]
-        if kind.strip() == marker and len(names) == 1 and (names[0] in cut or names[0].startswith("metal_fix_floating_")):
+        if kind.strip() == marker and len(names) == 1 and names[0] in cut:
             found += 1
     return found, len(cut)
 

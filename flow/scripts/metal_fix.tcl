@@ -587,8 +587,9 @@ close $report
 # that served only the lost pins are cut away on the changeable layers, back to where the
 # wires branch to a kept pin, and the net then counts as one that only gained pins. If
 # the rest would join fewer than two pins, it is cut from them all, its shapes on the
-# held layers stay in place as a net of their own without pins, and the net is routed
-# anew (metal_fix_cut.py).
+# held layers stay in place, held apart as special wiring of a net without pins while
+# the net is routed anew, and go back onto the net in metal_fix_final.tcl
+# (metal_fix_cut.py).
 proc pin_line {net kind iterm} {
     set layers [lsort -unique [lmap mpin [[$iterm getMTerm] getMPins] {
         lsort -unique [lmap box [$mpin getGeometry] {[$box getTechLayer] getName}]}]]
@@ -661,6 +662,9 @@ if {[llength $to_cut]} {
                 dict set floating [$piece getName] [$net getName]
                 set encoder [odb::new_dbWireEncoder]
                 $encoder begin [odb::dbWire_create $piece]
+            }
+            JOIN {
+                # where the final step joins the piece to the net's new route
             }
             PATH {
                 $encoder newPath [$tech findLayer [lindex $fields 1]] ROUTED

@@ -16,9 +16,11 @@ Output: the kept wiring of each net that could be cut, as lines
     NET name / PATH layer / POINT x y [ext] / VIA name / RECT dx1 dy1 dx2 dy2 / END
 which the session encodes again, and a report. Where what is left joins fewer than two
 pins, it is cut from its last pin too, and the rest on the held layers goes out as a
-piece of its own (FLOAT name), which the session puts on a net without pins, while the
-net is routed anew. A net that can't be cut so that every kept pin stays joined is left
-out and named in the report, and the session routes it anew.
+piece of its own (FLOAT name, then a line JOIN via x y for each via taken away from under
+it), which the session holds apart while the net is routed anew; the final step puts it
+back on the net and joins it to the new route with such a via where the route passes
+under it. A net that can't be cut so that every kept pin stays joined is left out and
+named in the report, and the session routes it anew.
 """
 import argparse
 import re
@@ -182,17 +184,18 @@ def pins_touched(elements, vias, widths, pins):
 
 
 def cut(elements, vias, widths, lost, kept, changeable):
-    """Kept elements and a note, or None and the reason."""
+    """Kept elements, the vias where a floating rest may be joined again, and a note; or
+    None, None and the reason."""
     linked = neighbours(elements, vias, widths)
     removed = set()
     for index, element in enumerate(elements):
         for layer, box in lost:
             if touches(element, layer, box, vias, widths):
                 if not set(element.layers(vias)) <= changeable:
-                    return None, f"a shape on a held layer touches a lost pin ({element.via or element.layer})"
+                    return None, None, f"a shape on a held layer touches a lost pin ({element.via or element.layer})"
                 removed.add(index)
     if not removed:
-        return None, "no shape touches a lost pin"
+        return None, None, "no shape touches a lost pin"
     kept_touch = {}
     for index, element in enumerate(elements):
         kept_touch[index] = any(touches(element, layer, box, vias, widths) for layer, box in kept)
@@ -202,20 +205,25 @@ def cut(elements, vias, widths, lost, kept, changeable):
     before = pins_touched(elements, vias, widths, kept)
     after = pins_touched(remaining, vias, widths, kept)
     if before != after:
-        return None, f"{len(before - after)} kept pins lose their wires"
+        return None, None, f"{len(before - after)} kept pins lose their wires"
     if len(after) < 2:
         # The rest joins no two pins: it is cut from its last pin too, and what stays on
         # the held layers is left in place as a piece of metal of its own.
         for index, element in enumerate(elements):
             if kept_touch[index] and index not in removed:
                 if not set(element.layers(vias)) <= changeable:
-                    return None, f"a shape on a held layer touches a kept pin ({element.via or element.layer})"
+                    return None, None, f"a shape on a held layer touches a kept pin ({element.via or element.layer})"
                 removed.add(index)
         trim(elements, vias, linked, removed, {index: False for index in range(len(elements))}, changeable)
         remaining = [element for index, element in enumerate(elements) if index not in removed]
         if pins_touched(remaining, vias, widths, kept):
-            return None, "the floating rest still touches a pin"
-        return remaining, 'float: ' + removed_note(elements, removed)
+            return None, None, "the floating rest still touches a pin"
+        # the vias taken away from under the rest, where the net's new route may join it
+        joins = [elements[index] for index in sorted(removed) if elements[index].kind == 'via'
+                 and any(touches(other, vias[elements[index].via]['top'], box, vias, widths)
+                         for other in remaining
+                         for box in elements[index].boxes(vias[elements[index].via]['top'], vias, widths))]
+        return remaining, joins, 'float: ' + removed_note(elements, removed)
     left_links = neighbours(remaining, vias, widths)
     seen = {0}
     queue = [0]
@@ -225,8 +233,8 @@ def cut(elements, vias, widths, lost, kept, changeable):
                 seen.add(other)
                 queue.append(other)
     if len(seen) != len(remaining):
-        return None, f"the kept wires fall into pieces ({len(remaining) - len(seen)} shapes apart)"
-    return remaining, removed_note(elements, removed)
+        return None, None, f"the kept wires fall into pieces ({len(remaining) - len(seen)} shapes apart)"
+    return remaining, [], removed_note(elements, removed)
 
 
 def removed_note(elements, removed):
@@ -260,8 +268,10 @@ def trim(elements, vias, linked, removed, protected, changeable):
         removed |= more
 
 
-def write_elements(out, name, elements, vias, floating=False):
+def write_elements(out, name, elements, vias, floating=False, joins=()):
     out.write(f"{'FLOAT' if floating else 'NET'} {name}\n")
+    for element in joins:
+        out.write(f"JOIN {element.via} {element.points[0][0]} {element.points[0][1]}\n")
     for element in elements:
         if element.kind == 'segment':
             out.write(f"PATH {element.layer}\n")
@@ -319,15 +329,16 @@ def main():
             except ValueError as error:
                 report.write(f"{name}: routed anew, its wires could not be read: {error}\n")
                 continue
-            remaining, note = cut(elements, vias, widths, lost[name], kept[name], changeable)
+            remaining, joins, note = cut(elements, vias, widths, lost[name], kept[name], changeable)
             if remaining is None:
                 report.write(f"{name}: routed anew, {note}\n")
                 continue
             floating = note.startswith('float: ')
-            write_elements(out, name, remaining, vias, floating)
+            write_elements(out, name, remaining, vias, floating, joins)
             if floating:
                 report.write(f"{name}: floated, {len(elements) - len(remaining)} of {len(elements)} shapes taken "
-                             f"away ({note[7:]}), {len(remaining)} left as a piece of their own, routed anew\n")
+                             f"away ({note[7:]}), {len(remaining)} left as a piece of their own, routed anew, "
+                             f"{len(joins)} vias where the new route may join the piece again\n")
             else:
                 report.write(f"{name}: cut, {len(elements) - len(remaining)} of {len(elements)} shapes taken away "
                              f"({note})\n")
