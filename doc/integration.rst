@@ -467,7 +467,9 @@ this way, in these steps:
    is routed anew on Metal1 to Metal3. One with wires above Metal3 is cut
    back on Metal1 to Metal3 from the lost pin to its branch point. Where the
    rest would join fewer than two pins, the net is routed anew and its wires
-   above Metal3 stay in place as a piece of metal without pins. A net that
+   above Metal3 stay in place, held apart during routing, and are joined to
+   the new route at the end by a Via2 that the cut took away, where the new
+   route runs under it. A net that
    only gained pins keeps its wires, and its new pins are joined by a branch
    net, routed on Metal1 to Metal3, that ends on the old pin nearest to them.
    Every other net is held as special wiring of its own shapes, so that the
@@ -518,11 +520,12 @@ The layout is the 1.1 layout with 18 spare gates and 4 spare flops put to
 use. Every cell stands where it stood in 1.1, and the masks below Metal1 and
 from Via3 up are unchanged. The masks that differ, from the two GDS files,
 are Metal1, Via1, Metal2, Via2 and Metal3 (run record Metal-only change).
-The upper wires of the old input net of ``u_regs.irq``, which lost its only
-load, stay in place as special wiring without pins
-(``metal_fix_floating_0``), so the DEF of revision 1.2 holds a special net
-that 1.1 lacks. Extraction leaves it out. ``make handoff`` compares the abstract of
-revision 1.2 with that of 1.1.
+The old input net of ``u_regs.irq`` (``u_regs._1782_``), which lost its
+only load, now feeds a spare beside its driver on Metal1 to Metal3, and
+keeps its 1.1 Metal4 and Metal5 wires (a 372 um trunk) as a dead branch,
+joined at its driver by the Via2 that it had in 1.1. It adds that wire's
+load to its driver as in 1.1, and is in the extracted views. ``make
+handoff`` compares the abstract of revision 1.2 with that of 1.1.
 
 
 Scan and test
@@ -621,11 +624,9 @@ Open items
 
    * - Item
      - State
-   * - Frozen upper layers of revision 1.2
-     - The kept Metal4 and Metal5 wires have the shapes of 1.1 but belong to
-       special wiring of a net without pins, and sign-off's ``frozen`` check
-       compares each wire with its net, so it fails on both layers.
    * - Release of revision 1.2
-     - The sign-off run at the release bars, ``make handoff`` from the
-       release commit and the extra-rule DRC of the revision 1.2 layout have
-       not run yet. ``make handoff`` passed on the record run's checkout.
+     - The record run passed every check but the kit DRC, which it left
+       out, with the frozen table against 1.1, and ``make handoff`` passed
+       on its checkout. The sign-off run at the release bars and the
+       extra-rule DRC of the revision 1.2 layout have not finished at this
+       commit.

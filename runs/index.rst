@@ -275,3 +275,13 @@ command on the routed layout.
      - 0
      - 5.97 die, 2.138 cells
      - metal_fix
+   * - Record run of revision 1.2, kept wires joined to their net
+     - 8037855
+     - GDS, every check but the kit DRC
+     - +0.764, sign-off
+     - 0
+     - +0.072, sign-off
+     -
+     - 0
+     - 5.97 die, 2.138 cells
+     - metal_fix

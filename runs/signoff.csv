@@ -20,10 +20,10 @@ benitoite_edt-rev12,core_area_um2,5.83045e+06
 benitoite_edt-rev12,die_area_um2,5.97118e+06
 benitoite_edt-rev12,excepted_endpoints,0
 benitoite_edt-rev12,exceptions,4
-benitoite_edt-rev12,hold_slack_ns,0.072116
+benitoite_edt-rev12,hold_slack_ns,0.072128
 benitoite_edt-rev12,period_ns,8
 benitoite_edt-rev12,power_mw,134.462
 benitoite_edt-rev12,setup_slack_ns,0.764143
 benitoite_edt-rev12,synth_cells,114597
 benitoite_edt-rev12,timed_endpoints,79094
-benitoite_edt-rev12,wire_length_um,8.68756e+06
+benitoite_edt-rev12,wire_length_um,8.68794e+06
