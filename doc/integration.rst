@@ -624,9 +624,8 @@ Open items
 
    * - Item
      - State
-   * - Release of revision 1.2
-     - The record run passed every check but the kit DRC, which it left
-       out, with the frozen table against 1.1, and ``make handoff`` passed
-       on its checkout. The sign-off run at the release bars and the
-       extra-rule DRC of the revision 1.2 layout have not finished at this
-       commit.
+   * - Extra-rule kit DRC of revision 1.2
+     - The release run checked the kit's main rules, with no marker. The
+       extra rules, run apart on the same layout, had reported no marker in
+       the main rules, the wells and five of their six parts; the sixth had
+       not finished when release 1.2 was recorded (run record Release 1.2).

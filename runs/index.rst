@@ -3,8 +3,8 @@ Runs
 
 The RTL is frozen at commit 2c837a3, the RTL of the whole sign-off run. A
 later RTL change needs a reason from a report, a review row or a failing test.
-Release 1.0 is commit 829e7eb, and release 1.1 is commit 4e448a0. Revision
-1.2 is a metal-only change of the 1.1 layout and is not released.
+Release 1.0 is commit 829e7eb, release 1.1 is commit 4e448a0, and release
+1.2, a metal-only change of the 1.1 layout, is commit 1250899.
 
 One row for each run that decided something. Slack figures are at the slow
 corner for setup and the fast corner for hold. "Estimated" figures come from
@@ -285,3 +285,13 @@ command on the routed layout.
      - 0
      - 5.97 die, 2.138 cells
      - metal_fix
+   * - Release 1.2
+     - 1250899
+     - GDS, every check at the release bars
+     - +0.764, sign-off
+     - 0
+     - +0.072, sign-off
+     -
+     - 0
+     - 5.97 die, 2.138 cells
+     - release

@@ -1,3 +1,89 @@
+Release 1.2
+===========
+
+Release 1.2 is commit 1250899: revision 1.2, the metal-only change of the
+1.1 layout (IRQ_STATUS and IRQ_ENABLE bit 3, ID version 0x02). ``make
+signoff`` and then ``make handoff`` ran on a clean checkout of it, with an
+empty ``build``, on 2026-12-24 from 07:37 to 09:00, with eight cores while
+the extra-rule DRC of the same layout ran beside it. The flow built the 1.1
+layout again in 604 s, with the DEF of release 1.1 (sha1 6a6f0db4), and the
+metal-only change in 1,056 s, with the DEF of the record run (sha1
+b4fdfdb0). ``make masks`` then found the masks of the change::
+
+    masks: 5 layers differ, 0 outside Metal1 Via1 Metal2 Via2 Metal3
+
+The sign-off command at the release bars::
+
+    PASS  equiv        6 of 6 items passed, 592 s
+    PASS  slack        42 of 42 items passed, 760 s
+    PASS  clocks       16 of 16 items passed, 1188 s
+    PASS  frozen       16 of 16 items passed, 1492 s
+    PASS  routing      6 of 6 items passed, 2154 s
+    PASS  drc          3 of 3 items passed, 2571 s
+    PASS  rtl          7 of 7 items passed, 2669 s
+    PASS  lvs          11 of 11 items passed, 2699 s
+    PASS  faults       8 of 8 items passed, 292 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: ... power_mw=134.46 period_ns=8 setup_slack_ns=0.76414 hold_slack_ns=0.072128 ...
+    SIGNOFF PASS benitoite_edt-rev12: 32 passed; not applicable: rebuilt, levels
+
+``frozen`` compared the layout with the rebuilt 1.1 DEF: ports, pins, pin
+order, outline, placement, base layers, the clock tree with the four used
+spare flops excepted by name, and every layer from Via3 up. The DRC at the
+release bars ran the kit's main rules; its notes say that the extra rules
+(run apart, below) and density were not checked.
+
+The project's own checks that ``make signoff`` runs after it::
+
+    signoff: flow passed in 604 s
+    signoff: metal_fix passed in 1056 s
+    signoff: masks passed in 162 s
+    signoff: release passed in 3044 s
+    signoff: scan_shift passed in 8 s
+    signoff: reset_xcheck passed in 2 s
+    signoff: floorplan passed in 24 s
+    signoff: clock_targets passed in 10 s
+    signoff: ir_share passed in 2 s
+    signoff: 9 passed, 0 failed
+
+Lines from those checks::
+
+    scan shift: PASS, 8 chains, 16639 flops, at least 64 bits through each chain in 2145 shift cycles
+    xcheck: PASS, no unknown control output, core checked in 806 cycles and control in 803, ready at clk edge 519
+    21 passed, 0 failed
+    check_clocks: PASS
+    ir_share: VDD  0.295% against 0.5%  ok
+    ir_share: VSS  0.285% against 0.5%  ok
+
+The correlation of estimates with extraction and the stage margins belong
+to the stages of the 1.1 layout, which the change does not run again; they
+were run for release 1.1 (below) and not here.
+
+``make handoff`` built the 1.2 views and the 1.1 abstract in 79 s, and its
+check passed, with the abstract compared pin by pin with that of 1.1::
+
+    check_handoff: 12 views parsed, 210 port bits, 212 LEF pins, clock pins clk; slow_1p08V_125C C_UNIT 1.12 PF, typ_1p20V_25C C_UNIT 1 PF, fast_1p32V_m40C C_UNIT 0.88 PF
+    check_handoff: supply pins on TopMetal2: VDD 16 straps, VSS 16 straps, all offered, 64 feed points on them
+    check_handoff: PASS
+    compare_abstracts: 212 pins, their shapes and the obstructions are those of the base
+
+Against release 1.1, setup slack at the slow corner (+0.764 ns) and hold
+slack at the fast corner (+0.072 ns) are unchanged: no worst path passes
+through the change. The pending list is empty. CI's test command passed on a
+clean clone of commit 8037855 with an empty home folder (14 of 14 steps,
+4,599 s), the last commit before the release that changed anything but
+documents and the record.
+
+Kit DRC with the extra rules
+----------------------------
+
+The extra rules ran apart on the same layout, as ``signoff run
+signoff/benitoite_edt_rev12.toml --only drc`` on a checkout of commit
+8037855 from 05:46. The main rules, the wells and five of the six extra-rule
+parts reported no marker. The sixth part had not finished when this was
+written.
+
+
 Release 1.1
 ===========
 
