@@ -624,8 +624,6 @@ Open items
 
    * - Item
      - State
-   * - Extra-rule kit DRC of revision 1.2
-     - The release run checked the kit's main rules, with no marker. The
-       extra rules, run apart on the same layout, had reported no marker in
-       the main rules, the wells and five of their six parts; the sixth had
-       not finished when release 1.2 was recorded (run record Release 1.2).
+   * - Metal density
+     - Neither the release run's DRC nor the extra-rule DRC of revision 1.2
+       checked density, as their notes say (run record Release 1.2).

@@ -77,11 +77,20 @@ documents and the record.
 Kit DRC with the extra rules
 ----------------------------
 
-The extra rules ran apart on the same layout, as ``signoff run
-signoff/benitoite_edt_rev12.toml --only drc`` on a checkout of commit
-8037855 from 05:46. The main rules, the wells and five of the six extra-rule
-parts reported no marker. The sixth part had not finished when this was
-written.
+The extra rules ran apart on the same layout (DEF sha1 b4fdfdb0), as
+``signoff run signoff/benitoite_edt_rev12.toml --only drc`` on a checkout of
+commit 8037855 from 05:46 to 09:16, beside the record and release runs, and
+found no marker. The slowest of the six extra-rule parts took 11,629 s on
+one core::
+
+    Number of DRC errors for maximum rule set: 0
+    KLayout DRC run for maximum ruleSet completed in 11628.5 seconds
+    PASS  drc          3 of 3 items passed, 12585 s
+        note: density was not checked
+
+Every rule set, the main rules, the wells and all six extra-rule parts,
+reported no marker. Density was checked by neither DRC run, as their notes
+say.
 
 
 Release 1.1
