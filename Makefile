@@ -4,18 +4,53 @@ PYTHON ?= python3
 include tools/tools.mk
 include flow/config.mk
 
-DESIGN_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["top"])' 2>/dev/null)
-DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-DESIGN_INCLUDES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))' 2>/dev/null)
-
+# The flow builds one part at a time. PART=125 builds the revision 1.1 layout, which the
+# 125 MHz part's metal-only changes start from, and PART=150 the 150 MHz grade.
+PART ?= 125
+ifeq ($(PART),150)
+include flow/config_150.mk
+DESIGN_JSON := design_150.json
+FLOW_DIR := build/flow150
+FLOW_SDC := constraints/flow_150.sdc
+SIGNOFF_CONFIG := signoff/benitoite_edt_150.toml
+else ifeq ($(PART),125)
+DESIGN_JSON := design.json
 FLOW_DIR := build/flow
+FLOW_SDC := constraints/func.sdc
+SIGNOFF_CONFIG := signoff/benitoite_edt.toml
+else
+$(error PART must be 125 or 150)
+endif
+
+json_field = $(shell $(PYTHON) -c 'import json, sys; v = json.load(open(sys.argv[1])).get(sys.argv[2]) or ""; \
+	print(v if isinstance(v, str) else " ".join(v))' $(1) $(2) 2>/dev/null)
+DESIGN_TOP := $(call json_field,$(DESIGN_JSON),top)
+DESIGN_FILES := $(call json_field,$(DESIGN_JSON),files)
+DESIGN_INCLUDES := $(call json_field,$(DESIGN_JSON),inc)
+
+# Revision 1.1's RTL is the main line's with the revision 1.2 change of eco/rtl.patch taken
+# out again, and the 125 MHz flow synthesizes that copy.
+BASE_SOURCE := build/base/source
+MAIN_FILES := $(call json_field,design.json,files)
+BASE_FILES := $(addprefix $(BASE_SOURCE)/,$(MAIN_FILES))
+$(BASE_FILES) build/base/design.json &: design.json $(MAIN_FILES) eco/rtl.patch
+	rm -rf $(BASE_SOURCE)
+	mkdir -p $(BASE_SOURCE)
+	cp -r rtl $(BASE_SOURCE)/
+	patch -R -s -p1 -d $(BASE_SOURCE) < eco/rtl.patch
+	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); \
+		d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; \
+		json.dump(d, open("build/base/design.json", "w"), indent=2)' $(BASE_SOURCE)
+ifeq ($(PART),125)
+DESIGN_FILES := $(BASE_FILES)
+endif
+
 TECH_DIR := $(FLOW_DIR)/tech
 SYNTH_DIR := $(FLOW_DIR)/synth
 HASH_DIR := $(FLOW_DIR)/hash
 LOG_DIR := $(FLOW_DIR)/logs
 FLOW_SCRIPTS := flow/scripts
 NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
-FLOW_SDC := constraints/func.sdc
 SIGNOFF_SDC_DIR := /opt/signoff
 
 export DESIGN_TOP DESIGN_FILES DESIGN_INCLUDES FLOW_DIR TECH_DIR SYNTH_DIR FLOW_SCRIPTS NETLIST FLOW_SDC
@@ -25,6 +60,7 @@ export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
 export RAIL_WIDTH TM1_WIDTH TM1_PITCH TM1_OFFSET TM2_WIDTH TM2_PITCH TM2_OFFSET M5_WIDTH M5_PITCH M5_OFFSET
 export PLACE_DENSITY PLACE_SEED LAYER_ADJUSTMENTS SCAN_CHAINS SCAN_NOT_LAST
 export SPARE_MIX SPARE_PITCH SPARE_REGIONS SPARE_REGION_QUANTILE
+export SRAM_LEAD_CELL_STORE SRAM_LEAD_QUEUE
 export SLEW_MARGIN CAP_MARGIN SETUP_MARGIN_PLACE SETUP_MARGIN_CTS SETUP_MARGIN_GLOBAL_ROUTE
 
 TECH_FILES := $(addprefix $(TECH_DIR)/,tech.tcl tech.mk tracks.tcl rc.tcl)
@@ -47,7 +83,7 @@ $(HASH_DIR)/$(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stage_hash,synth,$(DESIGN_FILES) $(wildcard design.json) tools/synth.tcl $(SYNTH_SDC) $(TECH_FILES),SYNTH_EFFORT DESIGN_TOP))
+$(eval $(call stage_hash,synth,$(DESIGN_FILES) $(DESIGN_JSON) tools/synth.tcl $(SYNTH_SDC) $(TECH_FILES),SYNTH_EFFORT DESIGN_TOP))
 $(eval $(call stage_hash,floorplan,$(NETLIST) $(FLOW_SCRIPTS)/floorplan.tcl $(STAGE_COMMON),DIE_WIDTH DIE_HEIGHT CORE_MARGIN MAX_DIE_AREA MACRO_HALO MACRO_GAP_MIN PIN_WINDOW PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL))
 $(eval $(call stage_hash,scan_swap,$(FLOW_DIR)/1_floorplan.odb $(FLOW_SCRIPTS)/scan_swap.tcl $(STAGE_COMMON),))
 $(eval $(call stage_hash,grid,$(FLOW_DIR)/2_scan_swap.odb $(FLOW_SCRIPTS)/grid.tcl $(STAGE_COMMON),RAIL_WIDTH TM1_WIDTH TM1_PITCH TM1_OFFSET TM2_WIDTH TM2_PITCH TM2_OFFSET M5_WIDTH M5_PITCH M5_OFFSET MACRO_HALO))
@@ -95,7 +131,7 @@ check-floorplan: $(FLOW_DIR)/6_place.odb
 
 # constraints and placement before routing
 early: $(FLOW_DIR)/6_place.odb
-	signoff run signoff/benitoite_edt.toml --early $(FLOW_DIR)/6_place.def --out $(FLOW_DIR)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_place.def --out $(FLOW_DIR)/early
 
 model:
 	$(MAKE) -C model model
@@ -179,7 +215,7 @@ ir-share: scripts/check_ir_share.py
 	$(PYTHON) scripts/check_ir_share.py --report $(SIGNOFF_DIR)/report.json --share $(IR_SHARE_PCT)
 
 # estimates at global route against the sign-off extraction, and the stage margins
-SIGNOFF_DIR ?= build/signoff/$(DESIGN_TOP)
+SIGNOFF_DIR ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 CORRELATION_ARGS = --flow $(FLOW_DIR) --tech $(TECH_DIR) --spef $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
 	--signoff-timing $(SIGNOFF_DIR)/timing/func/slow_1p08V_125C/sta.tcl
 .PHONY: correlation calibration margins ir-share
@@ -203,4 +239,6 @@ signoff:
 
 # views for chip integration
 include flow/handoff.mk
+ifeq ($(PART),125)
 include flow/metal_fix.mk
+endif

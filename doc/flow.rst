@@ -77,15 +77,29 @@ views for chip integration.
 Revisions and metal-only changes
 --------------------------------
 
-Revision 1.1 is the taped-out base, and its RTL, bench and scripts in
-``rtl/``, ``tb/`` and ``flow/`` stay as they are, so that make rebuilds its
-layout in ``build/flow`` exactly. A later revision is a set of patches in
-``eco/`` (``rtl.patch`` for the RTL, ``tb.patch`` for the bench), which
-``make eco-source`` applies with ``patch -p1`` to a copy of ``rtl/``, ``tb/``
-and ``design.json`` in ``build/eco/source``. It also writes
-``build/eco/design.json``, the revision's design file with the copied paths,
-which the revision's sign-off configuration ``signoff/benitoite_edt_rev12.toml``
-reads. Revision 1.0 and 1.1 are built from their commits (see the README).
+The RTL and bench in ``rtl/`` and ``tb/`` are the main line. They are
+revision 1.2 of the 125 MHz part and also the 150 MHz grade, whose design
+file ``design_150.json`` differs from ``design.json`` only in the clock.
+Revision 1.1, the taped-out base, is the main line with the revision 1.2
+change of ``eco/rtl.patch`` taken out again: make writes that copy, with
+``patch -R``, into ``build/base/source``, together with
+``build/base/design.json``, and synthesizes it for the base layout in
+``build/flow``. Its netlist and layout are those of release 1.1 exactly, so
+that the metal-only change still applies to them. The bench of revision 1.1
+lives only in its release commit, and the base's sign-off configuration
+``signoff/benitoite_edt.toml`` serves the early checks of the base layout.
+Revision 1.2's configuration ``signoff/benitoite_edt_rev12.toml`` reads
+``design.json``. Revision 1.0 and 1.1 are also built from their commits
+(see the README).
+
+The flow builds one part at a time, chosen by ``PART``: ``PART=125`` (the
+default) builds the base layout in ``build/flow`` with ``flow/config.mk``
+and ``constraints/func.sdc``, and ``PART=150`` builds the grade in
+``build/flow150`` with ``flow/config_150.mk`` on top and the flow's
+constraints ``constraints/flow_150.sdc``. These read the grade's sign-off
+constraints ``constraints/func_150.sdc`` and, until the clock tree is built,
+give each SRAM clock pin the planned lead over its capture registers as
+clock latency.
 
 A metal-only change keeps every cell of the base where it is and changes
 wires and vias only, with the spare cells (plan, section Spare cells) taking

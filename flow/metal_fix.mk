@@ -1,31 +1,16 @@
-# Revision 1.2 is revision 1.1 with the patches of eco/ applied to a copy of its sources,
-# and its layout is a metal-only change of the 1.1 layout.
+# Revision 1.2 is the main line's RTL, and its layout is a metal-only change of the
+# revision 1.1 layout in build/flow.
 ECO_DIR := build/eco
-ECO_SOURCE := $(ECO_DIR)/source
-ECO_DESIGN := $(ECO_DIR)/design.json
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-BENCH_FILES := $(wildcard tb/*.sv)
-
-.PHONY: eco-source
-eco-source: $(ECO_DESIGN)
-$(ECO_DESIGN): design.json $(DESIGN_FILES) $(BENCH_FILES) $(ECO_PATCHES)
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb design.json $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
-	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
-		d["files"] = [sys.argv[2] + "/" + f for f in d["files"]]; \
-		d["bench"]["files"] = [sys.argv[2] + "/" + f for f in d["bench"]["files"]]; \
-		json.dump(d, open(sys.argv[3], "w"), indent=2)' $(ECO_SOURCE)/design.json $(ECO_SOURCE) $@
+ECO_DESIGN := design.json
 
 # revision 1.2 synthesized by the same script and settings as revision 1.1
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
-ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(DESIGN_FILES))
+ECO_RTL := $(MAIN_FILES)
 
 .PHONY: eco-synth
 eco-synth: $(ECO_NETLIST)
-$(ECO_NETLIST): $(ECO_DESIGN) tools/synth.tcl $(SYNTH_SDC) $(TECH_FILES)
+$(ECO_NETLIST): $(ECO_DESIGN) $(ECO_RTL) tools/synth.tcl $(SYNTH_SDC) $(TECH_FILES)
 	@mkdir -p $(ECO_SYNTH_DIR)
 	DESIGN_FILES="$(ECO_RTL)" SYNTH_DIR=$(ECO_SYNTH_DIR) $(SYNTH_RUN) > $(ECO_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(ECO_DIR)/synth.log; exit 1; }

@@ -40,12 +40,12 @@ release() {
 # The correlation of estimates with extraction and the stage margins belong to the stages
 # of the revision 1.1 layout, which the metal-only change does not run again.
 fix=build/eco
-step flow make final gds eco-source
+step flow make final gds
 step metal_fix make metal-fix metal-fix-gds
 step masks make masks
 step release release "$@"
 step scan_shift make scan-check SCAN_NETLIST=$fix/final.v SCAN_REPORT=$fix/reports/scan_chains.txt CHECK_DIR=$fix/checks
-step reset_xcheck make xcheck XCHECK_FILES="$(python3 -c 'import json; print(" ".join(json.load(open("build/eco/design.json"))["files"]))')" \
+step reset_xcheck make xcheck XCHECK_FILES="$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')" \
   CHECK_DIR=$fix/checks
 step floorplan make check-floorplan-fix
 step clock_targets make clock-targets-fix

@@ -1,5 +1,9 @@
+# Revision 1.1, the base layout of the 125 MHz part. Its RTL is the main line's with the
+# revision 1.2 change taken out (make build/base/design.json). The bench of the lock is
+# revision 1.2's, so this level serves the early checks of the base layout only, and
+# release 1.1 is signed off from its release commit.
 include = "signoff/benitoite_edt.limits.toml"
-design = "design.json"
+design = "build/base/design.json"
 patience = 10
 
 # the flow's build folder, given another with -D flow=DIR for a trial layout

@@ -1,8 +1,8 @@
-# Revision 1.2, a metal-only change of the revision 1.1 layout. Its RTL and bench are
-# the patches of eco/ applied to a copy of revision 1.1's sources.
+# Revision 1.2, the main line's RTL and bench, laid out as a metal-only change of the
+# revision 1.1 layout.
 include = "signoff/benitoite_edt.limits.toml"
 name = "benitoite_edt-rev12"
-design = "build/eco/design.json"
+design = "design.json"
 patience = 10
 
 # the build folders of the revision 1.1 layout and of the change
@@ -106,8 +106,7 @@ reason = "upd_data[31:16] is reserved and ignored, registers are word-aligned so
 sources.VDD = [["TopMetal2", 300.0, 138.34], ["TopMetal2", 900.0, 138.34], ["TopMetal2", 1500.0, 138.34], ["TopMetal2", 2100.0, 138.34], ["TopMetal2", 2700.0, 138.34], ["TopMetal2", 3300.0, 138.34], ["TopMetal2", 3900.0, 138.34], ["TopMetal2", 4500.0, 138.34], ["TopMetal2", 300.0, 440.74], ["TopMetal2", 900.0, 440.74], ["TopMetal2", 1500.0, 440.74], ["TopMetal2", 2100.0, 440.74], ["TopMetal2", 2700.0, 440.74], ["TopMetal2", 3300.0, 440.74], ["TopMetal2", 3900.0, 440.74], ["TopMetal2", 4500.0, 440.74], ["TopMetal2", 300.0, 743.14], ["TopMetal2", 900.0, 743.14], ["TopMetal2", 1500.0, 743.14], ["TopMetal2", 2100.0, 743.14], ["TopMetal2", 2700.0, 743.14], ["TopMetal2", 3300.0, 743.14], ["TopMetal2", 3900.0, 743.14], ["TopMetal2", 4500.0, 743.14], ["TopMetal2", 300.0, 1045.54], ["TopMetal2", 900.0, 1045.54], ["TopMetal2", 1500.0, 1045.54], ["TopMetal2", 2100.0, 1045.54], ["TopMetal2", 2700.0, 1045.54], ["TopMetal2", 3300.0, 1045.54], ["TopMetal2", 3900.0, 1045.54], ["TopMetal2", 4500.0, 1045.54]]
 sources.VSS = [["TopMetal2", 300.0, 100.54], ["TopMetal2", 900.0, 100.54], ["TopMetal2", 1500.0, 100.54], ["TopMetal2", 2100.0, 100.54], ["TopMetal2", 2700.0, 100.54], ["TopMetal2", 3300.0, 100.54], ["TopMetal2", 3900.0, 100.54], ["TopMetal2", 4500.0, 100.54], ["TopMetal2", 300.0, 402.94], ["TopMetal2", 900.0, 402.94], ["TopMetal2", 1500.0, 402.94], ["TopMetal2", 2100.0, 402.94], ["TopMetal2", 2700.0, 402.94], ["TopMetal2", 3300.0, 402.94], ["TopMetal2", 3900.0, 402.94], ["TopMetal2", 4500.0, 402.94], ["TopMetal2", 300.0, 705.34], ["TopMetal2", 900.0, 705.34], ["TopMetal2", 1500.0, 705.34], ["TopMetal2", 2100.0, 705.34], ["TopMetal2", 2700.0, 705.34], ["TopMetal2", 3300.0, 705.34], ["TopMetal2", 3900.0, 705.34], ["TopMetal2", 4500.0, 705.34], ["TopMetal2", 300.0, 1007.74], ["TopMetal2", 900.0, 1007.74], ["TopMetal2", 1500.0, 1007.74], ["TopMetal2", 2100.0, 1007.74], ["TopMetal2", 2700.0, 1007.74], ["TopMetal2", 3300.0, 1007.74], ["TopMetal2", 3900.0, 1007.74], ["TopMetal2", 4500.0, 1007.74]]
 
-# Each of these plants one fault of the revision 1.2 logic into the patched copy of the
-# RTL, and the bench must catch it.
+# Each of these plants one fault of the revision 1.2 logic into the RTL, and the bench must catch it.
 
 # bit 3 set on the rise of STATUS bit 3
 [[fault]]
