@@ -45,6 +45,18 @@ ifeq ($(PART),125)
 DESIGN_FILES := $(BASE_FILES)
 endif
 
+# A stage script in PART_SCRIPTS takes the place of the shared one of the same name.
+ifeq ($(PART),150)
+PART_SCRIPTS := flow/scripts/grade
+CLOCK_TARGETS := flow/clock_targets_150.toml
+PART_VARS := SRAM_LEAD_CELL_STORE SRAM_LEAD_QUEUE
+else
+PART_SCRIPTS :=
+CLOCK_TARGETS := flow/clock_targets.toml
+PART_VARS :=
+endif
+stage_script = $(firstword $(if $(PART_SCRIPTS),$(wildcard $(PART_SCRIPTS)/$(1).tcl)) flow/scripts/$(1).tcl)
+
 TECH_DIR := $(FLOW_DIR)/tech
 SYNTH_DIR := $(FLOW_DIR)/synth
 HASH_DIR := $(FLOW_DIR)/hash
@@ -83,14 +95,14 @@ $(HASH_DIR)/$(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stage_hash,synth,$(DESIGN_FILES) $(DESIGN_JSON) tools/synth.tcl $(SYNTH_SDC) $(TECH_FILES),SYNTH_EFFORT DESIGN_TOP))
-$(eval $(call stage_hash,floorplan,$(NETLIST) $(FLOW_SCRIPTS)/floorplan.tcl $(STAGE_COMMON),DIE_WIDTH DIE_HEIGHT CORE_MARGIN MAX_DIE_AREA MACRO_HALO MACRO_GAP_MIN PIN_WINDOW PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL))
-$(eval $(call stage_hash,scan_swap,$(FLOW_DIR)/1_floorplan.odb $(FLOW_SCRIPTS)/scan_swap.tcl $(STAGE_COMMON),))
-$(eval $(call stage_hash,grid,$(FLOW_DIR)/2_scan_swap.odb $(FLOW_SCRIPTS)/grid.tcl $(STAGE_COMMON),RAIL_WIDTH TM1_WIDTH TM1_PITCH TM1_OFFSET TM2_WIDTH TM2_PITCH TM2_OFFSET M5_WIDTH M5_PITCH M5_OFFSET MACRO_HALO))
-$(eval $(call stage_hash,global_place,$(FLOW_DIR)/3_grid.odb $(FLOW_SCRIPTS)/global_place.tcl $(STAGE_COMMON),PLACE_DENSITY PLACE_SEED LAYER_ADJUSTMENTS MACRO_HALO))
-$(eval $(call stage_hash,scan_stitch,$(FLOW_DIR)/4_global_place.odb $(FLOW_SCRIPTS)/scan_stitch.tcl $(STAGE_COMMON),SCAN_CHAINS SCAN_NOT_LAST))
-$(eval $(call stage_hash,spare_cells,$(FLOW_DIR)/5_scan_stitch.odb $(FLOW_SCRIPTS)/spare_cells.tcl $(STAGE_COMMON),SPARE_MIX SPARE_PITCH SPARE_REGIONS SPARE_REGION_QUANTILE MACRO_HALO))
-$(eval $(call stage_hash,detail_place,$(FLOW_DIR)/5_spare_cells.odb $(FLOW_SCRIPTS)/detail_place.tcl $(STAGE_COMMON),SLEW_MARGIN CAP_MARGIN SETUP_MARGIN_PLACE LAYER_ADJUSTMENTS))
+$(eval $(call stage_hash,synth,$(DESIGN_FILES) $(DESIGN_JSON) tools/synth.tcl $(SYNTH_SDC) $(TECH_FILES),SYNTH_EFFORT DESIGN_TOP $(PART_VARS)))
+$(eval $(call stage_hash,floorplan,$(NETLIST) $(call stage_script,floorplan) $(STAGE_COMMON),DIE_WIDTH DIE_HEIGHT CORE_MARGIN MAX_DIE_AREA MACRO_HALO MACRO_GAP_MIN PIN_WINDOW PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL $(PART_VARS)))
+$(eval $(call stage_hash,scan_swap,$(FLOW_DIR)/1_floorplan.odb $(call stage_script,scan_swap) $(STAGE_COMMON),$(PART_VARS)))
+$(eval $(call stage_hash,grid,$(FLOW_DIR)/2_scan_swap.odb $(call stage_script,grid) $(STAGE_COMMON),RAIL_WIDTH TM1_WIDTH TM1_PITCH TM1_OFFSET TM2_WIDTH TM2_PITCH TM2_OFFSET M5_WIDTH M5_PITCH M5_OFFSET MACRO_HALO $(PART_VARS)))
+$(eval $(call stage_hash,global_place,$(FLOW_DIR)/3_grid.odb $(call stage_script,global_place) $(STAGE_COMMON),PLACE_DENSITY PLACE_SEED LAYER_ADJUSTMENTS MACRO_HALO $(PART_VARS)))
+$(eval $(call stage_hash,scan_stitch,$(FLOW_DIR)/4_global_place.odb $(call stage_script,scan_stitch) $(STAGE_COMMON),SCAN_CHAINS SCAN_NOT_LAST $(PART_VARS)))
+$(eval $(call stage_hash,spare_cells,$(FLOW_DIR)/5_scan_stitch.odb $(call stage_script,spare_cells) $(STAGE_COMMON),SPARE_MIX SPARE_PITCH SPARE_REGIONS SPARE_REGION_QUANTILE MACRO_HALO $(PART_VARS)))
+$(eval $(call stage_hash,detail_place,$(FLOW_DIR)/5_spare_cells.odb $(call stage_script,detail_place) $(STAGE_COMMON),SLEW_MARGIN CAP_MARGIN SETUP_MARGIN_PLACE LAYER_ADJUSTMENTS $(PART_VARS)))
 
 # synthesis
 synth: $(NETLIST)
@@ -103,7 +115,7 @@ $(NETLIST): $(HASH_DIR)/synth
 define stage
 $(FLOW_DIR)/$(2).odb: $(HASH_DIR)/$(1)
 	@mkdir -p $(LOG_DIR)
-	$(PNR_RUN) -log $(LOG_DIR)/$(1).log $(FLOW_SCRIPTS)/$(1).tcl > /dev/null 2>&1 \
+	$(PNR_RUN) -log $(LOG_DIR)/$(1).log $(call stage_script,$(1)) > /dev/null 2>&1 \
 		|| { grep -E 'ERROR|Error' $(LOG_DIR)/$(1).log | tail -5; tail -5 $(LOG_DIR)/$(1).log; exit 1; }
 endef
 
@@ -145,11 +157,11 @@ FORCE:
 export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_MAX_SKEW SRAM_CLOCK_LEAD SRAM_CLOCK_LEAD_TOLERANCE HOLD_MARGIN ANTENNA_MARGIN RCX_RULES
 export ECO_ROUNDS ECO_CLOCK_GUARD ECO_LEAF_RADIUS ECO_TAP_SHIFT ECO_MOVE_LIMIT ECO_SRAM_REACH ECO_SRAM_LONG_BUFFER ECO_PREDICTION ECO_HOLD_MARGIN
 
-$(eval $(call stage_hash,clock_tree,$(FLOW_DIR)/6_place.odb $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON),CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_MAX_SKEW SRAM_CLOCK_LEAD SRAM_CLOCK_LEAD_TOLERANCE SETUP_MARGIN_CTS HOLD_MARGIN LAYER_ADJUSTMENTS))
-$(eval $(call stage_hash,global_route,$(FLOW_DIR)/7_cts.odb $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON),LAYER_ADJUSTMENTS SETUP_MARGIN_GLOBAL_ROUTE HOLD_MARGIN ANTENNA_MARGIN))
-$(eval $(call stage_hash,detail_route,$(FLOW_DIR)/8_global_route.odb $(FLOW_SCRIPTS)/detail_route.tcl $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON),LAYER_ADJUSTMENTS SLEW_MARGIN CAP_MARGIN RCX_RULES ANTENNA_MARGIN))
-$(eval $(call stage_hash,eco,$(FLOW_DIR)/9_route.odb $(FLOW_DIR)/clock_budgets.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON),LAYER_ADJUSTMENTS RCX_RULES ANTENNA_MARGIN SLEW_MARGIN CAP_MARGIN ECO_ROUNDS ECO_CLOCK_GUARD ECO_LEAF_RADIUS ECO_TAP_SHIFT ECO_MOVE_LIMIT ECO_SRAM_REACH ECO_SRAM_LONG_BUFFER ECO_PREDICTION ECO_HOLD_MARGIN))
-$(eval $(call stage_hash,final,$(FLOW_DIR)/10_eco.odb $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON),RCX_RULES))
+$(eval $(call stage_hash,clock_tree,$(FLOW_DIR)/6_place.odb $(call stage_script,clock_tree) $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON),CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_MAX_SKEW SRAM_CLOCK_LEAD SRAM_CLOCK_LEAD_TOLERANCE SETUP_MARGIN_CTS HOLD_MARGIN LAYER_ADJUSTMENTS $(PART_VARS)))
+$(eval $(call stage_hash,global_route,$(FLOW_DIR)/7_cts.odb $(call stage_script,global_route) $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON),LAYER_ADJUSTMENTS SETUP_MARGIN_GLOBAL_ROUTE HOLD_MARGIN ANTENNA_MARGIN $(PART_VARS)))
+$(eval $(call stage_hash,detail_route,$(FLOW_DIR)/8_global_route.odb $(call stage_script,detail_route) $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON),LAYER_ADJUSTMENTS SLEW_MARGIN CAP_MARGIN RCX_RULES ANTENNA_MARGIN $(PART_VARS)))
+$(eval $(call stage_hash,eco,$(FLOW_DIR)/9_route.odb $(FLOW_DIR)/clock_budgets.tcl $(call stage_script,eco) $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON),LAYER_ADJUSTMENTS RCX_RULES ANTENNA_MARGIN SLEW_MARGIN CAP_MARGIN ECO_ROUNDS ECO_CLOCK_GUARD ECO_LEAF_RADIUS ECO_TAP_SHIFT ECO_MOVE_LIMIT ECO_SRAM_REACH ECO_SRAM_LONG_BUFFER ECO_PREDICTION ECO_HOLD_MARGIN $(PART_VARS)))
+$(eval $(call stage_hash,final,$(FLOW_DIR)/10_eco.odb $(call stage_script,final) $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON),RCX_RULES $(PART_VARS)))
 
 $(eval $(call stage,clock_tree,7_cts))
 $(eval $(call stage,global_route,8_global_route))
@@ -158,9 +170,9 @@ $(eval $(call stage,eco,10_eco))
 $(eval $(call stage,final,final))
 
 # the clock budgets of the plan, for the post-route stage
-$(FLOW_DIR)/clock_budgets.tcl: flow/clock_targets.toml scripts/check_clocks.py
+$(FLOW_DIR)/clock_budgets.tcl: $(CLOCK_TARGETS) scripts/check_clocks.py
 	@mkdir -p $(FLOW_DIR)
-	$(PYTHON) scripts/check_clocks.py --budgets flow/clock_targets.toml --write-tcl $@
+	$(PYTHON) scripts/check_clocks.py --budgets $(CLOCK_TARGETS) --write-tcl $@
 
 .PHONY: cts global-route route eco final gds picture-final readme-picture congestion-map clock-targets
 cts: $(FLOW_DIR)/7_cts.odb
@@ -205,10 +217,10 @@ congestion-map: $(FLOW_DIR)/8_global_route.odb flow/scripts/congestion_map.py
 		--report $(FLOW_DIR)/reports/global_route_congestion.rpt --out $(FLOW_DIR)/congestion.png
 
 # clock tree targets, with the sign-off run's extracted parasitics
-clock-targets: $(FLOW_DIR)/final.odb scripts/check_clocks.py flow/scripts/clock_targets.tcl flow/clock_targets.toml
+clock-targets: $(FLOW_DIR)/final.odb scripts/check_clocks.py flow/scripts/clock_targets.tcl $(CLOCK_TARGETS)
 	$(PYTHON) scripts/check_clocks.py --tool "$(PNR_RUN)" --database $(FLOW_DIR)/final.odb \
 		--spef slow=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef --spef fast=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef \
-		--budgets flow/clock_targets.toml --out build/clock_targets
+		--budgets $(CLOCK_TARGETS) --out $(FLOW_DIR)/clock_targets
 
 # the block's share of the IR drop budget, on the sign-off run's figures
 ir-share: scripts/check_ir_share.py
