@@ -229,3 +229,46 @@ Queue bank 3 and bank 6, whose SRAM inputs held the worst hold in release
 clock is earlier. The SRAM input setup paths, which an earlier SRAM clock
 costs, keep 5.2 ns or more at the slow corner in a timing session of the
 project's own with sign-off's libraries and parasitics.
+
+Drivers without parasitics
+--------------------------
+
+The clock target check reported 976 drivers without parasitics on the 1.1
+layout and named no cause. On the revision 1.2 layout (final DEF sha1
+b4fdfdb0) with the parasitics of a sign-off run of its timing checks, the
+timer listed 956 such drivers. Each was looked up in the layout by its net:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Driver
+     - Count
+     - Net
+   * - unused spare cells (inverters, NAND, NOR, AO21, multiplexers,
+       buffers, flops)
+     - 770
+     - none
+   * - port A data outputs of the queue macros, which only write
+     - 160
+     - the pin alone
+   * - unread input ports (reserved command bits, AXI address bits 1 and
+       0, unwritable data bits)
+     - 24
+     - the port alone
+   * - tie cells of spare groups whose partner the metal-only change used
+     - 2
+     - the pin alone
+
+Every one of them drives nothing, so the extraction writes no parasitics
+for it and the timer has nothing to annotate. Revision 1.2 put 22 spares
+to use and left two tie cells bare, which gives the 20 fewer than on the
+1.1 layout. None of the causes is a
+fault of the project, and nothing was mended. The check now looks up every
+driver without parasitics and fails if one of them has a load, so that a
+real gap in the extraction can no longer pass as a count in a note. It
+passed on the 1.2 layout (956 drivers, each driving nothing, none of them
+on the 3,686 clock nets) and failed on the same parasitics with one
+signal net's entry taken out::
+
+    check_clocks: FAIL: slow: 1 drivers with loads have no parasitics, such as gen_lane\[0\].u_lane._29437_/Y

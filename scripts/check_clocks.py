@@ -48,6 +48,8 @@ def read_arrivals(path, corner):
                     data["corner"] = fields[1]
                 elif kind == "unannotated":
                     data["unannotated"] = int(fields[1])
+                elif kind == "loaded_unannotated":
+                    data.setdefault("loaded_unannotated", []).append(fields[1])
                 elif kind == "bare_clock":
                     data.setdefault("bare_clock", []).append(fields[1])
                 elif kind == "clock":
@@ -74,6 +76,9 @@ def read_arrivals(path, corner):
         raise Missing(f"{path}: cut off before its end line")
     if data.get("corner") != corner:
         raise Missing(f"{path}: holds corner {data.get('corner')}, not {corner}")
+    if "loaded_unannotated" in data:
+        raise Missing(f"{corner}: {len(data['loaded_unannotated'])} drivers with loads have no parasitics, "
+                      f"such as {', '.join(data['loaded_unannotated'][:5])}")
     if "bare_clock" in data:
         raise Missing(f"{corner}: clock nets without parasitics, driven by {', '.join(data['bare_clock'][:5])}")
     if not data.get("clock_nets"):
@@ -278,8 +283,8 @@ def main():
         except (KeyError, TypeError, ValueError) as error:
             errors.append(f"{corner}: {args.budgets} is incomplete: {error!r}")
             continue
-        notes.append(f"{corner}: {data.get('unannotated', '?')} drivers without parasitics, "
-                     f"none of them on the {data['clock_nets']} clock nets")
+        notes.append(f"{corner}: {data.get('unannotated', '?')} drivers without parasitics, each of them "
+                     f"driving nothing, and none on the {data['clock_nets']} clock nets")
         rows += corner_rows
         leads += corner_leads
         errors += corner_errors

@@ -28,6 +28,26 @@ foreach line [split $text \n] {
 }
 puts $dump "unannotated\t$unannotated"
 
+# A driver without parasitics is expected only where it drives nothing, such as an unused
+# spare cell, the queue macros' unread port A data or an unread input port.
+foreach name [dict keys $bare] {
+    set slash [string last / $name]
+    if {$slash < 0} {
+        set term [$block findBTerm $name]
+        set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
+    } else {
+        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "unannotated driver $name not found in the layout"
+        }
+        set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+    }
+    if {$net eq "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        puts $dump "loaded_unannotated\t$name"
+    }
+}
+
 # buffers and inverters pass a clock on unchanged
 set repeaters [dict create]
 foreach cell [get_lib_cells */*] {
