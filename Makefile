@@ -41,8 +41,35 @@ $(BASE_FILES) build/base/design.json &: design.json $(MAIN_FILES) eco/rtl.patch
 	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); \
 		d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; \
 		json.dump(d, open("build/base/design.json", "w"), indent=2)' $(BASE_SOURCE)
+# The 150 MHz grade's RTL is the main line's with the grade's changes of grade/rtl.patch
+# applied. To change it, edit the copy that make grade-source writes and run
+# make grade-patch.
+GRADE_SOURCE := build/part150/source
+GRADE_FILES := $(addprefix $(GRADE_SOURCE)/,$(call json_field,design_150.json,files))
+$(GRADE_FILES) build/part150/design.json &: design_150.json $(MAIN_FILES) grade/rtl.patch
+	rm -rf $(GRADE_SOURCE)
+	mkdir -p $(GRADE_SOURCE)
+	cp -r rtl $(GRADE_SOURCE)/
+	if [ -s grade/rtl.patch ]; then patch -s -p1 -d $(GRADE_SOURCE) < grade/rtl.patch; fi
+	$(PYTHON) -c 'import json, sys; d = json.load(open("design_150.json")); \
+		d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; \
+		json.dump(d, open("build/part150/design.json", "w"), indent=2)' $(GRADE_SOURCE)
+
+.PHONY: grade-source grade-patch
+grade-source: build/part150/design.json
+
+grade-patch:
+	rm -rf build/part150/diff
+	mkdir -p build/part150/diff/a build/part150/diff/b
+	cp -r rtl build/part150/diff/a/
+	cp -r $(GRADE_SOURCE)/rtl build/part150/diff/b/
+	cd build/part150/diff && { diff -ruN a/rtl b/rtl > patch; [ $$? -le 1 ]; }
+	sed -E 's/^(---|\+\+\+) ([^\t]*)\t.*/\1 \2/' build/part150/diff/patch > grade/rtl.patch
+
 ifeq ($(PART),125)
 DESIGN_FILES := $(BASE_FILES)
+else
+DESIGN_FILES := $(GRADE_FILES)
 endif
 
 # A stage script in PART_SCRIPTS takes the place of the shared one of the same name.
@@ -228,11 +255,11 @@ ir-share: scripts/check_ir_share.py
 
 # estimates at global route against the sign-off extraction, and the stage margins
 SIGNOFF_DIR ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
-CORRELATION_ARGS = --flow $(FLOW_DIR) --tech $(TECH_DIR) --spef $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
+CORRELATION_ARGS = --flow $(FLOW_DIR) --tech $(TECH_DIR) --sdc $(FLOW_SDC) --spef $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
 	--signoff-timing $(SIGNOFF_DIR)/timing/func/slow_1p08V_125C/sta.tcl
 .PHONY: correlation calibration margins ir-share
 correlation: $(FLOW_DIR)/final.odb scripts/correlate.py
-	PNR_RUN="$(PNR_RUN)" $(PYTHON) scripts/correlate.py check $(CORRELATION_ARGS) --out build/correlation
+	PNR_RUN="$(PNR_RUN)" $(PYTHON) scripts/correlate.py check $(CORRELATION_ARGS) --out $(FLOW_DIR)/correlation
 
 # renews the committed calibration from the routed block
 calibration: $(FLOW_DIR)/final.odb scripts/correlate.py
@@ -240,7 +267,7 @@ calibration: $(FLOW_DIR)/final.odb scripts/correlate.py
 		--write flow/tech/rc_calibration.json --layout $$(git log -1 --format=%h)
 
 margins: $(FLOW_DIR)/final.odb scripts/correlate.py
-	PNR_RUN="$(PNR_RUN)" $(PYTHON) scripts/correlate.py margins $(CORRELATION_ARGS) --out build/margins
+	PNR_RUN="$(PNR_RUN)" $(PYTHON) scripts/correlate.py margins $(CORRELATION_ARGS) --out $(FLOW_DIR)/margins
 
 # sign-off: the flow to GDS, the sign-off command at the release bars and the project's own
 # checks. The release bars compare the run with runs/signoff.csv, which a run of its own

@@ -77,9 +77,15 @@ views for chip integration.
 Revisions and metal-only changes
 --------------------------------
 
-The RTL and bench in ``rtl/`` and ``tb/`` are the main line. They are
-revision 1.2 of the 125 MHz part and also the 150 MHz grade, whose design
-file ``design_150.json`` differs from ``design.json`` only in the clock.
+The RTL and bench in ``rtl/`` and ``tb/`` are the main line, revision 1.2
+of the 125 MHz part. The 150 MHz grade has the same bench, and its RTL is
+the main line with the grade's timing changes of ``grade/rtl.patch``
+applied. ``make grade-source`` writes that copy into
+``build/part150/source``, together with ``build/part150/design.json``,
+the grade's design file ``design_150.json`` with the copied paths, which the
+grade's sign-off configuration reads. A change to the grade's RTL is made
+in that copy, and ``make grade-patch`` writes the patch anew from it. The
+main line thus stays exactly the RTL of the 125 MHz part in production.
 Revision 1.1, the taped-out base, is the main line with the revision 1.2
 change of ``eco/rtl.patch`` taken out again: make writes that copy, with
 ``patch -R``, into ``build/base/source``, together with

@@ -55,6 +55,7 @@ signoff_step() {
 cores=$(nproc)
 signoff_step function_rev12 signoff/benitoite_edt_rev12.toml --only lock,design,bench,coverage,mutants -j "$cores" \
   --out build/ci/signoff_function_rev12
+step grade_source make grade-source
 signoff_step function_150 signoff/benitoite_edt_150.toml --only lock,design,bench -j "$cores" --out build/ci/signoff_function_150
 step flow make final
 step equivalence make equivalence

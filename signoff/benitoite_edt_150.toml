@@ -1,8 +1,9 @@
-# The 150 MHz grade: the main line's RTL and bench, laid out anew on the outline, pins
-# and supply straps of the 125 MHz part.
+# The 150 MHz grade: the main line's RTL with the changes of grade/rtl.patch, and the
+# main line's bench, laid out anew on the outline, pins and supply straps of the 125 MHz
+# part.
 include = "signoff/benitoite_edt_150.limits.toml"
 name = "benitoite_edt_150"
-design = "design_150.json"
+design = "build/part150/design.json"
 patience = 10
 
 # the build folders of the grade and of the revision 1.2 layout
