@@ -4,7 +4,8 @@ Runs
 The RTL is frozen at commit 2c837a3, the RTL of the whole sign-off run. A
 later RTL change needs a reason from a report, a review row or a failing test.
 Release 1.0 is commit 829e7eb, release 1.1 is commit 4e448a0, and release
-1.2, a metal-only change of the 1.1 layout, is commit 1250899.
+1.2, a metal-only change of the 1.1 layout, is commit 1250899. The 150 MHz
+grade is the 1.2 RTL with the grade's timing changes, timed at 6.667 ns.
 
 One row for each run that decided something. Slack figures are at the slow
 corner for setup and the fast corner for hold. "Estimated" figures come from
@@ -295,3 +296,13 @@ command on the routed layout.
      - 0
      - 5.97 die, 2.138 cells
      - release
+   * - First layout of the 150 MHz grade
+     - a55de06
+     - GDS, sign-off timing only
+     - -0.105, sign-off
+     - -6.03
+     - +0.071, sign-off
+     - 47
+     - 0
+     - 5.97 die
+     - grade_150

@@ -1,0 +1,147 @@
+150 MHz grade
+=============
+
+First layout
+------------
+
+The first layout of the grade was built to measure where the 125 MHz flow
+stands at 6.667 ns and to set the grade's stage margins. It is the main
+line's RTL (commit a55de06) with the 125 MHz flow unchanged but for the
+constraints at 6.667 ns, the planned SRAM leads of 0.8 ns (cell store) and
+1.05 ns (queue) as clock latency until the tree, and the clock tree stage's
+SRAM lead of 0.95 ns with a tolerance of 0.15 ns for every macro. The setup
+margins were still those of the 125 MHz part (1.45, 1.2 and 0.6 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 17 19
+
+   * - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Note
+   * - placement, estimated
+     - -0.359
+     - -1.41
+     - +0.049
+     - lane ``eval_center`` to ``write_stage_data``
+   * - clock tree, estimated
+     - +0.214
+     - 0
+     - +0.100
+     -
+   * - global route, after repair
+     - -0.476
+     - -45.8
+     - +0.100
+     - cell-store reads, 47 tracks of overflow
+   * - final, flow's extraction
+     - -0.143
+     - -9.92
+     - +0.059
+     - 0 antenna faults
+   * - sign-off, ``--only parasitics,slack``
+     - -0.105
+     - -6.03
+     - +0.071
+     - 121 of 34,569 endpoints, every one an SRAM read
+
+Every endpoint that missed at sign-off captures SRAM read data, 80 of them
+after the queue macros and 41 after the cell-store macros. Every logic path
+met, the worst at +0.192 ns. The tree stage had hung the macros on trunk
+nets that it judged 0.73 to 1.31 ns early, and at global route bank 4's lead
+had shrunk to 0.24 ns behind a 0.373 ns clock edge. The post-route clock
+stage then fed six macros anew through ``sg13g2_buf_8`` from nets 691 to
+1,918 um away, and gave up on the register skew (0.277 ns against 0.23 ns,
+2,335 registers outside the window), which it leaves to the tree::
+
+    gen_bank\[4\].u_slice.u_sram.u_macro at 1.455, leads 0.479 to 0.552: sg13g2_buf_8 from clknet_4_3_0_clk, 1850 um away
+    clk registers: skew 0.275 of 0.230, window 1.903 to 2.133, 2338 registers outside it
+
+The clock target check on sign-off's parasitics failed on the register skew
+(0.275 ns against 0.25 ns at the slow corner). Every other figure was inside
+its budget, the leads between 0.860 and 1.055 ns at the slow corner. Each
+macro's worst read slack against its smallest lead gives the lead that the
+read needs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macro
+     - Smallest lead (ns)
+     - Read slack (ns)
+     - Lead for zero slack (ns)
+   * - cell store, banks 0 to 7
+     - 0.864 to 0.963
+     - -0.069 to +0.151
+     - 0.81 to 0.94
+   * - queue bank 0
+     - 0.949
+     - -0.096
+     - 1.045
+   * - queue bank 1
+     - 0.860
+     - -0.105
+     - 0.965
+   * - queue bank 2
+     - 0.984
+     - -0.051
+     - 1.035
+   * - queue bank 3
+     - 0.995
+     - -0.007
+     - 1.002
+
+The spread within each kind comes from the clock edges at the macro pins and
+the capture registers' wires. The macro inputs that an earlier clock costs
+kept ample room at sign-off, the least being the queue's ``A_DIN`` at
++1.77 ns and ``B_ADDR`` at +2.07 ns, and the cell store's ``A_WEN`` at
++2.91 ns. At the fast corner the least hold slack into a macro was +0.071 ns
+(cell store ``A_DIN``).
+
+Stage margins
+~~~~~~~~~~~~~
+
+The drops from each stage to sign-off were measured by ``make margins`` on
+this layout (the stage databases, sign-off's parasitics and libraries). The
+200 endpoints with the least sign-off slack are all SRAM reads, whose slack
+the post-route clock stage changes. The 200 worst logic endpoints (sign-off
+slack +0.192 to +0.563 ns, 155 of them in the register file) were therefore
+measured as well, and each margin covers the larger drop of the two sets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 20 18
+
+   * - Stage
+     - Worst drop, 200 worst (ns)
+     - Worst drop, 200 worst logic (ns)
+     - Mean drop, logic (ns)
+     - Margin (ns)
+   * - synthesis
+     - 0.484
+     - 3.691
+     - 1.072
+     - 3.7
+   * - placement
+     - 0.325
+     - 0.854
+     - 0.354
+     - 0.9
+   * - clock tree
+     - -0.095
+     - 0.784
+     - 0.150
+     - 0.8
+   * - global route
+     - 0.039
+     - -0.075
+     - -0.135
+     - 0.05
+
+The worst logic drops at placement and synthesis are a lane neighbour flag
+(``eval_neighbor_cleared``), and at the clock tree a queue bank's
+``free_any``. The margins are set in the grade's flow settings and are
+measured again on the grade's release layout.
