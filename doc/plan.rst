@@ -622,6 +622,184 @@ measured 115,000 cells. The testbench's workload run measures 0.2832 pops per
 lane per cycle at two lanes.
 
 
+150 MHz grade
+-------------
+
+The 150 MHz grade is the same block at a 6.667 ns core clock. It has the
+function of revision 1.2 cycle for cycle at the ports, the same outline,
+ports, pin positions and pin order, the same supply straps and feed points
+and the same spare cells, so that it drops into the place of the 125 MHz
+part and can take a metal-only fix. Its RTL differs from revision 1.2 only
+by changes for timing. Its layout is built anew
+by the flow with its own clock tree stage, settings and margins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 12 18 36
+
+   * - Clock
+     - Source
+     - Period
+     - Uncertainty (setup, hold)
+     - Modes
+   * - ``clk``
+     - port ``clk``
+     - 6.667 ns
+     - 0.25 ns, 0.05 ns
+     - ``func``, and 50 ns in ``shift``
+   * - ``ctrl_clk``
+     - control clock gate, ``clk`` divided by 2
+     - 13.334 ns
+     - 0.5 ns, 0.05 ns
+     - ``func``, and every ``clk`` pulse in ``shift``
+
+The derates, the mode settings and the driving cell and load at the ports
+are those of the 125 MHz part.
+
+Grade timing budgets
+~~~~~~~~~~~~~~~~~~~~
+
+At the slow corner with the 5% derates the cell-store macro takes 6.74 ns
+from ``CLK`` to ``DOUT`` with a sharp clock edge, and its capture register
+0.33 ns of setup. With the 0.25 ns uncertainty the read needs
+6.74 + 0.33 + 0.25 - 6.667 = 0.65 ns more than the cycle, before any wire.
+The queue macro's read needs about 0.85 ns more. Only an earlier clock at
+the macro can give that time, since every read bit is already captured by a
+register beside its pin. A lead of L ns buys L less the derates on the
+unshared parts of the two clock paths. The clock edge at the macro pin
+counts as well: in the macros' Liberty tables at the slow corner the
+clock-to-output grows by 0.17 ns from a 0.008 ns to a 0.595 ns edge, about
+0.03 ns for each 0.1 ns.
+
+On the grade's first layout (Benitoite-EDT runs, section 150 MHz grade,
+First layout) each macro's worst read met at a smallest lead of 0.81 to
+0.94 ns for the cell store and 0.97 to 1.05 ns for the queue, measured with
+sign-off's parasitics. The lead windows of the grade are set above those
+with room for the spread between macros of one kind:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Macro clock pin
+     - Lead window, slow corner
+     - Bound
+   * - cell store ``A_CLK``
+     - 1.00 to 1.30 ns
+     - The read meets from about 0.94 ns. The inputs (address, data, mask,
+       enables) had 2.9 ns or more at a lead near 0.9 ns.
+   * - queue ``B_CLK``, ``A_CLK``
+     - 1.10 to 1.40 ns
+     - The read meets from about 1.05 ns. The data input ``A_DIN`` had
+       1.77 ns and ``B_ADDR`` 2.07 ns at a lead near 0.95 ns, so the upper
+       end leaves them more than 1.3 ns.
+
+The read clock's lead is held for every capture register of the macro, and
+both ports of a queue macro share one clock net. An earlier macro clock
+also adds to the hold slack of the macro's inputs, which was +0.071 ns at
+the fast corner at the least.
+
+The logic paths need their slack at sign-off only, but the stages repair to
+the margins of section Grade stage margins, so a path with less than that at
+placement is worth a change in the RTL where one is cheap. At placement on
+the first layout, with ideal clocks and the planned leads, these stood below
+the 0.9 ns placement margin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Path
+     - Placement (ns)
+     - Sign-off (ns)
+   * - lane ``eval_center`` to ``write_stage_data`` and ``write_pending``
+     - -0.359, +0.353
+     - met
+   * - queue ``prefetch_read_pointer`` to ``prefetch_count`` and ``pop_cell``
+     - +0.548, +0.606
+     - met
+   * - queue bank ``input_entry`` to ``free_slot`` and to the macro's
+       ``A_DIN``
+     - +0.553, +0.704
+     - met, +1.77 at ``A_DIN``
+   * - update unit ``step`` to queue ``occupancy``
+     - +0.656
+     - met
+   * - ``ctrl_phase`` to the register file
+     - +0.621
+     - met
+   * - queue bank ``candidate_bucket`` to the macro's ``B_ADDR``
+     - +0.808
+     - +2.07
+
+The ports keep the absolute budgets of the 125 MHz part, so less of each
+cycle is left inside the block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 18 40
+
+   * - Interface
+     - Clock
+     - Outside delay
+     - Left inside the block
+   * - Update stream
+     - ``clk``
+     - 3.6 ns
+     - 6.667 - 3.6 - 0.25 = 2.817 ns
+   * - Planner
+     - ``clk``
+     - 3.2 ns
+     - 6.667 - 3.2 - 0.25 = 3.217 ns
+   * - ``ctrl_phase``, ``rst_n``
+     - ``clk``
+     - 4.0 ns
+     - 6.667 - 4.0 - 0.25 = 2.417 ns
+   * - AXI4-Lite, ``irq``, ``ctrl_rst_n``
+     - ``ctrl_clk``
+     - 8.0 ns
+     - 13.334 - 8.0 - 0.5 = 4.834 ns
+
+``ctrl_phase`` and ``rst_n`` keep the 4.0 ns of the 125 MHz part rather
+than half the shorter cycle, because the divider register that drives
+``ctrl_phase`` beside the block does not become faster with the clock.
+
+Grade stage margins
+~~~~~~~~~~~~~~~~~~~
+
+The margins follow the rule of section Stage setup margins, measured on the
+grade's first layout. There the 200 endpoints with the least sign-off slack
+were all SRAM reads, whose slack depends on the post-route clock stage, so
+the 200 worst logic endpoints were measured as well and each margin covers
+the larger drop of the two sets (Benitoite-EDT runs, section 150 MHz grade,
+Stage margins).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - Stage
+     - Worst drop, 200 worst (ns)
+     - Worst drop, 200 worst logic (ns)
+     - Margin (ns)
+   * - synthesis
+     - 0.484
+     - 3.691
+     - 3.7
+   * - placement
+     - 0.325
+     - 0.854
+     - 0.9
+   * - clock tree
+     - -0.095
+     - 0.784
+     - 0.8
+   * - global route
+     - 0.039
+     - -0.075
+     - 0.05
+
+
 Floorplan
 ---------
 
