@@ -1,6 +1,14 @@
+# the released layout of the part: revision 1.2, the metal-only change of the 1.1 layout in
+# build/flow, or the 150 MHz grade
+ifeq ($(PART),150)
+HANDOFF_DIR ?= build/handoff150
+HANDOFF_FROM ?= build/flow150
+HANDOFF_CONSTRAINTS := constraints/func_150.sdc
+else
 HANDOFF_DIR ?= build/handoff
-# the released layout: revision 1.2, the metal-only change of the 1.1 layout in build/flow
 HANDOFF_FROM ?= build/eco
+HANDOFF_CONSTRAINTS := constraints/func.sdc
+endif
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_BASE := $(HANDOFF_DIR)/$(DESIGN_TOP)
 HANDOFF_SDC := $(HANDOFF_BASE)_model.sdc
@@ -23,7 +31,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_BASE),.gds .lef .v _pg.v .sdc) \
 
 define handoff_session
 	@mkdir -p $(HANDOFF_LOGS)
-	FLOW_DIR=$(HANDOFF_FROM) $(3) $(PNR_RUN) -log $(HANDOFF_LOGS)/$(1).log flow/scripts/handoff_$(2).tcl > /dev/null 2>&1 \
+	FLOW_DIR=$(HANDOFF_FROM) FLOW_SDC=$(HANDOFF_CONSTRAINTS) $(3) $(PNR_RUN) -log $(HANDOFF_LOGS)/$(1).log flow/scripts/handoff_$(2).tcl > /dev/null 2>&1 \
 		|| { grep -E 'ERROR|Error' $(HANDOFF_LOGS)/$(1).log | tail -5; tail -5 $(HANDOFF_LOGS)/$(1).log; exit 1; }
 endef
 
@@ -31,8 +39,11 @@ endef
 .NOTPARALLEL: handoff
 handoff: $(HANDOFF_VIEWS) scripts/check_handoff.py scripts/compare_abstracts.py
 	$(PYTHON) scripts/check_handoff.py --dir $(HANDOFF_DIR) --top $(DESIGN_TOP) --def $(HANDOFF_FROM)/final.def \
-		--corners $(HANDOFF_CORNERS) --clearance $(STRAP_CLEARANCE) --feeds signoff/$(DESIGN_TOP).toml
-ifneq ($(HANDOFF_FROM),$(FLOW_DIR))
+		--corners $(HANDOFF_CORNERS) --clearance $(STRAP_CLEARANCE) --feeds $(SIGNOFF_CONFIG)
+ifeq ($(PART),150)
+	@$(MAKE) --no-print-directory PART=125 build/handoff/$(DESIGN_TOP).lef
+	$(PYTHON) scripts/compare_abstracts.py --pins-only $(HANDOFF_BASE).lef build/handoff/$(DESIGN_TOP).lef
+else ifneq ($(HANDOFF_FROM),$(FLOW_DIR))
 	@$(MAKE) --no-print-directory $(HANDOFF_DIR)/base/$(DESIGN_TOP).lef HANDOFF_FROM=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR)/base
 	$(PYTHON) scripts/compare_abstracts.py $(HANDOFF_BASE).lef $(HANDOFF_DIR)/base/$(DESIGN_TOP).lef
 endif
@@ -56,7 +67,7 @@ $(HANDOFF_BASE)_slow_1p08V_125C.spef $(HANDOFF_BASE)_fast_1p32V_m40C.spef: \
 
 # The model leaves out the ports' driving cell, which would otherwise be counted into
 # every arc of the model and again by the driver at the top.
-$(HANDOFF_SDC): $(FLOW_SDC)
+$(HANDOFF_SDC): $(HANDOFF_CONSTRAINTS)
 	@mkdir -p $(HANDOFF_DIR)
 	grep -v '^ *set_driving_cell' $< > $@
 
@@ -64,6 +75,6 @@ $(HANDOFF_BASE)_%.lib: $(HANDOFF_BASE)_%.spef $(HANDOFF_SDC) $(HANDOFF_FROM)/fin
 		flow/scripts/handoff_model.tcl $(TECH_DIR)/tech.tcl
 	$(call handoff_session,model_$*,model,HANDOFF_CORNER=$*)
 
-$(HANDOFF_BASE).sdc: $(HANDOFF_BASE)_slow_1p08V_125C.spef $(FLOW_SDC) $(HANDOFF_FROM)/final.odb \
+$(HANDOFF_BASE).sdc: $(HANDOFF_BASE)_slow_1p08V_125C.spef $(HANDOFF_CONSTRAINTS) $(HANDOFF_FROM)/final.odb \
 		flow/scripts/handoff_sdc.tcl $(TECH_DIR)/tech.tcl
 	$(call handoff_session,sdc,sdc)
