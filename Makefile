@@ -267,14 +267,17 @@ calibration: $(FLOW_DIR)/final.odb scripts/correlate.py
 		--write flow/tech/rc_calibration.json --layout $$(git log -1 --format=%h)
 
 margins: $(FLOW_DIR)/final.odb scripts/correlate.py
-	PNR_RUN="$(PNR_RUN)" $(PYTHON) scripts/correlate.py margins $(CORRELATION_ARGS) --out $(FLOW_DIR)/margins
+	PNR_RUN="$(PNR_RUN)" $(PYTHON) scripts/correlate.py margins $(CORRELATION_ARGS) --out $(FLOW_DIR)/margins \
+		--limits synthesis=$(SETUP_MARGIN_SYNTHESIS) placement=$(SETUP_MARGIN_PLACE) clock_tree=$(SETUP_MARGIN_CTS) \
+		global_route=$(SETUP_MARGIN_GLOBAL_ROUTE)
 
 # sign-off: the flow to GDS, the sign-off command at the release bars and the project's own
 # checks. The release bars compare the run with runs/signoff.csv, which a run of its own
 # writes (signoff run signoff/benitoite_edt.toml --record).
 .PHONY: signoff
+SIGNOFF_PART ?= 150
 signoff:
-	bash scripts/signoff.sh $(SIGNOFF_ARGS)
+	SIGNOFF_PART=$(SIGNOFF_PART) bash scripts/signoff.sh $(SIGNOFF_ARGS)
 
 # views for chip integration
 include flow/handoff.mk

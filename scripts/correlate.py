@@ -546,45 +546,71 @@ def calibrate(args):
     return 0
 
 
+SRAM_READ_START = re.compile(r"/[AB]_DOUT\[\d+\]$")
+
+
 def margins(args):
     print("sessions")
     slacks = {}
     for stage in STAGES:
         slacks[stage] = read_ends(run_session(stage, args) / "ends.tsv")
-    endpoints = worst_endpoints(slacks["signoff"], args.endpoints)
+    signoff = slacks["signoff"]
+    sets = {"worst": worst_endpoints(signoff, args.endpoints)}
+
+    # SRAM reads can fill the worst set, and the post-route clock stage moves their slack, so
+    # the worst endpoints that no SRAM read reaches are measured as well
+    logic = {pin: end for pin, end in signoff.items() if not SRAM_READ_START.search(end["start"])}
+    sets["logic"] = worst_endpoints(logic, args.endpoints)
+
+    limits = {}
+    for item in args.limits or []:
+        stage, _, value = item.partition("=")
+        if stage not in STAGES or stage == "signoff" or not value:
+            raise Failure(f"--limits {item}: give STAGE=NS for a stage before sign-off")
+        limits[stage] = float(value)
 
     rows = []
     errors = []
-    for stage in STAGES:
-        if stage == "signoff":
-            continue
-        missing = [pin for pin in endpoints if pin not in slacks[stage]]
-        if missing:
-            errors.append(f"{stage}: {len(missing)} endpoints missing, such as {missing[0]}")
-            continue
-        drops = [slacks[stage][pin]["slack"] - slacks["signoff"][pin]["slack"] for pin in endpoints]
-        rows.append({"stage": stage, "endpoints": len(drops),
-                     "stage_wns_ns": min(slacks[stage][pin]["slack"] for pin in endpoints),
-                     "drop_worst_ns": max(drops), "drop_mean_ns": sum(drops) / len(drops),
-                     "drop_least_ns": min(drops),
-                     "worst_endpoint": endpoints[max(range(len(drops)), key=drops.__getitem__)]})
-    rows.append({"stage": "signoff", "endpoints": len(endpoints),
-                 "stage_wns_ns": slacks["signoff"][endpoints[0]]["slack"],
-                 "drop_worst_ns": 0.0, "drop_mean_ns": 0.0, "drop_least_ns": 0.0, "worst_endpoint": ""})
+    for name, endpoints in sets.items():
+        for stage in STAGES:
+            if stage == "signoff":
+                continue
+            missing = [pin for pin in endpoints if pin not in slacks[stage]]
+            if missing:
+                errors.append(f"{name}, {stage}: {len(missing)} endpoints missing, such as {missing[0]}")
+                continue
+            drops = [slacks[stage][pin]["slack"] - signoff[pin]["slack"] for pin in endpoints]
+            worst = max(drops)
+            rows.append({"set": name, "stage": stage, "endpoints": len(drops),
+                         "stage_wns_ns": min(slacks[stage][pin]["slack"] for pin in endpoints),
+                         "drop_worst_ns": worst, "drop_mean_ns": sum(drops) / len(drops),
+                         "drop_least_ns": min(drops), "margin_ns": limits.get(stage, ""),
+                         "worst_endpoint": endpoints[max(range(len(drops)), key=drops.__getitem__)]})
+            if stage in limits and worst > limits[stage]:
+                errors.append(f"{name}, {stage}: a drop of {worst:.3f} ns exceeds the margin of "
+                              f"{limits[stage]:.3f} ns, at {rows[-1]['worst_endpoint']}")
+        rows.append({"set": name, "stage": "signoff", "endpoints": len(endpoints),
+                     "stage_wns_ns": signoff[endpoints[0]]["slack"], "drop_worst_ns": 0.0, "drop_mean_ns": 0.0,
+                     "drop_least_ns": 0.0, "margin_ns": "", "worst_endpoint": ""})
     write_csv(Path(args.out) / "margins.csv", rows)
 
     with open(Path(args.out) / "margins_endpoints.csv", "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["endpoint"] + list(STAGES))
-        for pin in endpoints:
-            writer.writerow([pin] + [f"{slacks[stage][pin]['slack']:.4f}" if pin in slacks[stage] else ""
-                                     for stage in STAGES])
+        writer.writerow(["set", "endpoint"] + list(STAGES))
+        for name, endpoints in sets.items():
+            for pin in endpoints:
+                writer.writerow([name, pin] + [f"{slacks[stage][pin]['slack']:.4f}" if pin in slacks[stage] else ""
+                                               for stage in STAGES])
 
-    print(rst_table(["Stage", "WNS on the set (ns)", "Drop worst (ns)", "Drop mean (ns)", "Drop least (ns)"],
-                    [[row["stage"], f"{row['stage_wns_ns']:+.3f}", f"{row['drop_worst_ns']:+.3f}",
-                      f"{row['drop_mean_ns']:+.3f}", f"{row['drop_least_ns']:+.3f}"] for row in rows]))
+    print(rst_table(["Set", "Stage", "WNS on the set (ns)", "Drop worst (ns)", "Drop mean (ns)", "Drop least (ns)",
+                     "Margin (ns)"],
+                    [[row["set"], row["stage"], f"{row['stage_wns_ns']:+.3f}", f"{row['drop_worst_ns']:+.3f}",
+                      f"{row['drop_mean_ns']:+.3f}", f"{row['drop_least_ns']:+.3f}",
+                      "" if row["margin_ns"] == "" else f"{row['margin_ns']:.2f}"] for row in rows]))
     for error in errors:
         print(f"FAIL: {error}")
+    if not errors and limits:
+        print("margins: every drop is within its stage's margin")
     return 1 if errors else 0
 
 
@@ -1327,6 +1353,7 @@ def main():
     parser.add_argument("--sdc", default="constraints/func.sdc")
     parser.add_argument("--top", default="benitoite_edt")
     parser.add_argument("--endpoints", type=int, default=200)
+    parser.add_argument("--limits", nargs="+", help="margins: STAGE=NS, the margin that each stage's drops must keep within")
     parser.add_argument("--out", help="output folder (default build/corr, for liberty build/liberty_compare)")
     parser.add_argument("--write", help="calibrate: calibration file to write")
     parser.add_argument("--layout", help="calibrate: commit of the layout, recorded in the file")

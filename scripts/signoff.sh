@@ -1,8 +1,9 @@
 #!/bin/bash
-# builds the revision 1.1 layout and its metal-only change to revision 1.2 to GDS, runs the
-# sign-off command at the release bars on revision 1.2 and the project's own checks on its
-# layout, keeps going after a failure, and ends with one summary line; extra arguments
-# (such as --record) go to the sign-off command
+# builds the revision 1.1 layout, its metal-only change to revision 1.2 and, unless
+# SIGNOFF_PART is 125, the 150 MHz grade to GDS, runs the sign-off command at the release
+# bars on the grade (on revision 1.2 with SIGNOFF_PART=125) and the project's own checks on its layout, keeps going
+# after a failure, and ends with one summary line; extra arguments (such as --record) go
+# to the sign-off command
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -32,24 +33,41 @@ step() {
 release() {
   local out=build/signoff_logs/release.out
   local status=0
-  signoff run signoff/benitoite_edt_rev12.toml --release "$@" >"$out" 2>&1 || status=$?
+  signoff run "$config" --release "$@" >"$out" 2>&1 || status=$?
   cat "$out"
   [ "$status" -eq 0 ] && tail -n 1 "$out" | grep -q '^SIGNOFF PASS'
 }
 
-# The correlation of estimates with extraction and the stage margins belong to the stages
-# of the revision 1.1 layout, which the metal-only change does not run again.
-fix=build/eco
+# Both parts need the 125 MHz layouts: the grade keeps revision 1.2's pins and outline.
 step flow make final gds
 step metal_fix make metal-fix metal-fix-gds
 step masks make masks
-step release release "$@"
-step scan_shift make scan-check SCAN_NETLIST=$fix/final.v SCAN_REPORT=$fix/reports/scan_chains.txt CHECK_DIR=$fix/checks
-step reset_xcheck make xcheck XCHECK_FILES="$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')" \
-  CHECK_DIR=$fix/checks
-step floorplan make check-floorplan-fix
-step clock_targets make clock-targets-fix
-step ir_share make ir-share SIGNOFF_DIR=build/signoff/benitoite_edt-rev12
+
+if [ "${SIGNOFF_PART:-150}" = 125 ]; then
+  # The correlation of estimates with extraction and the stage margins belong to the stages
+  # of the revision 1.1 layout, which the metal-only change does not run again.
+  config=signoff/benitoite_edt_rev12.toml
+  fix=build/eco
+  step release release "$@"
+  step scan_shift make scan-check SCAN_NETLIST=$fix/final.v SCAN_REPORT=$fix/reports/scan_chains.txt CHECK_DIR=$fix/checks
+  step reset_xcheck make xcheck XCHECK_FILES="$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')" \
+    CHECK_DIR=$fix/checks
+  step floorplan make check-floorplan-fix
+  step clock_targets make clock-targets-fix
+  step ir_share make ir-share SIGNOFF_DIR=build/signoff/benitoite_edt-rev12
+else
+  config=signoff/benitoite_edt_150.toml
+  grade=build/flow150
+  step grade_flow make PART=150 final gds
+  step release release "$@"
+  step scan_shift make PART=150 scan-check CHECK_DIR=$grade/checks
+  step reset_xcheck make PART=150 xcheck CHECK_DIR=$grade/checks
+  step floorplan make PART=150 check-floorplan
+  step clock_targets make PART=150 clock-targets
+  step ir_share make PART=150 ir-share
+  step correlation make PART=150 correlation
+  step margins make PART=150 margins
+fi
 
 echo "signoff: failed steps: ${failures[*]:-none}"
 echo "signoff: $passed passed, $failed failed"
