@@ -1,7 +1,7 @@
-EQUIV_DIR := build/equiv
+EQUIV_DIR := $(FLOW_DIR)/equiv
 EQUIV_THREADS ?= 8
 EQUIV_BUDGET ?= 900
-EQUIV_CLOCKS := $(shell $(PYTHON) -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))' 2>/dev/null)
+EQUIV_CLOCKS := $(shell $(PYTHON) -c 'import json; print(" ".join(c["port"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"]))' 2>/dev/null)
 EQUIV_CONSTANTS := scan_en scan_mode
 EQUIV_REMOVED_PORTS := scan_out
 
@@ -25,7 +25,7 @@ $(EQUIV_NETLIST): $(EQUIV_DB) $(FLOW_SCRIPTS)/netlist.tcl
 # reference
 # The scan outputs are tied low in the RTL and driven by the chains in the netlist, so they
 # are compared on neither side.
-$(EQUIV_DIR)/inputs/ref.v: $(DESIGN_FILES) design.json $(TECH_DIR)/tech.mk tools/equivalence.mk
+$(EQUIV_DIR)/inputs/ref.v: $(DESIGN_FILES) $(DESIGN_JSON) $(TECH_DIR)/tech.mk tools/equivalence.mk
 	@mkdir -p $(EQUIV_DIR)/inputs
 	$(SYNTH_TOOL) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) \
 		$(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) --findings $(EQUIV_DIR)/ref.findings \
