@@ -69,6 +69,10 @@ step metal_fix make metal-fix
 step metal_fix_slack python3 scripts/check_slack.py build/eco/reports/final_slack.txt --stage routed
 step metal_fix_drc make metal-fix-route-check
 step masks make gds metal-fix-gds masks
+step flow_150 make PART=150 final gds
+step equivalence_150 make PART=150 equivalence
+step routed_drc_150 python3 scripts/check_route.py --log build/flow150/logs/detail_route.log \
+  --log build/flow150/logs/eco.log --def build/flow150/final.def
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
