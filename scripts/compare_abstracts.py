@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Compare two abstract LEF views of one block: the same pins with the same shapes, and the
 same obstructions and header, whatever order the writer put the pins in. With --pins-only
-the obstructions may differ, as between two layouts of one outline and pin plan."""
+the obstructions and antenna figures may differ, as between two layouts of one outline and
+pin plan."""
 import argparse
 import re
 import sys
@@ -9,6 +10,9 @@ import sys
 
 def parts(path, pins_only=False):
     text = open(path).read()
+    if pins_only:
+        # antenna figures follow each layout's own wiring behind the pin
+        text = re.sub(r'^ +ANTENNA\w+ .*;\n', '', text, flags=re.M)
     pins = {}
     for match in re.finditer(r'^  PIN (\S+)\n.*?^  END \1\n', text, re.M | re.S):
         pins[match.group(1)] = match.group(0)
