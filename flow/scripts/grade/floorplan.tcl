@@ -26,7 +26,8 @@ foreach entry [split $section ";"] {
     }
     set pin [odb::dbBPin_create $term]
     odb::dbBox_create $pin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
-    $pin setPlacementStatus $status
+    # the database keeps a DEF pin's FIXED as FIRM
+    $pin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : "PLACED"}]
     incr moved
 }
 set ports [llength [$block getBTerms]]
