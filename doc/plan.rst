@@ -768,11 +768,12 @@ Grade stage margins
 ~~~~~~~~~~~~~~~~~~~
 
 The margins follow the rule of section Stage setup margins, measured on the
-grade's first layout. There the 200 endpoints with the least sign-off slack
-were all SRAM reads, whose slack depends on the post-route clock stage, so
-the 200 worst logic endpoints were measured as well and each margin covers
-the larger drop of the two sets (Benitoite-EDT runs, section 150 MHz grade,
-Stage margins).
+grade's first and third layouts. There the 200 endpoints with the least
+sign-off slack were all SRAM reads, whose slack depends on the post-route
+clock stage, so the 200 worst endpoints that no SRAM read reaches were
+measured as well, and each margin covers the largest drop of both sets on
+both layouts (Benitoite-EDT runs, section 150 MHz grade). ``make margins``
+fails where a drop exceeds its stage's margin.
 
 .. list-table::
    :header-rows: 1
@@ -783,21 +784,21 @@ Stage margins).
      - Worst drop, 200 worst logic (ns)
      - Margin (ns)
    * - synthesis
-     - 0.484
-     - 3.691
+     - 0.484, 0.562
+     - 3.691, 1.834
      - 3.7
    * - placement
-     - 0.325
-     - 0.854
+     - 0.325, 0.404
+     - 0.854, 0.664
      - 0.9
    * - clock tree
-     - -0.095
-     - 0.784
+     - -0.095, -0.072
+     - 0.784, 0.649
      - 0.8
    * - global route
-     - 0.039
-     - -0.075
-     - 0.05
+     - 0.039, 0.113
+     - -0.075, -0.102
+     - 0.15
 
 
 Floorplan

@@ -1,6 +1,6 @@
 # The 150 MHz grade keeps the settings of the 125 MHz part but where set here. Each setup
 # margin covers the worst slack drop from its stage to sign-off measured on the grade's
-# first routed layout (Benitoite-EDT plan, section 150 MHz grade).
+# first routed layouts (Benitoite-EDT plan, section 150 MHz grade).
 
 # synthesis
 SYNTH_SDC = constraints/flow_150.sdc
@@ -21,4 +21,4 @@ SRAM_CLOCK_LEAD_TOLERANCE = 0.15
 SETUP_MARGIN_CTS = 0.8
 
 # global route
-SETUP_MARGIN_GLOBAL_ROUTE = 0.05
+SETUP_MARGIN_GLOBAL_ROUTE = 0.15

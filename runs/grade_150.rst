@@ -145,3 +145,53 @@ The worst logic drops at placement and synthesis are a lane neighbour flag
 (``eval_neighbor_cleared``), and at the clock tree a queue bank's
 ``free_any``. The margins are set in the grade's flow settings and are
 measured again on the grade's release layout.
+
+Pins of the 125 MHz part
+------------------------
+
+The second layout, the first with the grade's margins, ended at -0.110 ns
+in the flow's view, again short only on SRAM reads. The hand-off check of
+it compared its abstract with revision 1.2's pin by pin and failed on
+171 pins: the pin placer had put them by the grade's own netlist. The
+grade's floorplan now moves every signal pin to its layer, shape and place
+in the base floorplan, and the third layout (commit 9e6fffb, with the
+second's settings) has the 210 pins of the base floorplan exactly. Sign-off's
+frozen check against the revision 1.2 layout passed on it (``--only
+frozen,parasitics,slack``, 4 of 4 items: ports, pins, pin order, outline).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 17 19
+
+   * - Stage, third layout
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Note
+   * - placement, estimated
+     - +0.111
+     - 0
+     - +0.049
+     -
+   * - global route, after repair
+     - -0.443
+     - -50.9
+     - +0.101
+     -
+   * - final, flow's extraction
+     - -0.180
+     - -15.5
+     - +0.079
+     -
+   * - sign-off
+     - -0.183
+     - -11.07
+     - +0.086
+     - 155 endpoints, SRAM reads
+
+The margin check on this layout (``make PART=150 margins``) failed at
+global route, where an SRAM read after queue bank 1 dropped by 0.113 ns
+against the margin of 0.05 ns; the logic endpoints dropped 0.664, 0.649
+and -0.102 ns at placement, clock tree and global route. The global-route
+margin is therefore 0.15 ns, the larger drop of the two layouts rounded
+up. The other margins cover both layouts.
