@@ -57,7 +57,9 @@ def read_arrivals(path, corner):
                     data["registers"].setdefault(pin, []).append((clock, group, float(late)))
                 elif kind == "sram":
                     clock, late, _, pin = fields[1:5]
-                    data["srams"].append((clock, pin, float(late)))
+                    slew = float(fields[5]) if len(fields) > 5 else None
+                    master = fields[6] if len(fields) > 6 else None
+                    data["srams"].append((clock, pin, float(late), slew, master))
                 elif kind == "capture":
                     data["captures"].setdefault(fields[1], []).append(fields[2])
                 elif kind == "port":
@@ -122,7 +124,7 @@ def measure(data, budgets, corner):
             continue
         arrivals = [late for name, _, late in owner.values() if name == clock]
         check(f"{clock} registers", arrivals, insertion=budget["insertion"], skew=budget["skew"])
-        srams = [late for name, _, late in data["srams"] if name == clock]
+        srams = [late for name, _, late, _, _ in data["srams"] if name == clock]
         if budget["sram_reads"]:
             check(f"{clock} sram clock pins", srams, insertion=budget["insertion"])
         elif srams:
@@ -157,13 +159,32 @@ def measure(data, budgets, corner):
             arrivals.append(late)
         check(f"{budget['clock']} {name} port registers", arrivals, skew=budget["skew"])
 
-    # lead of every sram read port over each of its capture registers
-    low, high = budgets["corner"][corner]["sram_lead"]
+    # lead of every sram read port over each of its capture registers, and the slew at
+    # every sram clock pin, against the window of its macro or else of the corner
+    tables = {table["macro"]: table for table in budgets.get("sram", {}).values()}
     leads = []
-    for clock, pin, late in data["srams"]:
+    slews = []
+    ports = {}
+    for clock, pin, late, slew, master in data["srams"]:
+        if tables:
+            table = tables.get(master)
+            if table is None:
+                errors.append(f"{corner}: {pin} is a pin of {master}, which has no [sram] budget")
+                continue
+            low, high = table["lead"][corner]
+            limit = table["slew"][corner]
+            if slew is None:
+                errors.append(f"{corner}: {pin}: no slew measured")
+            else:
+                slews.append((corner, pin, slew, limit))
+                if slew > limit:
+                    errors.append(f"{corner}: {pin}: slew {slew:.3f} ns over its budget of {limit:.3f} ns")
+        else:
+            low, high = budgets["corner"][corner]["sram_lead"]
         captures = [owner[instance_of[cell]][2] for cell in data["captures"].get(pin, []) if cell in instance_of]
         if not captures:
             continue
+        ports[master] = ports.get(master, 0) + 1
         first = min(captures) - late
         last = max(captures) - late
         passed = first >= low and last <= high
@@ -175,7 +196,11 @@ def measure(data, budgets, corner):
     expected = sum(budget["sram_reads"] for budget in budgets["clock"].values())
     if len(leads) != expected:
         errors.append(f"{corner}: {len(leads)} sram read ports with capture registers, {expected} expected")
-    return rows, leads, errors
+    for name, table in budgets.get("sram", {}).items():
+        if ports.get(table["macro"], 0) != table["reads"]:
+            errors.append(f"{corner}: {ports.get(table['macro'], 0)} {name} read ports with capture registers, "
+                          f"{table['reads']} expected")
+    return rows, leads, slews, errors
 
 
 def tcl_word(value):
@@ -186,8 +211,14 @@ def write_tcl(budgets, path):
     """Budgets as Tcl, for the post-route clock stage of the flow."""
     lines = []
     for corner, setting in budgets["corner"].items():
-        low, high = setting["sram_lead"]
-        lines.append(f"dict set sram_lead {corner} {{{low} {high}}}")
+        if "sram_lead" in setting:
+            low, high = setting["sram_lead"]
+            lines.append(f"dict set sram_lead {corner} {{{low} {high}}}")
+    for table in budgets.get("sram", {}).values():
+        for corner in budgets["corner"]:
+            low, high = table["lead"][corner]
+            lines.append(f"dict set sram_windows {table['macro']} {corner} {{{low} {high}}}")
+            lines.append(f"dict set sram_windows {table['macro']} slew {corner} {table['slew'][corner]}")
     insertion = {name: budget["insertion"] for name, budget in budgets["clock"].items()}
     for name, budget in budgets["clock"].items():
         lines.append(f"dict set skew_groups {tcl_word(name + ' registers')} "
@@ -201,7 +232,8 @@ def write_tcl(budgets, path):
         lines.append(f"dict set skew_groups {tcl_word(budget['clock'] + ' ' + name + ' port registers')} "
                      f"{{kind interface ports {tcl_word(ports)} clock {budget['clock']} skew {budget['skew']} "
                      f"insertion {insertion[budget['clock']]}}}")
-    Path(path).write_text("set sram_lead [dict create]\nset skew_groups [dict create]\n" + "\n".join(lines) + "\n")
+    Path(path).write_text("set sram_lead [dict create]\nset sram_windows [dict create]\nset skew_groups [dict create]\n"
+                          + "\n".join(lines) + "\n")
 
 
 def number(value, width=8):
@@ -228,6 +260,9 @@ def main():
         for key in ("corner", "clock", "group", "interface"):
             if not budgets.get(key):
                 raise Missing(f"{args.budgets}: no [{key}] table")
+        for corner, setting in budgets["corner"].items():
+            if "sram_lead" not in setting and not budgets.get("sram"):
+                raise Missing(f"{args.budgets}: corner {corner} has no sram_lead and there is no [sram] table")
     except (OSError, tomllib.TOMLDecodeError, Missing) as error:
         print(f"check_clocks: FAIL: {error}")
         return 1
@@ -257,6 +292,7 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     rows = []
     leads = []
+    slews = []
     notes = []
     for corner, setting in budgets["corner"].items():
         try:
@@ -274,7 +310,7 @@ def main():
             errors.append(str(error))
             continue
         try:
-            corner_rows, corner_leads, corner_errors = measure(data, budgets, corner)
+            corner_rows, corner_leads, corner_slews, corner_errors = measure(data, budgets, corner)
         except (KeyError, TypeError, ValueError) as error:
             errors.append(f"{corner}: {args.budgets} is incomplete: {error!r}")
             continue
@@ -282,6 +318,7 @@ def main():
                      f"none of them on the {data['clock_nets']} clock nets")
         rows += corner_rows
         leads += corner_leads
+        slews += corner_slews
         errors += corner_errors
 
     lines = [f"{'corner':6} {'clock pins':52} {'count':>6} {'min':>8} {'max':>8} {'mean':>8} {'skew':>8}  budget"]
@@ -294,6 +331,11 @@ def main():
     for corner, pin, count, late, first, mean, last, verdict in leads:
         lines.append(f"{corner:6} {pin:52} {count:6d} {number(late)} {number(first)} {number(mean)} {number(last)}"
                      f"  {verdict}")
+    if slews:
+        lines.append("")
+        lines.append(f"{'corner':6} {'sram clock pin':52} {'slew':>8} {'budget':>8}")
+        for corner, pin, slew, limit in slews:
+            lines.append(f"{corner:6} {pin:52} {number(slew)} {number(limit)}  {'ok' if slew <= limit else 'OVER'}")
     lines.append("")
     lines += notes
     report = "\n".join(lines)

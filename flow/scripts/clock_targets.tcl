@@ -137,7 +137,8 @@ foreach macro [$block getInsts] {
         clock_group [$iterm getNet]
         foreach clock [get_property $pin clocks] {
             puts $dump [join [list sram [get_name $clock] [get_property $pin arrival_max_rise] \
-                [get_property $pin arrival_min_rise] $pin_name] \t]
+                [get_property $pin arrival_min_rise] $pin_name [get_property $pin slew_max] \
+                [[$macro getMaster] getName]] \t]
         }
         foreach cell [capture_registers $macro $port] {
             puts $dump "capture\t$pin_name\t[get_full_name [sta::db_inst_to_sta $cell]]"
