@@ -50,10 +50,16 @@ ifeq ($(PART),150)
 PART_SCRIPTS := flow/scripts/grade
 CLOCK_TARGETS := flow/clock_targets_150.toml
 PART_VARS := SRAM_LEAD_CELL_STORE SRAM_LEAD_QUEUE
+# the grade's clock tree builds to the clock budgets, and has settings of its own
+PART_CTS_FILES := $(FLOW_DIR)/clock_budgets.tcl
+PART_CTS_VARS := CTS_TRUNK_COLUMNS CTS_PORT_BUFFER CTS_REGISTER_MEAN CTS_GATE_LEAD CTS_BRANCH_BUFFER \
+	CTS_BRANCH_DISTANCE CTS_SRAM_DRIVER_OFFSET CTS_SRAM_MARGIN CTS_ROUNDS
 else
 PART_SCRIPTS :=
 CLOCK_TARGETS := flow/clock_targets.toml
 PART_VARS :=
+PART_CTS_FILES :=
+PART_CTS_VARS :=
 endif
 stage_script = $(firstword $(if $(PART_SCRIPTS),$(wildcard $(PART_SCRIPTS)/$(1).tcl)) flow/scripts/$(1).tcl)
 
@@ -155,9 +161,10 @@ FORCE:
 
 # clock tree, routing and final views
 export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_MAX_SKEW SRAM_CLOCK_LEAD SRAM_CLOCK_LEAD_TOLERANCE HOLD_MARGIN ANTENNA_MARGIN RCX_RULES
+export $(PART_CTS_VARS)
 export ECO_ROUNDS ECO_CLOCK_GUARD ECO_LEAF_RADIUS ECO_TAP_SHIFT ECO_MOVE_LIMIT ECO_SRAM_REACH ECO_SRAM_LONG_BUFFER ECO_PREDICTION ECO_HOLD_MARGIN
 
-$(eval $(call stage_hash,clock_tree,$(FLOW_DIR)/6_place.odb $(call stage_script,clock_tree) $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON),CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_MAX_SKEW SRAM_CLOCK_LEAD SRAM_CLOCK_LEAD_TOLERANCE SETUP_MARGIN_CTS HOLD_MARGIN LAYER_ADJUSTMENTS $(PART_VARS)))
+$(eval $(call stage_hash,clock_tree,$(FLOW_DIR)/6_place.odb $(call stage_script,clock_tree) $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON) $(PART_CTS_FILES),CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_MAX_SKEW SRAM_CLOCK_LEAD SRAM_CLOCK_LEAD_TOLERANCE SETUP_MARGIN_CTS HOLD_MARGIN LAYER_ADJUSTMENTS $(PART_VARS) $(PART_CTS_VARS)))
 $(eval $(call stage_hash,global_route,$(FLOW_DIR)/7_cts.odb $(call stage_script,global_route) $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON),LAYER_ADJUSTMENTS SETUP_MARGIN_GLOBAL_ROUTE HOLD_MARGIN ANTENNA_MARGIN $(PART_VARS)))
 $(eval $(call stage_hash,detail_route,$(FLOW_DIR)/8_global_route.odb $(call stage_script,detail_route) $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON),LAYER_ADJUSTMENTS SLEW_MARGIN CAP_MARGIN RCX_RULES ANTENNA_MARGIN $(PART_VARS)))
 $(eval $(call stage_hash,eco,$(FLOW_DIR)/9_route.odb $(FLOW_DIR)/clock_budgets.tcl $(call stage_script,eco) $(FLOW_SCRIPTS)/reports.tcl $(STAGE_COMMON),LAYER_ADJUSTMENTS RCX_RULES ANTENNA_MARGIN SLEW_MARGIN CAP_MARGIN ECO_ROUNDS ECO_CLOCK_GUARD ECO_LEAF_RADIUS ECO_TAP_SHIFT ECO_MOVE_LIMIT ECO_SRAM_REACH ECO_SRAM_LONG_BUFFER ECO_PREDICTION ECO_HOLD_MARGIN $(PART_VARS)))
@@ -220,7 +227,23 @@ congestion-map: $(FLOW_DIR)/8_global_route.odb flow/scripts/congestion_map.py
 clock-targets: $(FLOW_DIR)/final.odb scripts/check_clocks.py flow/scripts/clock_targets.tcl $(CLOCK_TARGETS)
 	$(PYTHON) scripts/check_clocks.py --tool "$(PNR_RUN)" --database $(FLOW_DIR)/final.odb \
 		--spef slow=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef --spef fast=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef \
-		--budgets $(CLOCK_TARGETS) --out $(FLOW_DIR)/clock_targets
+		--sdc $(FLOW_SDC) --budgets $(CLOCK_TARGETS) --out $(FLOW_DIR)/clock_targets
+
+# clock tree targets on the flow's own estimates after the clock tree or global route
+define stage_clock_targets
+clock-targets-$(1): $(FLOW_DIR)/$(2).odb scripts/check_clocks.py flow/scripts/clock_targets.tcl \
+		flow/scripts/stage_parasitics.tcl $(CLOCK_TARGETS)
+	@mkdir -p $(FLOW_DIR)/clock_targets_$(1) $(LOG_DIR)
+	STAGE_INPUT=$(FLOW_DIR)/$(2).odb STAGE_ESTIMATE=$(3) STAGE_SPEF=$(FLOW_DIR)/clock_targets_$(1)/estimate.spef \
+		$(PNR_RUN) -log $(LOG_DIR)/clock_targets_$(1).log flow/scripts/stage_parasitics.tcl > /dev/null 2>&1
+	$(PYTHON) scripts/check_clocks.py --tool "$(PNR_RUN)" --database $(FLOW_DIR)/$(2).odb --sdc $(FLOW_SDC) \
+		--spef slow=$(FLOW_DIR)/clock_targets_$(1)/estimate_slow.spef \
+		--spef fast=$(FLOW_DIR)/clock_targets_$(1)/estimate_fast.spef \
+		--budgets $(CLOCK_TARGETS) --out $(FLOW_DIR)/clock_targets_$(1)
+endef
+$(eval $(call stage_clock_targets,cts,7_cts,placement))
+$(eval $(call stage_clock_targets,global-route,8_global_route,global_routing))
+.PHONY: clock-targets-cts clock-targets-global-route
 
 # the block's share of the IR drop budget, on the sign-off run's figures
 ir-share: scripts/check_ir_share.py

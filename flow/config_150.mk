@@ -8,3 +8,21 @@ SYNTH_SDC = constraints/flow_150.sdc
 # the macro clock pins until the tree is built.
 SRAM_LEAD_CELL_STORE = 0.8
 SRAM_LEAD_QUEUE = 1.05
+# A binary trunk along the channel feeds this many columns, each with a tree of its own.
+CTS_TRUNK_COLUMNS = 8
+CTS_PORT_BUFFER = sg13g2_buf_8
+# Every column is trimmed up to this mean register arrival (ns), and the columns that
+# hold queue capture registers further as their macros' leads need.
+CTS_REGISTER_MEAN = 2.30
+# The registers behind a clock gate are aimed this far (ns) ahead of the others, since
+# the wide trees behind the lane gates came out about that much slower at global route.
+CTS_GATE_LEAD = 0.06
+# Branches to macros and clock gates take buffers about this far (um) apart, and the
+# last one of a macro branch stands this far (um) from its clock pins, into the channel.
+CTS_BRANCH_BUFFER = sg13g2_buf_16
+CTS_BRANCH_DISTANCE = 800
+CTS_SRAM_DRIVER_OFFSET = 10
+# A macro branch is moved while its leads keep less than this margin (ns) inside the
+# window, in up to CTS_ROUNDS rounds of measurement.
+CTS_SRAM_MARGIN = 0.08
+CTS_ROUNDS = 6
