@@ -479,8 +479,7 @@ puts $plan [format "trunk stage %.3f ns" $ladder_stage]
 # column trim
 # A column with few registers gets a shallower tree. It takes buffers after its trunk
 # buffer, one a round, until its free registers reach the middle of the columns, or
-# CTS_REGISTER_MEAN where that is later. The far queue macros need that much insertion
-# below their capture registers, since their own branches cannot arrive much earlier.
+# CTS_REGISTER_MEAN where that is later.
 proc column_means {} {
     global free column_nets
     set names [lmap net $column_nets {$net getName}]
@@ -723,6 +722,8 @@ dict for {key branch} $branches {
     set pin_now [pin_arrival [lindex [dict get $branch pins] 0]]
     set now [branch_margin [dict get $branch kind] [dict get $branch window] $times $pin_now $pin_now]
     if {$now >= $margin || ($step == [dict get $branch step] && $extra == [dict get $branch extra])} continue
+    set tap [$block findNet [lindex [dict get $branch ladder] $step]]
+    if {$step != [dict get $branch step] && [llength [$tap getITerms]] > 8} continue
     puts $plan [format "%s: back to %s with %d delay buffers, measured margin %.3f against %.3f" $key \
         [lindex [dict get $branch ladder] $step] $extra $margin $now]
     remove_branch [dict get $branch name]
