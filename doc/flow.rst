@@ -101,6 +101,15 @@ constraints ``constraints/func_150.sdc`` and, until the clock tree is built,
 give each SRAM clock pin the planned lead over its capture registers as
 clock latency.
 
+A script in ``flow/scripts/grade`` takes the place of the stage script of the
+same name for the grade. The grade's clock tree stage builds a trunk along the
+channel, a tree for each column, shared leaves for the port registers and a
+branch for each macro and clock gate, and builds the SRAM leads itself. Its
+budgets stand in ``flow/clock_targets_150.toml``, which gives each macro type
+its own lead window and a bound on the slew at its clock pins. ``make PART=150
+clock-targets-cts`` and ``make PART=150 clock-targets-global-route`` check them
+on the flow's own estimates after those stages.
+
 A metal-only change keeps every cell of the base where it is and changes
 wires and vias only, with the spare cells (plan, section Spare cells) taking
 the new logic. ``make metal-fix metal-fix-gds`` runs it into ``build/eco``:
