@@ -295,3 +295,23 @@ command on the routed layout.
      - 0
      - 5.97 die, 2.138 cells
      - release
+   * - 150 MHz grade, clock tree built by its own stage, first placement
+     - 64ce8b1
+     - global routing
+     - +0.144, estimated
+     - 0
+     - +0.101, estimated
+     - 27
+     -
+     - 5.97 die, 4.00 cells and macros
+     - clock_tree_150
+   * - 150 MHz grade, the same, second placement (``PLACE_SEED=2``)
+     - 64ce8b1
+     - global routing
+     - +0.095, estimated
+     - 0
+     - +0.101, estimated
+     - 18
+     -
+     - 5.97 die, 4.00 cells and macros
+     - clock_tree_150
