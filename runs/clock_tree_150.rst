@@ -204,7 +204,10 @@ The far queue macros need their capture registers at 2.30 ns or later, and
 the latest register of the tree must stay at 2.5 ns. The trims move a column
 in steps of 0.10 ns, and global route moves the wide lane trees by 0.04 to
 0.10 ns against the columns, so no setting tried met both on both
-placements. What was not run: detailed routing, the post-route stage (whose
+placements. Hanging the queue capture registers on leaves of their own and
+delaying those alone, instead of their columns, left the other columns lower
+and raised the register skew on the second placement to 0.353 ns at the tree,
+so it was not kept. What was not run: detailed routing, the post-route stage (whose
 script reads one lead window for all macros and so cannot take the grade's
 budgets), sign-off's parasitics and the 125 MHz part, whose stages and
 budgets file were not changed.
