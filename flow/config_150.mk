@@ -8,9 +8,10 @@ SETUP_MARGIN_SYNTHESIS = 3.7
 
 # placement
 # Leads of the macro clocks over their capture registers, modelled as clock latency on
-# the macro clock pins until the tree is built.
-SRAM_LEAD_CELL_STORE = 0.8
-SRAM_LEAD_QUEUE = 1.05
+# the macro clock pins until the tree is built: the low end of each lead window and the
+# margin that the tree keeps inside it.
+SRAM_LEAD_CELL_STORE = 1.15
+SRAM_LEAD_QUEUE = 1.30
 SETUP_MARGIN_PLACE = 0.9
 
 # clock tree
@@ -19,7 +20,7 @@ CTS_TRUNK_COLUMNS = 8
 CTS_PORT_BUFFER = sg13g2_buf_8
 # Every column is trimmed up to this mean register arrival (ns), and the columns that
 # hold queue capture registers further as their macros' leads need.
-CTS_REGISTER_MEAN = 2.30
+CTS_REGISTER_MEAN = 2.45
 # The registers behind a clock gate are aimed this far (ns) ahead of the others, since
 # the wide trees behind the lane gates came out about that much slower at global route.
 CTS_GATE_LEAD = 0.06
@@ -36,3 +37,8 @@ SETUP_MARGIN_CTS = 0.8
 
 # global route
 SETUP_MARGIN_GLOBAL_ROUTE = 0.15
+
+# post-route clock stage
+# The tree builds every macro clock, so the stage trims leads at the capture registers
+# and adds no SRAM clock feed.
+ECO_SRAM_FEEDS = 0

@@ -66,6 +66,8 @@ def read_arrivals(path, corner):
                     data["captures"].setdefault(fields[1], []).append(fields[2])
                 elif kind == "port":
                     data["ports"].append((fields[1], fields[3]))
+                elif kind == "shared":
+                    data.setdefault("shared", {})[fields[1]] = (float(fields[2]), fields[3])
                 elif kind == "clock_nets":
                     data["clock_nets"] = int(fields[1])
                 elif kind == "end":
@@ -96,7 +98,7 @@ def measure(data, budgets, corner):
     rows = []
     errors = []
 
-    def check(name, values, insertion=None, skew=None):
+    def check(name, values, insertion=None, skew=None, shared=0.0):
         if not values:
             errors.append(f"{corner}: {name}: no registers or pins found")
             rows.append((corner, name, 0, None, None, None, None, "", "MISSING"))
@@ -104,10 +106,10 @@ def measure(data, budgets, corner):
         low, high, mean, width = spread(values)
         budget = []
         verdict = "ok"
-        for figure, value, limit in (("insertion", high, insertion), ("skew", width, skew)):
+        for figure, value, limit in (("insertion", high - shared, insertion), ("skew", width, skew)):
             if limit is None:
                 continue
-            budget.append(f"{figure} {limit:.3f}")
+            budget.append(f"{figure} {limit:.3f}" + (f" below {shared:.3f}" if figure == "insertion" and shared else ""))
             if value > limit:
                 verdict = "OVER"
                 errors.append(f"{corner}: {name}: {figure} {value:.3f} ns over its budget of {limit:.3f} ns")
@@ -123,15 +125,28 @@ def measure(data, budgets, corner):
         owner[pin] = chosen[0]
     instance_of = {pin.rsplit("/", 1)[0]: pin for pin in owner}
 
+    # With insertion_from = "shared" the insertion counts from the last net that the
+    # clocks of all registers pass through, where the derates start to act.
+    shared = 0.0
+    if any(budget.get("insertion_from") == "shared" for budget in budgets["clock"].values()):
+        roots = data.get("shared", {})
+        if len(roots) != 1:
+            errors.append(f"{corner}: {len(roots)} shared clock trunks found, one expected")
+        else:
+            (shared, where), = roots.values()
+            data["shared_note"] = f"{corner}: every register's clock passes through {where}, reached at {shared:.3f} ns"
     for clock, budget in budgets["clock"].items():
+        if budget.get("insertion_from", "port") not in ("port", "shared"):
+            raise ValueError(f"insertion_from of {clock}: {budget['insertion_from']}")
         if clock not in data["clocks"]:
             errors.append(f"{corner}: clock {clock} is not defined")
             continue
+        below = shared if budget.get("insertion_from") == "shared" else 0.0
         arrivals = [late for name, _, late in owner.values() if name == clock]
-        check(f"{clock} registers", arrivals, insertion=budget["insertion"], skew=budget["skew"])
+        check(f"{clock} registers", arrivals, insertion=budget["insertion"], skew=budget["skew"], shared=below)
         srams = [late for name, _, late, _, _ in data["srams"] if name == clock]
         if budget["sram_reads"]:
-            check(f"{clock} sram clock pins", srams, insertion=budget["insertion"])
+            check(f"{clock} sram clock pins", srams, insertion=budget["insertion"], shared=below)
         elif srams:
             errors.append(f"{corner}: {clock} reaches {len(srams)} sram clock pins, none expected")
     for clock in data["clocks"]:
@@ -224,7 +239,9 @@ def write_tcl(budgets, path):
             low, high = table["lead"][corner]
             lines.append(f"dict set sram_windows {table['macro']} {corner} {{{low} {high}}}")
             lines.append(f"dict set sram_windows {table['macro']} slew {corner} {table['slew'][corner]}")
-    insertion = {name: budget["insertion"] for name, budget in budgets["clock"].items()}
+    # a budget counted from the shared trunk is marked, and the flow adds that trunk's arrival
+    insertion = {name: f"{budget['insertion']}" + (" from_shared 1" if budget.get("insertion_from") == "shared" else "")
+                 for name, budget in budgets["clock"].items()}
     for name, budget in budgets["clock"].items():
         lines.append(f"dict set skew_groups {tcl_word(name + ' registers')} "
                      f"{{kind clock clock {name} skew {budget['skew']} insertion {insertion[name]}}}")
@@ -319,6 +336,8 @@ def main():
         except (KeyError, TypeError, ValueError) as error:
             errors.append(f"{corner}: {args.budgets} is incomplete: {error!r}")
             continue
+        if "shared_note" in data:
+            notes.append(data["shared_note"])
         notes.append(f"{corner}: {data.get('unannotated', '?')} drivers without parasitics, each of them "
                      f"driving nothing, and none on the {data['clock_nets']} clock nets")
         rows += corner_rows

@@ -119,6 +119,12 @@ foreach clock [all_clocks] {
     }
 }
 
+# shared trunk
+source flow/scripts/clock_shared.tcl
+foreach {clock shared where} [shared_trunk] {
+    puts $dump "shared\t$clock\t$shared\t$where"
+}
+
 # sram clock pins and the registers that capture each read port
 proc capture_registers {macro port} {
     global repeaters

@@ -3,6 +3,7 @@ set input $::env(FLOW_DIR)/9_route.odb
 source $::env(FLOW_SCRIPTS)/open.tcl
 source $::env(FLOW_SCRIPTS)/reports.tcl
 source $::env(FLOW_DIR)/clock_budgets.tcl
+source $::env(FLOW_SCRIPTS)/clock_shared.tcl
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
@@ -153,10 +154,19 @@ proc skew_members {} {
     return $members
 }
 
+# A macro type with a lead window of its own keeps to it, any other macro to the common one.
+proc lead_window {macro} {
+    global sram_lead sram_windows
+    set master [[$macro getMaster] getName]
+    if {[dict exists $sram_windows $master slow]} {
+        return [dict get $sram_windows $master slow]
+    }
+    return [dict get $sram_lead slow]
+}
+
 # sram clocks against their capture registers, and the skew of each group
 proc measure {label} {
-    global block figures sram_lead skew_groups captures members
-    lassign [dict get $sram_lead slow] low high
+    global block figures skew_groups captures members
     set out {}
     puts $figures "$label"
     puts $figures [format "  %-48s %8s %8s %8s  %s" "sram clock" arrival "lead min" "lead max" window]
@@ -169,6 +179,7 @@ proc measure {label} {
         }]]
         set first [lindex $leads 0]
         set last [lindex $leads end]
+        lassign [lead_window $macro] low high
         set verdict [expr {$first >= $low && $last <= $high ? "inside" : "OUTSIDE"}]
         puts $figures [format "  %-48s %8.3f %8.3f %8.3f  %s" [$macro getName] $arrival $first $last $verdict]
         lappend out sram [$macro getName] $arrival $first $last
@@ -244,9 +255,19 @@ proc skew_moves {} {
     set ::early_leaves [dict create]
     set ::leaves ""
     set moves {}
+    set shared 0.0
+    dict for {name budget} $skew_groups {
+        if {[dict exists $budget from_shared]} {
+            set shared [lindex [shared_trunk] 1]
+            break
+        }
+    }
     dict for {name pins} $members {
         set width [expr {[dict get $skew_groups $name skew] - $guard}]
         set latest [expr {[dict get $skew_groups $name insertion] - $guard}]
+        if {[dict exists $skew_groups $name from_shared]} {
+            set latest [expr {$latest + $shared}]
+        }
         set values [lsort -real [lmap iterm $pins {truth_arrival $iterm}]]
         set skew [expr {[lindex $values end] - [lindex $values 0]}]
         if {$skew <= $width && [lindex $values end] <= $latest} continue
@@ -673,7 +694,6 @@ foreach macro [$block getInsts] {
         dict set captures [$macro getName] $cells
     }
 }
-lassign [dict get $sram_lead slow] lead_low lead_high
 set buffers 0
 extract_wires
 set members [skew_members]
@@ -704,8 +724,17 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     set sram_edits {}
     set unchanged {}
     foreach {kind name arrival first last} $state {
-        if {$first >= $lead_low + $guard && $last <= $lead_high - $guard} continue
         set macro [$block findInst $name]
+        lassign [lead_window $macro] lead_low lead_high
+        if {$first >= $lead_low + $guard && $last <= $lead_high - $guard} continue
+        # Where the tree builds the macro clocks, a lead outside its window is trimmed
+        # at the capture registers only, so that no long tap is added after routing.
+        if {[info exists ::env(ECO_SRAM_FEEDS)] && $::env(ECO_SRAM_FEEDS) eq "0"} {
+            puts $changes [format "  %s at %.3f, leads %.3f to %.3f: its clock stays, as the tree built it" \
+                $name $arrival $first $last]
+            lappend unchanged $name $arrival
+            continue
+        }
         set cells [dict get $captures $name]
         set ranked {}
         # The margin of a set of leads is its distance from the nearer end of the
@@ -742,6 +771,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     # that the lead is not bought with register skew.
     set register_moves [skew_moves]
     foreach {name arrival} $unchanged {
+        lassign [lead_window [$block findInst $name]] lead_low lead_high
         set pins [lmap cell [dict get $captures $name] {clock_iterm $cell}]
         set low [expr {$arrival + $lead_low + $guard}]
         set high [expr {$arrival + $lead_high - $guard}]
