@@ -57,7 +57,8 @@ set_output_delay {*}$core_edge -min 0.0 $planner_out
 
 # control phase and core reset
 # ctrl_phase comes straight from the divider register beside the block, and rst_n only
-# reaches the first stage of its synchronizer, so both get half the cycle.
+# reaches the first stage of its synchronizer. Both keep the 4.0 ns of the 125 MHz part,
+# since the divider beside the block is no faster at 150 MHz.
 set core_controls [get_ports {ctrl_phase rst_n}]
 set_input_delay {*}$core_edge -max 4.0 $core_controls
 set_input_delay {*}$core_edge -min 0.0 $core_controls

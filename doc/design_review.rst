@@ -13,9 +13,11 @@ M1 onward the counterexamples found by the reference model and the Murphi
 models, F1 to F11 a review of the plan's floorplan, IR budget, clock tree
 budgets and stage margins after the layout was closed, S1 to S9 a review
 of the spare cells and the post-route clock changes added for release 1.1,
-and E1 to E5 a review of the revision 1.2 change (specification rows, RTL
+E1 to E5 a review of the revision 1.2 change (specification rows, RTL
 patch, patch script, spare choice, clocking and scan stitching) made before
-its layout was signed off.
+its layout was signed off, and G1 to G13 a review of the 150 MHz grade's
+timing budgets, clock plan and RTL changes before its layout with the planned
+tree was routed.
 
 .. list-table::
    :header-rows: 1
@@ -410,6 +412,114 @@ its layout was signed off.
      - low
      - Only nets that drive flop clock pins count as leaves.
      - ``metal_fix_spares.txt``, ``make clock-targets-fix``
+   * - G1
+     - The grade's lead windows stood in four forms at once: the plan
+       (1.00 to 1.30 and 1.10 to 1.40 ns), the first layout's budgets (0.80
+       to 1.10 ns for every macro), the clock tree stage's budgets (0.92 to
+       1.40 and 1.07 to 1.40 ns) and the placement model (0.8 and 1.05 ns).
+       The first and third layouts were built and checked to the widest, and
+       their queue reads missed by 0.105 and 0.183 ns.
+     - high
+     - One window per macro type, given once in the plan (section Grade
+       clock tree) and in the grade's budgets, from which the tree, the
+       post-route stage and the placement model take theirs.
+     - ``make PART=150 clock-targets``, sign-off slack
+   * - G2
+     - The windows started at the leads where the reads met at global route.
+       A queue lead of 1.07 to about 1.19 ns passes the clock checks and
+       misses setup at sign-off by up to the global-route drop (0.113 ns
+       measured).
+     - high
+     - The low ends carry the global-route margin (1.07 and 1.22 ns), and
+       the tree keeps 0.08 ns more inside.
+     - sign-off slack on the grade's layout
+   * - G3
+     - The north queue macros take their clock at 1.25 ns at the earliest,
+       so a lead above 1.07 ns puts their capture registers, and with the
+       skew budget every register, at about 2.5 ns. The clock checks failed
+       the 2.5 ns insertion budget on both placements, by up to 0.031 ns.
+     - high
+     - The insertion is counted from the last net that every register's
+       clock passes through, where the derate loss that the budget bounds
+       begins, and the check finds and reports that net. The tree's mean is
+       planned at 2.45 ns.
+     - ``make PART=150 clock-targets``
+   * - G4
+     - The grade writes the queue macro straight from registers, whose
+       inputs need about 0.35 ns of hold at the fast corner, and the fast
+       lead window starts at 0.
+     - low
+     - Hold into the macros is left to the flow's hold repair and to
+       sign-off's hold check at the fast corner; the fast leads measured
+       0.45 to 0.62 ns.
+     - sign-off hold
+   * - G5
+     - The top of the queue window came from input paths of revision 1.2's
+       RTL, which the grade replaces, and the plan claimed more input slack
+       there than was measured.
+     - low
+     - The top is set from the grade's RTL at placement (section Grade clock
+       tree) and is judged by sign-off's slack on the grade's layout.
+     - sign-off slack
+   * - G6
+     - The grade's constraints said that ``ctrl_phase`` and ``rst_n`` get
+       half the cycle, but keep 4.0 ns of 6.667 ns.
+     - low
+     - The comment gives the reason for 4.0 ns, the divider beside the block.
+     - none needed
+   * - G7
+     - ``ctrl_clk`` is defined by ``-divide_by 2`` on the gate output, a
+       6.667 ns high phase, while the gate passes one 3.333 ns ``clk`` pulse
+       in two.
+     - low
+     - None: every ``ctrl_clk`` register and every path between the clocks
+       use rising edges, which time the same either way, and no pulse-width
+       check applies to the gate's output. As in the 125 MHz part.
+     - sign-off ``clocks``
+   * - G8
+     - The port register budget bounds the spread inside an interface, not
+       its offset from the mean that sign-off's port check uses.
+     - low
+     - None: sign-off's clock check judges the offset; on the grade's
+       placements the offsets measured 0.03 to 0.06 ns.
+     - sign-off ``clocks``
+   * - G9
+     - The aim of a gate branch (a quarter of the group's skew budget) is
+       narrower than one buffer step, so a gated group lands in it by chance.
+     - low
+     - None: the gated groups and the register skew are checked against
+       their budgets, which the aim serves.
+     - ``make PART=150 clock-targets``
+   * - G10
+     - The clock plan's draft and the tree script disagreed on whether the
+       columns' middle is taken once or in every round.
+     - low
+     - The plan describes the script, which takes it in every round, with
+       ``CTS_REGISTER_MEAN`` as its floor.
+     - none needed
+   * - G11
+     - The grade's stage margins were measured on layouts with another lead
+       model and another tree.
+     - low
+     - The margins are measured again on the layout that is signed off.
+     - ``make PART=150 margins``
+   * - G12
+     - The queue bank's registered busy flag is unknown while the input
+       buffer is empty and its head entry never written, so its assertion
+       failed in four-state runs with queue traffic (three seeds, at 75 ns).
+       No unknown reaches a port.
+     - low
+     - The assertion holds while the buffer has an entry. Four-state runs
+       of the bank on random traffic, 200,000 cycles on seeds 2, 4 and 5,
+       now pass.
+     - four-state bank runs
+   * - G13
+     - The free slot search relies on ``free_slot`` being the lowest free
+       slot, which no assertion held.
+     - low
+     - An assertion holds it in every cycle. It passed the three runs above
+       and failed on a copy whose search picks a higher slot.
+     - assertion, bench
 
 The two Murphi models found no counterexample. The tile-lock model explored
 1,520,544 states and the lane-pipeline model 502,272, each with no error and

@@ -630,7 +630,7 @@ function of revision 1.2 cycle for cycle at the ports, the same outline,
 ports, pin positions and pin order, the same supply straps and feed points
 and the same spare cells, so that it drops into the place of the 125 MHz
 part and can take a metal-only fix. Its RTL differs from revision 1.2 only
-by changes for timing. Its layout is built anew
+by the changes of section Grade RTL changes. Its layout is built anew
 by the flow with its own clock tree stage, settings and margins.
 
 .. list-table::
@@ -674,30 +674,8 @@ clock-to-output grows by 0.17 ns from a 0.008 ns to a 0.595 ns edge, about
 On the grade's first layout (Benitoite-EDT runs, section 150 MHz grade,
 First layout) each macro's worst read met at a smallest lead of 0.81 to
 0.94 ns for the cell store and 0.97 to 1.05 ns for the queue, measured with
-sign-off's parasitics. The lead windows of the grade are set above those
-with room for the spread between macros of one kind:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 18 56
-
-   * - Macro clock pin
-     - Lead window, slow corner
-     - Bound
-   * - cell store ``A_CLK``
-     - 1.00 to 1.30 ns
-     - The read meets from about 0.94 ns. The inputs (address, data, mask,
-       enables) had 2.9 ns or more at a lead near 0.9 ns.
-   * - queue ``B_CLK``, ``A_CLK``
-     - 1.10 to 1.40 ns
-     - The read meets from about 1.05 ns. The data input ``A_DIN`` had
-       1.77 ns and ``B_ADDR`` 2.07 ns at a lead near 0.95 ns, so the upper
-       end leaves them more than 1.3 ns.
-
-The read clock's lead is held for every capture register of the macro, and
-both ports of a queue macro share one clock net. An earlier macro clock
-also adds to the hold slack of the macro's inputs, which was +0.071 ns at
-the fast corner at the least.
+sign-off's parasitics. The lead windows that the tree builds are derived in
+section Grade clock tree.
 
 The logic paths need their slack at sign-off only, but the stages repair to
 the margins of section Grade stage margins, so a path with less than that at
@@ -763,6 +741,244 @@ cycle is left inside the block:
 ``ctrl_phase`` and ``rst_n`` keep the 4.0 ns of the 125 MHz part rather
 than half the shorter cycle, because the divider register that drives
 ``ctrl_phase`` beside the block does not become faster with the clock.
+
+Grade RTL changes
+~~~~~~~~~~~~~~~~~
+
+Each change below answers a path that the grade's placement report put below
+the placement margin, and keeps the cycle behaviour at every port. Slacks
+are from the grade's placement runs with ideal clocks and the modelled SRAM
+leads of 1.05 ns (queue) and 0.8 ns (cell store), before and after the
+change. Placement moved untouched paths by up to 0.4 ns between runs, so a
+figure is one run's. Each changed structure has an assertion that compares
+it with its former form in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 34 14 12
+
+   * - Unit
+     - Path
+     - Change
+     - Slack (ns)
+     - Ports
+   * - queue bank
+     - ``input_entry`` to the macro's ``A_DIN`` and write enables
+     - The macro is written from registers one cycle after the push. A pop
+       launched in that cycle on the bucket just pushed takes the entry from
+       the write register, captured with the macro word, so every later
+       stage sees the entry the macro would have returned.
+     - +0.704 to +3.914
+     - unchanged
+   * - queue bank
+     - ``input_entry`` to ``free_slot``, ``free_any``, ``B_MEN``
+     - The push-busy flag is a register loaded with the busy test of the
+       next head entry of the input buffer (precomputation).
+     - +0.553 to above +1.6
+     - unchanged
+   * - queue bank
+     - ``candidate_bucket`` to ``B_ADDR`` and ``read_slot``
+     - A one-hot copy of ``candidate_bucket`` from the same lowest-set tree
+       selects the head by AND-OR (register duplication).
+     - +0.808 to +0.912
+     - unchanged
+   * - queue bank
+     - push into ``free_slot``
+     - The next free slot is searched among the free slots other than
+       ``free_slot``, from registers only, and the push selects the result.
+     - +0.553 to +0.778
+     - unchanged
+   * - queue
+     - ``prefetch_read_pointer`` to ``prefetch_count`` and ``pop_cell``
+     - The two lowest prefetch heads come from six pairwise compares made
+       at once. The grant count is the smaller of the requests and the open
+       banks, and each bank's open flag is a register.
+     - +0.548 to +0.870, +0.606 to +0.929
+     - unchanged
+   * - queue
+     - update unit ``step`` to ``occupancy`` and ``queue_full``
+     - The occupancy is formed for every grant count and the count selects
+       it, and each bank's full flag comes from its present reservation
+       count. The update unit keeps its push request in a register of its
+       own beside ``step``.
+     - +0.656 to +1.727, +0.645 to +0.897
+     - unchanged
+   * - tile-lock table
+     - lane lock window into the table, and the table out to the lanes
+     - A requested window is stored in its slot whether or not it is
+       granted, and the grant drives only the valid flags. Check and grant
+       stay in one cycle.
+     - +1.412 to +1.868, +1.516 to +1.797
+     - unchanged
+   * - lane
+     - ``eval_center`` to ``write_stage_data`` and ``write_pending``
+     - The obstacle order and the pop's mode are registered in the select
+       stage, the candidate order comes from the sign of one carry-save sum
+       of the four squares, the lower write's record and bucket no longer
+       wait for the compare, and each pending bit is formed from the
+       neighbours directly.
+     - -0.359 to above +1.6, +0.353 to +1.002
+     - unchanged
+
+The paths from ``ctrl_phase`` into the register file's core-side copies
+stay at +0.39 to +0.77 ns at placement. They start at the port's 4.0 ns
+budget and could move only if the port were registered, which would change
+its cycle, so they are left as they are and met at sign-off on every layout
+so far. The changes take the synthesized block from 114,718 to 122,054
+cells and from 16,639 to 17,538 registers.
+
+Grade clock tree
+~~~~~~~~~~~~~~~~
+
+The grade's clock tree stage builds the SRAM clock leads itself, so that no
+macro needs a long clock tap after routing, and keeps its shape when the
+placement moves.
+
+Structure
+^^^^^^^^^
+
+A binary trunk of ``sg13g2_buf_16`` runs from the clock pin in the planner
+window up to the middle of the channel and then east and west along it. It
+splits three times and ends in eight columns of 608 um, so every column is
+reached through the same six buffers and the same length of wire. Buffers
+stand about every 500 um (``CTS_BUF_DISTANCE``), rounded to whole runs between
+branch points. The branch points depend only on the core outline, so a
+placement change moves no part of the trunk. Each column's registers get a
+tree of their own from the column's last trunk buffer, with at most eight
+sinks a leaf.
+
+A column with few registers gets a shallower tree than the others. The stage
+trims it with buffers after its last trunk buffer, one a round, until its mean
+register arrival lies within half a trim buffer of the middle of the columns,
+or of the planned mean insertion ``CTS_REGISTER_MEAN`` (2.45 ns) where that
+is later (see below). A trim buffer adds 0.10 to 0.23 ns, depending on the wire that
+the column tree's first buffers hang on, so each column's next trim is judged
+by what its last one added. A column is also trimmed while it holds capture
+registers of a macro that lie less than the low end of the macro's window,
+and the branch margin, behind the earliest arrival that the macro's own
+branch can reach.
+
+The lane clock gates and the control clock gate are moved to the middle of
+their registers before the tree is built, so that the trees behind them are
+about as deep as a column's. Each gate is then fed by a branch of its own from
+the trunk, at the trunk net and with the delay buffers that bring the mean of
+its registers within a quarter of its group's skew budget of the mean of the
+free ``clk`` registers less 0.06 ns (see below).
+
+The registers of each interface hang on shared leaves of their own
+(``sg13g2_buf_8``, eight registers a leaf at most, within 60 um of each other)
+under one buffer, which is a sink of the column tree, or of the control gate's
+tree for the AXI4-Lite registers. All registers of an interface therefore lie
+at the same depth.
+
+Each macro gets a branch of its own: an ``sg13g2_buf_16`` beside a trunk net
+above all of its capture registers, a run of ``sg13g2_buf_16`` about every
+800 um (``CTS_BRANCH_DISTANCE``), and a last buffer 10 um into the channel from
+the macro's clock pins, which it drives alone. The branches are built
+before the columns are trimmed, because their taps load the trunk. The stage
+then measures the leads of every capture register and moves the tap up or
+down the trunk, or adds delay buffers beside the macro, until every lead lies
+at least ``CTS_SRAM_MARGIN`` (0.08 ns) inside the macro's window, or as far
+inside it as the trunk allows. It predicts each choice from a long stage for
+each run buffer and a short stage for the last and each delay buffer, both
+fitted to the branches as measured, and legalizes the placement in every
+round.
+
+The hand-built buffers are marked dont_touch, so that the timing repairs after
+the tree leave the trunk, the branches and the shared leaves as built. Every
+clock net keeps the fanout limit of 8, and the stage stops on a net that
+breaks it.
+
+Lead windows
+^^^^^^^^^^^^
+
+The lead of a macro is the late arrival of its capture register's clock less
+the late arrival of the macro's clock pin, held for every capture register
+of each read port at the slow corner. With a 0.10 ns clock edge and about
+5 fF on ``DOUT``, the kit's views give ``CLK`` to ``DOUT`` 6.784 ns for the
+cell store and 6.930 ns for the queue with the 5% derate. With the capture
+register's setup (0.33 ns) and the 0.25 ns uncertainty, the reads need an
+effective lead of 0.70 and 0.84 ns. The setup check takes the capture clock
+early and the macro clock late below their branch point, which costs up to
+0.22 ns for branches at the root buffer and registers at about 2.5 ns, so the
+reads meet at global route from leads of about 0.92 and 1.07 ns. The read
+paths lose up to the global-route margin (0.15 ns) from there to sign-off,
+so the windows start 0.15 ns higher. A window holds the tree's margin
+(``CTS_SRAM_MARGIN``, 0.08 ns) at both ends and one branch step between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 34
+
+   * - Window
+     - Slow corner
+     - Fast corner
+     - Derived from
+   * - Cell-store lead
+     - 1.07 to 1.40 ns
+     - 0 to 1.40 ns
+     - read path 0.70 ns, derates 0.22 ns, global-route margin; inputs
+   * - Queue lead
+     - 1.22 to 1.45 ns
+     - 0 to 1.45 ns
+     - read path 0.84 ns, derates 0.22 ns, global-route margin; inputs
+   * - Slew at every macro clock pin
+     - 0.10 ns
+     - 0.10 ns
+     - 0.03 ns of read path against a sharp edge
+
+An earlier macro clock takes the lead from the paths into the macro's
+address, data and enable pins. The cell store's inputs had at least 1.6 ns
+at global route and do not bind. On revision 1.2's RTL the queue's
+``candidate_bucket`` to ``B_ADDR`` and ``input_entry`` to ``A_DIN`` had 0.47
+to 0.80 ns at global route with leads of 1.11 to 1.38 ns. The grade's RTL
+drives ``A_DIN`` from the write registers and ``B_ADDR`` through a one-hot
+select (section Grade RTL changes). At placement with a modelled lead of
+1.05 ns these paths went from +0.70 and +0.81 ns to +3.91 and +0.91 ns, and
+the other queue inputs kept more than 2 ns, so the queue's top stands at
+1.45 ns, where ``B_ADDR`` keeps about 0.5 ns at placement. At the fast corner the read
+has several nanoseconds to spare, and the lead is held only to stay positive
+and under the same top. Hold into the macros' inputs, about 0.35 ns at the
+fast corner for a register driving a pin directly, is left to hold repair
+and to sign-off's hold check.
+
+The flow's constraints give each macro clock pin the low end of its window
+plus the tree's margin (1.15 and 1.30 ns) as clock latency until the tree is
+built, so that placement sees the read and input paths as the tree will
+build them.
+
+Insertion and skew
+^^^^^^^^^^^^^^^^^^
+
+The north queue macros lie about 3 mm of wire from the clock pin, and no
+branch reaches them before about 1.25 ns at the slow corner. Their capture
+registers must then lie at 2.5 ns or later, and the registers of the other
+columns within the 0.25 ns skew budget of them, so the tree's mean is
+planned at 2.45 ns (``CTS_REGISTER_MEAN``). The insertion budget of 2.5 ns
+bounds the derate loss of a register pair at 10% of the clock path that the
+two do not share. Every register's clock passes through the root buffer and
+the first part of the trunk, where no pair can lose anything, so the grade's
+insertion is counted from the last net that every register's clock passes
+through. The clock target check finds that net by walking down from the
+clock port, and reports its arrival. The other budgets are those of the
+125 MHz part (section Clock tree budgets), whose reasons do not depend on the
+period: register skew 0.25 ns for ``clk`` and 0.5 ns for ``ctrl_clk``,
+0.125 ns in a lane and 0.25 ns in the control domain, port register skew
+0.125 ns for ``upd_*`` and ``pl_*`` and 0.25 ns for ``s_axi_*`` and ``irq``.
+
+A clock buffer of the tree adds about 0.1 ns at the slow corner. The update
+and planner windows of 0.125 ns, less the post-route stage's guard, hold
+about one buffer's step, so the port registers of each interface are put on
+shared leaves by the tree rather than trimmed after routing. The post-route
+stage keeps each macro type to its own window and, for the grade, adds no
+SRAM clock feed: a lead outside its window is trimmed by moving capture
+registers to nearby leaves within the register window (``ECO_SRAM_FEEDS``).
+
+The clock target check measures every figure at both corners, and fails on a
+figure over its budget and on a clock, corner, group, interface or macro that
+it cannot measure. ``make PART=150 clock-targets-cts`` and
+``clock-targets-global-route`` run it on the flow's estimates after those
+stages, and ``make PART=150 clock-targets`` on sign-off's parasitics.
 
 Grade stage margins
 ~~~~~~~~~~~~~~~~~~~
