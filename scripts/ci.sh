@@ -56,7 +56,8 @@ cores=$(nproc)
 signoff_step function_rev12 signoff/benitoite_edt_rev12.toml --only lock,design,bench,coverage,mutants -j "$cores" \
   --out build/ci/signoff_function_rev12
 step grade_source make grade-source
-signoff_step function_150 signoff/benitoite_edt_150.toml --only lock,design,bench -j "$cores" --out build/ci/signoff_function_150
+signoff_step function_150 signoff/benitoite_edt_150.toml --only lock,design,bench,coverage,mutants -j "$cores" \
+  --out build/ci/signoff_function_150
 step flow make final
 step equivalence make equivalence
 signoff_step early signoff/benitoite_edt.toml --early build/flow/6_place.def --out build/ci/signoff_early
