@@ -116,6 +116,16 @@ its own lead window and a bound on the slew at its clock pins. ``make PART=150
 clock-targets-cts`` and ``make PART=150 clock-targets-global-route`` check them
 on the flow's own estimates after those stages.
 
+The grade's floorplan runs the shared one and then moves every signal pin to
+its layer, shape and place in the base floorplan (``PIN_PLAN_DEF``), so that
+the grade keeps the 125 MHz part's pins exactly; sign-off's frozen table
+holds them to the revision 1.2 layout. The grade's post-route clock stage
+is the shared one with ``ECO_SRAM_FEEDS`` set to 0: it keeps each macro
+type to its own window, and trims a lead at the capture registers rather
+than adding a clock feed to the macro. The tree's hand-built nets are
+renamed apart from their driving cells before the stage ends, since a
+Verilog netlist cannot give a net and an instance one name.
+
 A metal-only change keeps every cell of the base where it is and changes
 wires and vias only, with the spare cells (plan, section Spare cells) taking
 the new logic. ``make metal-fix metal-fix-gds`` runs it into ``build/eco``:

@@ -736,6 +736,19 @@ dict for {key branch} $branches {
 detailed_placement
 estimate_parasitics -placement
 
+# net names
+# A Verilog netlist cannot give a net and an instance one name, and the hand-built nets
+# were named after their drivers, so each takes a suffix once the names are no longer
+# looked up.
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts $plan "clock nets renamed apart from their drivers: $renamed"
+
 # hold the hand-built tree
 # Repairs size, move and remove cells put in by hand unless they are held, and the
 # trunk's symmetry is what keeps the columns balanced.
