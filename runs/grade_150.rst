@@ -195,3 +195,126 @@ against the margin of 0.05 ns; the logic endpoints dropped 0.664, 0.649
 and -0.102 ns at placement, clock tree and global route. The global-route
 margin is therefore 0.15 ns, the larger drop of the two layouts rounded
 up. The other margins cover both layouts.
+
+Grade RTL and the grade's tree
+------------------------------
+
+The fourth layout is the first with the grade's RTL changes, the grade's
+clock tree stage with the lead windows and insertion rule of the review
+(design review, rows G1 to G3), the grade's margins and a post-route stage
+that adds no SRAM clock feed (commit 3fbbb14). The RTL passed the bench
+unchanged (15 of 15, throughput 0.2832, latency 7), coverage and mutants
+(``--only lock,design,bench,coverage,mutants``, survivors 2, 21, 23, 97, 101
+and 102), and the routed netlist was proved equal to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 17 19
+
+   * - Stage, fourth layout
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Note
+   * - placement, estimated
+     - +0.439
+     - 0
+     - +0.051
+     -
+   * - clock tree, estimated
+     - +0.195
+     - 0
+     - +0.100
+     -
+   * - global route, after repair
+     - +0.224
+     - 0
+     - +0.101
+     - 55 tracks of overflow
+   * - final, flow's extraction
+     - +0.181
+     - 0
+     - +0.064
+     - 0 antenna faults
+
+At global route the clock target check on the flow's estimates found every
+SRAM lead inside its window (cell store 1.164 to 1.369 ns, queue 1.289 to
+1.367 ns at the slow corner) and every macro clock edge at 0.038 to
+0.043 ns. It failed on the registers: every register's clock passes
+through the root buffer (0.179 ns), the insertion below it was 2.550 ns
+against 2.5 ns, and the planner port registers lay at 2.383 to 2.729 ns,
+which gave them and all ``clk`` registers a skew of 0.346 ns::
+
+    check_clocks: FAIL: slow: clk registers: insertion 2.550 ns over its budget of 2.500 ns
+    check_clocks: FAIL: slow: clk planner port registers: skew 0.346 ns over its budget of 0.125 ns
+
+The post-route stage then moved 63 registers to other leaves, among them
+planner port registers off their shared leaves, which undoes what the tree
+built for them. The queue's shared branch from the root buffer leaves no
+trunk that all registers share beyond that buffer.
+
+Sign-off's timing checks on this layout (``--only parasitics,slack``) met
+setup, at +0.031 ns at the slow corner, the first layout of the grade to do
+so. Hold failed at every corner on one scan path, from a planner port
+register that the post-route stage had moved to a later leaf into a lane
+register's scan input, and on up to four more endpoints at the fast
+corner::
+
+    fail hold/func/slow_1p08V_125C: -0.21706 ns (at least 0), u_planner_port.stage_tile[11]$_DFF_P_/Q to gen_lane[0].u_lane.write_stage_data[69]$_DFFE_PP_/SCD
+
+The parasitics check failed on 140 of 146,378 loaded nets, every one a net
+of the hand-built tree (``clock_gate_0_tap`` and the like), which it found
+without or with partial parasitics. The routes of those nets in the DEF are
+whole. The cause, found in the netlist that sign-off writes from the DEF,
+is that each such net had its driver's name, so the netlist declares a wire
+and an instance of one name::
+
+    wire clock_gate_0_tap;
+    sg13g2_buf_16 clock_gate_0_tap (.X(clock_gate_0_tap),
+
+The grade's tree stage now renames every net that shares an instance's
+name once the names are no longer looked up.
+
+The fifth layout (commit 9018717's flow, the fourth's netlist and
+settings with the nets renamed) passed sign-off's parasitics and slack
+checks (``--only parasitics,slack``, 3 of 3 and 42 of 42 items): setup
++0.230 ns at the slow corner and hold +0.079 ns, both modes, every corner.
+The hold miss of the fourth layout and its setup figure had come from the
+clock nets without parasitics. The routed netlist was proved equal to the
+grade's RTL. The clock target check on sign-off's parasitics passed every
+budget at both corners:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure, slow corner
+     - Budget
+     - Measured
+   * - ``clk`` registers, insertion below the shared trunk
+     - 2.5 ns
+     - 2.479 ns at the latest (trunk net reached at 0.177 ns)
+   * - ``clk`` register skew
+     - 0.25 ns
+     - 0.209 ns
+   * - lane groups, control group
+     - 0.125, 0.25 ns
+     - 0.081 and 0.068, 0.135 ns
+   * - update, planner, control port registers
+     - 0.125, 0.125, 0.25 ns
+     - 0.014, 0.043, 0.135 ns
+   * - cell-store leads
+     - 1.07 to 1.40 ns
+     - 1.121 to 1.285 ns
+   * - queue leads
+     - 1.22 to 1.45 ns
+     - 1.240 to 1.355 ns
+   * - slew at macro clock pins
+     - 0.10 ns
+     - 0.041 ns at most
+
+The flow's estimate at global route had put the planner port registers
+0.3 ns later than sign-off's parasitics do, and the check on that estimate
+failed; the figures above are the ones that count. Not yet run on this
+layout: every other sign-off check, the own checks but the clock targets,
+the correlation, the stage margins, a second placement and the hand-off.

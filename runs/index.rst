@@ -326,3 +326,13 @@ command on the routed layout.
      -
      - 5.97 die, 4.00 cells and macros
      - clock_tree_150
+   * - 150 MHz grade, its RTL and tree, nets renamed
+     - 9018717
+     - GDS, sign-off timing only
+     - +0.230, sign-off
+     - 0
+     - +0.079, sign-off
+     - 55
+     - 0
+     - 5.97 die
+     - grade_150
