@@ -318,3 +318,130 @@ The flow's estimate at global route had put the planner port registers
 failed; the figures above are the ones that count. Not yet run on this
 layout: every other sign-off check, the own checks but the clock targets,
 the correlation, the stage margins, a second placement and the hand-off.
+
+Second placement
+----------------
+
+The sixth layout is the fifth's netlist, settings and scripts with the
+global placer's seed set to 2 (``make PART=150 PLACE_SEED=2`` into a build
+folder of its own), to show that the grade's tree keeps its shape and
+budgets when placement moves. Sign-off's parasitics and slack checks passed
+on it (``--only parasitics,slack``, 3 of 3 and 42 of 42 items): setup
++0.218 ns at the slow corner and hold +0.094 ns. The clock target check on
+those parasitics passed every budget at both corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure, slow corner
+     - Budget
+     - Seed 1 (fifth layout)
+     - Seed 2 (sixth layout)
+   * - ``clk`` registers, latest arrival (trunk net reached at)
+     - 2.5 ns below the trunk
+     - 2.479 ns (0.177 ns)
+     - 2.554 ns (0.178 ns)
+   * - ``clk`` register skew
+     - 0.25 ns
+     - 0.209 ns
+     - 0.226 ns
+   * - update, planner, control port registers
+     - 0.125, 0.125, 0.25 ns
+     - 0.014, 0.043, 0.135 ns
+     - 0.015, 0.107, 0.080 ns
+   * - lane groups
+     - 0.125 ns
+     - 0.081, 0.068 ns
+     - 0.070, 0.068 ns
+   * - cell-store leads
+     - 1.07 to 1.40 ns
+     - 1.121 to 1.285 ns
+     - 1.159 to 1.314 ns
+   * - queue leads
+     - 1.22 to 1.45 ns
+     - 1.240 to 1.355 ns
+     - 1.270 to 1.346 ns
+   * - slew at macro clock pins
+     - 0.10 ns
+     - 0.041 ns
+     - 0.041 ns
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 17 19
+
+   * - Stage, sixth layout
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Note
+   * - placement, estimated
+     - +0.402
+     - 0
+     - +0.049
+     -
+   * - clock tree, estimated
+     - +0.158
+     - 0
+     - +0.100
+     -
+   * - global route, after repair
+     - +0.143
+     - 0
+     - +0.104
+     - 5 tracks of overflow
+   * - final, flow's extraction
+     - +0.156
+     - 0
+     - +0.072
+     -
+   * - sign-off
+     - +0.218
+     - 0
+     - +0.094
+     -
+
+The post-route stage moved 12 registers to other leaves on this layout
+(63 on the fifth). The planner port registers came out 0.107 ns apart
+against 0.043 ns on the fifth layout, inside their 0.125 ns budget. The
+sixth layout is not the release layout, and no other sign-off check was run
+on it.
+
+Repair and buffering
+--------------------
+
+The cells that the flow's repairs added, counted by instance name in the
+final DEF of the fifth layout and of revision 1.2 (which keeps every 1.1
+cell), are below. Hold repair inserts ``hold*`` cells, timing repair ``rebuffer*`` cells,
+and slew, capacitance and fanout repair ``fanout*``, ``max_cap*`` and
+``load_slew*`` cells. The flow runs no crosstalk analysis or crosstalk
+repair, so no buffer was added for crosstalk alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Cells in the final layout
+     - Revision 1.2 (125 MHz)
+     - Grade, fifth layout
+   * - hold repair
+     - 1,191
+     - 983
+   * - timing repair
+     - 22,521
+     - 26,679
+   * - slew, capacitance and fanout repair
+     - 1,842
+     - 1,756
+   * - buffers and delay cells outside the clock tree and port buffers
+     - 15,820 (451 delay cells)
+     - 15,236 (507 delay cells)
+   * - cells without fill
+     - 135,829
+     - 146,499
+
+Hold repair by stage, from the stage logs, was 22, 783 and 386 cells at the
+placement, clock tree and global route stages of the 1.1 layout, and 0, 672
+and 311 on the grade. The post-route stage inserted none on either. The counts were not traced to
+paths.

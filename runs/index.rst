@@ -336,3 +336,13 @@ command on the routed layout.
      - 0
      - 5.97 die
      - grade_150
+   * - 150 MHz grade, its RTL and tree, second placement (``PLACE_SEED=2``)
+     - f393cd5
+     - GDS, sign-off timing only
+     - +0.218, sign-off
+     - 0
+     - +0.094, sign-off
+     - 5
+     - 0
+     - 5.97 die
+     - grade_150

@@ -110,3 +110,43 @@ Each of the eight faults of the new logic under ``tests/cases``, listed as a
 when it was planted by hand (``drain_clear_wins`` in ``review_cases`` only,
 the others in two or more runs). The sign-off command's own run of them has
 not finished on this commit.
+
+150 MHz grade
+-------------
+
+The grade's RTL (the 1.2 RTL with the grade's patch) has its own draw. The CI
+rehearsal on a clean clone of commit f393cd5 caught 27 of the 30 mutants over
+all modules (bar 26) and 17 of the 20 in control logic (bar 14), with the
+locked 1.2 bench. Six survived::
+
+    2    edt_queue_bank.sv:252: gen_bank[1].u_bank.captured_forward is never reset
+    21   edt_queue.sv:113: bit 0 of 's - int'(requester_rotation)' stuck at 1
+    23   edt_queue_bank.sv:101: gen_bank[1].u_bank.head[207] inverted in
+         'head[b] & {9{candidate_select[b]}}'
+    97   edt_pkg.sv:188: 'table_entries[i].y == position.y' inverted
+         (u_update_in.command_runnable)
+    101  edt_lowest_set.sv:24: 'node_found[2 * i] | node_found[2 * i + 1]' stuck
+         at 0 (gen_bank[1].u_bank.u_free_search)
+    102  edt_queue.sv:188: 'requester_rotation == REQUESTER_BITS'(REQUESTERS - 1)'
+         inverted
+
+Mutants 21, 97, 101 and 102 are the same changes as in the 1.2 draw, with
+the reasons given above. The two new ones act on logic that the grade adds,
+and neither can change an output, by reading the RTL:
+
+- Mutant 2. ``captured_forward`` selects the entry of a pop that reads the
+  slot written in the same cycle. It is read only through ``captured_entry``,
+  which is used in a cycle where ``captured_valid`` is 1 (the list update and
+  ``out_cell``, whose ``out_valid`` follows ``captured_valid``). After a reset
+  ``captured_valid`` is 0 until two cycles after the first pop is launched,
+  and by then ``captured_forward`` has been loaded from ``read_forward``,
+  which is reset. Its reset value is never read.
+- Mutant 23. Bit 207 is bit 0 of bucket 23's head. A cell is pushed at
+  bucket 0 or at the bucket of its squared distance to an obstacle (section
+  Lower and raise waves of the interface), and the queue key of the RTL
+  (``bucket_of`` in the package) is that distance itself below 32. Bucket 23
+  would hold cells at squared distance 23, which is not a sum of two squares,
+  so no cell is pushed there and its select is never 1.
+
+No bench change was made for them: the bench is locked, and neither mutant
+can be caught at the ports.
