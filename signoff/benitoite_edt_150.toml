@@ -103,44 +103,58 @@ reason = "upd_data[31:16] is reserved and ignored, registers are word-aligned so
 sources.VDD = [["TopMetal2", 300.0, 138.34], ["TopMetal2", 900.0, 138.34], ["TopMetal2", 1500.0, 138.34], ["TopMetal2", 2100.0, 138.34], ["TopMetal2", 2700.0, 138.34], ["TopMetal2", 3300.0, 138.34], ["TopMetal2", 3900.0, 138.34], ["TopMetal2", 4500.0, 138.34], ["TopMetal2", 300.0, 440.74], ["TopMetal2", 900.0, 440.74], ["TopMetal2", 1500.0, 440.74], ["TopMetal2", 2100.0, 440.74], ["TopMetal2", 2700.0, 440.74], ["TopMetal2", 3300.0, 440.74], ["TopMetal2", 3900.0, 440.74], ["TopMetal2", 4500.0, 440.74], ["TopMetal2", 300.0, 743.14], ["TopMetal2", 900.0, 743.14], ["TopMetal2", 1500.0, 743.14], ["TopMetal2", 2100.0, 743.14], ["TopMetal2", 2700.0, 743.14], ["TopMetal2", 3300.0, 743.14], ["TopMetal2", 3900.0, 743.14], ["TopMetal2", 4500.0, 743.14], ["TopMetal2", 300.0, 1045.54], ["TopMetal2", 900.0, 1045.54], ["TopMetal2", 1500.0, 1045.54], ["TopMetal2", 2100.0, 1045.54], ["TopMetal2", 2700.0, 1045.54], ["TopMetal2", 3300.0, 1045.54], ["TopMetal2", 3900.0, 1045.54], ["TopMetal2", 4500.0, 1045.54]]
 sources.VSS = [["TopMetal2", 300.0, 100.54], ["TopMetal2", 900.0, 100.54], ["TopMetal2", 1500.0, 100.54], ["TopMetal2", 2100.0, 100.54], ["TopMetal2", 2700.0, 100.54], ["TopMetal2", 3300.0, 100.54], ["TopMetal2", 3900.0, 100.54], ["TopMetal2", 4500.0, 100.54], ["TopMetal2", 300.0, 402.94], ["TopMetal2", 900.0, 402.94], ["TopMetal2", 1500.0, 402.94], ["TopMetal2", 2100.0, 402.94], ["TopMetal2", 2700.0, 402.94], ["TopMetal2", 3300.0, 402.94], ["TopMetal2", 3900.0, 402.94], ["TopMetal2", 4500.0, 402.94], ["TopMetal2", 300.0, 705.34], ["TopMetal2", 900.0, 705.34], ["TopMetal2", 1500.0, 705.34], ["TopMetal2", 2100.0, 705.34], ["TopMetal2", 2700.0, 705.34], ["TopMetal2", 3300.0, 705.34], ["TopMetal2", 3900.0, 705.34], ["TopMetal2", 4500.0, 705.34], ["TopMetal2", 300.0, 1007.74], ["TopMetal2", 900.0, 1007.74], ["TopMetal2", 1500.0, 1007.74], ["TopMetal2", 2100.0, 1007.74], ["TopMetal2", 2700.0, 1007.74], ["TopMetal2", 3300.0, 1007.74], ["TopMetal2", 3900.0, 1007.74], ["TopMetal2", 4500.0, 1007.74]]
 
-# Each of these plants one fault of the revision 1.2 logic into the RTL, and the bench must catch it.
+# Each of these plants one fault of the revision 1.2 logic into the main line's RTL, and the bench
+# must catch it. The grade's source is made again from the patched copy, since it is built.
 
 # bit 3 set on the rise of STATUS bit 3
 [[fault]]
+build = "make -B grade-source"
 patch = "tests/cases/rev12_drain_on_rise.patch"
 fails = "bench"
 
 # a clearing write of bit 3 ignored
 [[fault]]
+build = "make -B grade-source"
 patch = "tests/cases/rev12_drain_clear_ignored.patch"
 fails = "bench"
 
 # IRQ_ENABLE bit 3 not masking irq
 [[fault]]
+build = "make -B grade-source"
 patch = "tests/cases/rev12_drain_unmasked.patch"
 fails = "bench"
 
 # a drain lost when it meets a clearing write
 [[fault]]
+build = "make -B grade-source"
 patch = "tests/cases/rev12_drain_clear_wins.patch"
 fails = "bench"
 
 # ID version left at 0x01
 [[fault]]
+build = "make -B grade-source"
 patch = "tests/cases/rev12_id_version.patch"
 fails = "bench"
 
 # the fall of STATUS bit 3 at a core reset taken as a drain
 [[fault]]
+build = "make -B grade-source"
 patch = "tests/cases/rev12_drain_on_core_reset.patch"
 fails = "bench"
 
 # IRQ_ENABLE bit 3 never set
 [[fault]]
+build = "make -B grade-source"
 patch = "tests/cases/rev12_enable_bit3_lost.patch"
 fails = "bench"
 
 # a drain kept only in a ctrl_phase cycle
 [[fault]]
+build = "make -B grade-source"
 patch = "tests/cases/rev12_drain_not_held.patch"
+fails = "bench"
+
+# forwarding of the entry that the macro writes in the cycle of a pop lost
+[[fault]]
+patch = "tests/cases/grade_forward_lost.patch"
 fails = "bench"
