@@ -940,12 +940,25 @@ the other queue inputs kept more than 2 ns, so the queue's top stands at
 has several nanoseconds to spare, and the lead is held only to stay positive
 and under the same top. Hold into the macros' inputs, about 0.35 ns at the
 fast corner for a register driving a pin directly, is left to hold repair
-and to sign-off's hold check.
+and to sign-off's hold check. The grade repairs hold after the tree, and
+in the post-route stage on extracted wires where any hold check fails, but
+not at global route. The
+global-route estimate gives the tree's nets with the non-default rule up to
+half as much capacitance again as extraction does, so it clocks the planner
+port registers about 0.3 ns late, and hold repair there put up to 1.2 ns of
+delay cells on their input paths that sign-off did not need.
 
 The flow's constraints give each macro clock pin the low end of its window
 plus the tree's margin (1.15 and 1.30 ns) as clock latency until the tree is
 built, so that placement sees the read and input paths as the tree will
-build them.
+build them. Each clock gate's clock pin is given a lead of 1.0 ns in the same
+way (``CLOCK_GATE_LEAD``), and its output the registers' edge, since the
+tree feeds a gate ahead of the registers behind it by the insertion below
+the gate. On the fifth grade layout that lead was 1.0 ns for the control
+gate and 1.3 ns for the lane gates, and without the model the enable path
+of the control gate lost 0.97 ns from placement to sign-off. Once the tree
+is built the constraints take these latencies off again, because a latency
+kept on a pin makes the clock ideal from that pin on.
 
 Insertion and skew
 ^^^^^^^^^^^^^^^^^^

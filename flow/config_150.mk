@@ -12,6 +12,9 @@ SETUP_MARGIN_SYNTHESIS = 3.7
 # margin that the tree keeps inside it.
 SRAM_LEAD_CELL_STORE = 1.15
 SRAM_LEAD_QUEUE = 1.30
+# Lead of the clock gates' clock pins over the registers, modelled the same way: the
+# control gate's on the fifth grade layout, the least of the three gates.
+CLOCK_GATE_LEAD = 1.0
 SETUP_MARGIN_PLACE = 0.9
 
 # clock tree

@@ -445,3 +445,126 @@ Hold repair by stage, from the stage logs, was 22, 783 and 386 cells at the
 placement, clock tree and global route stages of the 1.1 layout, and 0, 672
 and 311 on the grade. The post-route stage inserted none on either. The counts were not traced to
 paths.
+
+Whole sign-off of the fifth layout
+----------------------------------
+
+``make signoff`` in the working tree at commit 9d2a16d (the fifth layout,
+all stages up to date) ran the sign-off command at the release bars and
+then the own checks. 30 checks passed, among them DRC, LVS, antennas,
+routing, equivalence, clocks, electrical, power and IR drop. Two failed::
+
+    FAIL  faults       0 of 8 items passed, 667 s
+            fail rev12_id_version: no item of bench went from pass to fail
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for benitoite_edt_150: run once with --record, and commit it
+    figures: ... power_mw=173.51 period_ns=6.667 setup_slack_ns=0.23025 hold_slack_ns=0.078574 ...
+    SIGNOFF FAIL benitoite_edt_150 (not signed off): 30 passed; failed: faults, record
+
+The planted faults of the 1.2 logic patch ``rtl/``, while the grade's bench
+reads the grade's source that make builds from it, so no fault reached the
+bench. Each grade fault now makes that source again after its patch, and a
+ninth fault drops the queue bank's write forwarding. A ``--only faults`` run
+then passed 9 of 9. The record row is written by the record run.
+
+Of the own checks, the scan shift (8 chains, 17,538 flops), the four-state
+reset run, the floorplan and scan check (21 of 21), the clock targets, the IR
+share (0.408% on VDD and 0.362% on VSS against 0.5%) and the correlation
+passed. The correlation at global route had the 200 worst arrivals within
+5% (worst +1.70%) and the net capacitance per layer at 0.970 to 1.060 of
+extraction. The stage margin check failed on the logic endpoints::
+
+    logic  placement     +0.688   +1.557   ...   0.90
+    logic  clock_tree    +0.407   +1.151   ...   0.80
+    FAIL: logic, placement: a drop of 1.557 ns exceeds the margin of 0.900 ns, at u_planner_port.stage_tile[0]$_DFF_P_/D
+
+The endpoint is a planner port register fed by ``pl_req_valid``. Between the
+clock tree and global route its arrival grew from 6.81 to 7.98 ns, because
+hold repair at global route made a ``sg13g2_buf_1`` into a
+``sg13g2_dlygate4sd3_1`` and added another (0.60 and 0.68 ns at the slow
+corner). On sign-off's parasitics the hold slack of that path was +0.384 ns,
+so most of that delay was not needed. The global-route estimate clocks the
+planner port registers about 0.34 ns late (2.68 against 2.34 ns at the slow
+corner), all of it on the port register branches, whose nets carry the tree's
+non-default rule. The estimate gave ``clock_port_planner_0_2_0_net`` 0.293 pF
+and ``clock_port_planner_0_1_2_net`` 0.244 pF, against 0.197 and 0.183 pF in
+sign-off's extraction. That fits an estimate that does not count the rule's
+double spacing, which was not confirmed in the layout tool. The estimate's capture clock was then 0.24 ns later than the launch
+at the fast corner, and hold repair filled that gap.
+
+Hold repair and clock gates before the tree
+-------------------------------------------
+
+Two changes followed. The grade's global-route stage no longer repairs hold,
+which is left to the post-route stage on extracted wires, and the flow's
+constraints model each clock gate's lead before the tree as they model the
+macros' (plan, section Grade timing budgets). With the hold repair gone
+alone (layout 0bb12eee, not kept), sign-off gave setup +0.233 ns and hold
++0.052 ns, and the margin check's worst logic drop fell to 0.966 ns, now at
+the control clock gate's enable (``u_ctrl_clock_gate.u_gate/GATE``, +1.561
+ns at placement against +0.594 ns at sign-off). That gate's clock pin
+arrives 1.0 ns ahead of the registers, and the lane gates' 1.3 ns.
+
+The first run with the gate leads modelled went wrong at the clock tree
+stage (setup -0.878 ns there, -3.967 ns at global route before repair). The
+gated registers' paths were timed against an ideal clock at 0 ns: the tree
+stage reads the constraints before and after building the tree, and the
+latencies set in the first read stayed on their pins, which keeps the clock
+ideal from such a pin on. The same had held for the macro clock pins in
+every earlier grade layout, whose tree-stage repair therefore saw the
+planned leads rather than the built ones. The constraints now take the
+latencies off once the tree is built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 17 19
+
+   * - Stage, seventh layout
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Note
+   * - placement, estimated
+     - +0.421
+     - 0
+     - +0.051
+     -
+   * - clock tree, estimated
+     - +0.033
+     - 0
+     - +0.100
+     - ``upd_valid`` to ``u_update_in``
+   * - global route, after repair
+     - +0.237
+     - 0
+     - +0.056
+     - -1.068 ns before repair, 45 tracks of overflow
+   * - final, flow's extraction
+     - +0.177
+     - 0
+     - +0.044
+     -
+   * - sign-off, ``--only parasitics,slack``
+     - +0.238
+     - 0
+     - +0.078
+     - 3 of 3, 42 of 42
+
+The clock target check on sign-off's parasitics passed (register skew
+0.180 ns, insertion 2.490 ns at the latest with the trunk net at 0.175 ns,
+cell-store leads 1.102 to 1.177 ns, queue leads 1.316 to 1.349 ns, planner
+port registers 0.094 ns apart). The correlation at global route passed (200 of 200 arrivals within 5%, worst
++1.94%, net capacitance per layer at 0.982 to 1.058 of extraction). The
+margin check still failed on the logic endpoints::
+
+    logic  placement     +0.485   +1.112   ...   0.90
+    FAIL: logic, placement: a drop of 1.112 ns exceeds the margin of 0.900 ns, at u_update_in.command_clear$_DFFE_PP_/D
+
+The path runs from ``upd_valid`` through two cells that the tree stage's
+hold repair added (``hold55823``, a ``sg13g2_buf_1``, and ``hold57637``, a
+``sg13g2_dlygate4sd3_1``, 0.28 and 0.61 ns at the slow corner). At sign-off
+its capture register is clocked 0.24 ns before the register that the input
+budget counts from, so the path has no hold need at the slow corner. The
+tree stage's estimate, like the global-route one, clocks the port
+registers later than extraction does. The 200 worst endpoints dropped 0.391,
+0.231, 0.068 and 0.091 ns, inside every margin.
