@@ -568,3 +568,12 @@ budget counts from, so the path has no hold need at the slow corner. The
 tree stage's estimate, like the global-route one, clocks the port
 registers later than extraction does. The 200 worst endpoints dropped 0.391,
 0.231, 0.068 and 0.091 ns, inside every margin.
+
+A trial that left hold repair to the post-route stage alone (the tree
+stage's hold repair taken out as well, layout c7dae1fd, not kept) met
+sign-off's timing (setup +0.243 ns, hold +0.123 ns) and the clock targets,
+but the post-route stage then inserted 1,434 hold cells for 131 failing
+endpoints and a hold margin of 0.05 ns, 1,495 in all, and the margin check
+failed at three places, among them the 200 worst endpoints at global route
+(0.391 ns at ``u_regs.curve_slope[21]``, against 0.15 ns). The tree stage's
+hold repair was put back, and the seventh layout stands.

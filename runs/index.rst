@@ -346,3 +346,13 @@ command on the routed layout.
      - 0
      - 5.97 die
      - grade_150
+   * - 150 MHz grade, no hold repair at global route, clock gate leads modelled
+     - e2b2cbe
+     - GDS, sign-off timing only
+     - +0.238, sign-off
+     - 0
+     - +0.078, sign-off
+     - 45
+     - 0
+     - 5.97 die
+     - grade_150
