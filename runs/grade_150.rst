@@ -412,38 +412,47 @@ Repair and buffering
 --------------------
 
 The cells that the flow's repairs added, counted by instance name in the
-final DEF of the fifth layout and of revision 1.2 (which keeps every 1.1
-cell), are below. Hold repair inserts ``hold*`` cells, timing repair ``rebuffer*`` cells,
-and slew, capacitance and fanout repair ``fanout*``, ``max_cap*`` and
-``load_slew*`` cells. The flow runs no crosstalk analysis or crosstalk
-repair, so no buffer was added for crosstalk alone.
+final DEF of revision 1.2 (which keeps every 1.1 cell) and of the grade's
+fifth and seventh layouts, are below. Hold repair inserts ``hold*`` cells,
+timing repair ``rebuffer*`` cells, and slew, capacitance and fanout repair
+``fanout*``, ``max_cap*`` and ``load_slew*`` cells. The flow runs no
+crosstalk analysis or crosstalk repair, so no buffer was added for crosstalk
+alone.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 40 20 20 20
 
    * - Cells in the final layout
      - Revision 1.2 (125 MHz)
      - Grade, fifth layout
+     - Grade, seventh layout
    * - hold repair
      - 1,191
      - 983
+     - 696
    * - timing repair
      - 22,521
      - 26,679
+     - 23,593
    * - slew, capacitance and fanout repair
      - 1,842
      - 1,756
+     - 1,852
    * - buffers and delay cells outside the clock tree and port buffers
      - 15,820 (451 delay cells)
      - 15,236 (507 delay cells)
+     - 15,028 (437 delay cells)
    * - cells without fill
      - 135,829
      - 146,499
+     - 143,074
 
-Hold repair by stage, from the stage logs, was 22, 783 and 386 cells at the
-placement, clock tree and global route stages of the 1.1 layout, and 0, 672
-and 311 on the grade. The post-route stage inserted none on either. The counts were not traced to
+Hold cells inserted by stage, from the stage logs, were 22, 783 and 386 at
+the placement, clock tree and global route stages of the 1.1 layout, 0, 672
+and 311 on the fifth grade layout, and 0, 783 and 5 on the seventh, whose
+global-route stage repairs no hold (the 5 came with its setup repair). The
+post-route stage inserted none on any of them. The counts were not traced to
 paths.
 
 Whole sign-off of the fifth layout
@@ -564,9 +573,12 @@ The path runs from ``upd_valid`` through two cells that the tree stage's
 hold repair added (``hold55823``, a ``sg13g2_buf_1``, and ``hold57637``, a
 ``sg13g2_dlygate4sd3_1``, 0.28 and 0.61 ns at the slow corner). At sign-off
 its capture register is clocked 0.24 ns before the register that the input
-budget counts from, so the path has no hold need at the slow corner. The
-tree stage's estimate, like the global-route one, clocks the port
-registers later than extraction does. The 200 worst endpoints dropped 0.391,
+budget counts from at the slow corner, but 0.154 ns after it at the fast
+corner (1.096 against 0.942 ns), where the input's minimum delay of 0 ns
+leaves the path a hold need that the delay cells meet (hold slack
++0.248 ns). The tree stage's estimate put the gap at 0.19 ns. The drop is
+therefore mostly real hold repair, which placement, on ideal clocks, does
+not see. The 200 worst endpoints dropped 0.391,
 0.231, 0.068 and 0.091 ns, inside every margin.
 
 A trial that left hold repair to the post-route stage alone (the tree
