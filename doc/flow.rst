@@ -104,8 +104,11 @@ and ``constraints/func.sdc``, and ``PART=150`` builds the grade in
 ``build/flow150`` with ``flow/config_150.mk`` on top and the flow's
 constraints ``constraints/flow_150.sdc``. These read the grade's sign-off
 constraints ``constraints/func_150.sdc`` and, until the clock tree is built,
-give each SRAM clock pin the planned lead over its capture registers as
-clock latency.
+give each SRAM clock pin the planned lead over its capture registers, and
+each clock gate's clock pin its lead over the registers behind it, as clock
+latency. Once the clock tree is built they take those latencies off again:
+a latency left on a pin keeps the clock ideal from that pin on, and the tree
+stage reads the constraints before and after building the tree.
 
 A script in ``flow/scripts/grade`` takes the place of the stage script of the
 same name for the grade. The grade's clock tree stage builds a trunk along the
@@ -125,6 +128,10 @@ type to its own window, and trims a lead at the capture registers rather
 than adding a clock feed to the macro. The tree's hand-built nets are
 renamed apart from their driving cells before the stage ends, since a
 Verilog netlist cannot give a net and an instance one name.
+The grade's global-route stage repairs no hold, because its estimate of the
+tree's nets with the non-default rule clocks the port registers late; hold
+is repaired by the tree stage and, where any check fails on the extracted
+wires, by the post-route stage.
 
 A metal-only change keeps every cell of the base where it is and changes
 wires and vias only, with the spare cells (plan, section Spare cells) taking
