@@ -128,10 +128,10 @@ type to its own window, and trims a lead at the capture registers rather
 than adding a clock feed to the macro. The tree's hand-built nets are
 renamed apart from their driving cells before the stage ends, since a
 Verilog netlist cannot give a net and an instance one name.
-The grade's global-route stage repairs no hold, because its estimate of the
-tree's nets with the non-default rule clocks the port registers late; hold
-is repaired by the tree stage and, where any check fails on the extracted
-wires, by the post-route stage.
+The grade's global-route stage repairs no hold. Its estimate gives the
+tree's nets with the non-default rule too much capacitance and so clocks the
+port registers late. Hold is repaired by the tree stage and, where any check
+fails on the extracted wires, by the post-route stage.
 
 A metal-only change keeps every cell of the base where it is and changes
 wires and vias only, with the spare cells (plan, section Spare cells) taking
