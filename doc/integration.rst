@@ -615,6 +615,95 @@ the flat names. Read into the same session, both files gave the same worst
 setup and hold slack.
 
 
+150 MHz grade
+-------------
+
+The 150 MHz grade is a second layout of the same block, ``benitoite_edt``,
+timed at 6.667 ns. It is a drop-in for the 125 MHz part: outline, ports, pin
+layers, shapes, positions and order, supply straps and feed points are those
+of revision 1.2, and ``make PART=150 handoff`` compares its abstract with
+revision 1.2's pin by pin. Its views are built into ``build/handoff150``
+under the same file names. The registers and ID read as in revision 1.2
+(ID 0xED7B0202), so software cannot tell the two parts apart. The grade
+carries its own spare cells, placed by the same rules.
+
+Clocks
+~~~~~~
+
+``clk`` runs at 150 MHz and ``ctrl_clk`` at 75 MHz. The rule for
+``ctrl_phase`` is unchanged, so the SoC's control clock for this block runs
+at 75 MHz.
+
+The block's registers are clocked later than in revision 1.2 and its SRAMs
+earlier, since the grade's tree feeds each SRAM about 1.1 to 1.35 ns ahead
+of the registers that capture its reads. The SoC tree must reach the ``clk``
+pin ahead of the SoC's registers on the other side of the ports by the
+block's register insertion, which the table gives from sign-off's clock
+arrival (mean over the block's registers, record run of the grade) and from
+the timing model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - slow
+     - typical
+     - fast
+   * - Mean register arrival, grade
+     - 2.283 ns
+     - 1.463 ns
+     - 1.005 ns
+   * - Clock tree path, min, grade
+     - 0.915 ns
+     - 0.601 ns
+     - 0.425 ns
+   * - Clock tree path, max, grade
+     - 2.339 ns
+     - 1.509 ns
+     - 1.051 ns
+   * - Minimum period of the model, grade
+     - 6.466 ns
+     - 4.016 ns
+     - 2.701 ns
+   * - Clock tree path, min and max, revision 1.2
+     - 1.421, 2.067 ns
+     - 0.914, 1.329 ns
+     - 0.636, 0.926 ns
+
+The clock tree paths are those of the timing model at zero input slew.
+
+Port timing
+~~~~~~~~~~~
+
+The port budgets are the same delays in nanoseconds as for revision 1.2
+(section Port budgets), counted from the mean register arrival, so the SoC
+keeps the same time outside the block: 3.6 ns on ``upd_*``, 3.2 ns on
+``pl_*`` and 8.0 ns on the control ports. The block's side of each path
+shrinks with the period, by 1.333 ns on ``clk`` and 2.666 ns on
+``ctrl_clk``, and the timing model holds it.
+
+Power
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure, on the workload at the typical corner
+     - Revision 1.2, 125 MHz
+     - Grade, 150 MHz
+   * - Total power
+     - 134.5 mW
+     - 171.1 mW
+   * - Static IR drop, VDD and VSS
+     - 0.29%, 0.29%
+     - 0.37%, 0.36%
+
+The SoC's grid must allow for the grade's higher current at the same feed
+points.
+
+
 Open items
 ----------
 

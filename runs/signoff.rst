@@ -192,3 +192,27 @@ equivalence with the synthesized netlist, the RTL check and the gate-level
 runs passed with the spares in, and the structure check passed with the 24
 unread inputs that the configuration lists. The bench's simulation on the
 RTL took 37.5 s (figure ``rtl_simulation_s``).
+
+Record run of the 150 MHz grade
+===============================
+
+The grade's rows of ``runs/signoff.csv`` were written by ``signoff run
+signoff/benitoite_edt_150.toml --record`` with every check but DRC, on a
+clean checkout of commit 00e8a90 with an empty home folder, after make had
+built the 1.1 layout, the 1.2 metal-only change and the grade's seventh
+layout from it (final DEF sha1 6a6f0db4, b4fdfdb0 and 2595252d, equal to
+those of the working build). It ran from 01:40 to 02:32::
+
+    PASS  frozen       4 of 4 items passed, 1061 s
+    PASS  gatesim      24 of 24 items passed, 1384 s
+    PASS  ir           2 of 2 items passed, 2322 s
+    PASS  lvs          11 of 11 items passed, 2673 s
+    PASS  faults       9 of 9 items passed, 416 s
+    figures: ... power_mw=171.14 period_ns=6.667 setup_slack_ns=0.23832 hold_slack_ns=0.078455 ...
+    SIGNOFF PARTIAL benitoite_edt_150 (not signed off): 30 passed; not applicable: record; not run: drc, rebuilt, levels
+
+A first attempt ran the whole command, whose DRC then started the kit's six
+extra-rule parts, which took 3.5 hours on revision 1.2, and was stopped.
+The IR share check on this run passed (0.368% on VDD and 0.361% on VSS
+against 0.5%). DRC of the seventh layout, the release run and the extra
+rules remain to be run.
