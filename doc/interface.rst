@@ -352,6 +352,9 @@ while the control domain is in reset, or in the four ``clk`` cycles after it
 leaves reset, may or may not be recorded in IRQ_STATUS. Every later event is
 recorded.
 
+MAP_DATA_LO, MAP_DATA_HI and the snapshot registers are core registers and
+keep their values.
+
 Both resets together behave as the two above at once.
 
 
@@ -513,6 +516,9 @@ When the stream is held
 - while an accepted command waits on the clear table as above,
 - while the update unit is busy with the previous command.
 
+``upd_ready`` is a register, so with no pops the occupancy can reach the
+high-water mark plus one.
+
 The source keeps ``upd_valid`` and ``upd_data`` stable until the transfer.
 The block never drops an accepted command.
 
@@ -524,15 +530,17 @@ Queue and pop order
 ~~~~~~~~~~~~~~~~~~~
 
 Cells waiting for propagation are held in a bucketed priority queue of 2048
-entries. Pops come out roughly in increasing bucket order, but neither the
+entries in its memories, and up to 16 more in its prefetch buffers and one in
+each lane's pop register. A push is diverted only when the memories are full.
+Pops come out roughly in increasing bucket order, but neither the
 order within a bucket nor the order across buckets is guaranteed. A lane acts
 on the record it reads under its lock and never on the queue entry, so a stale
 or duplicate entry costs only work. Verification must not depend on pop order.
 
-A push that finds the queue full is not lost. It marks the cell's 4 x 4-cell
+A push that finds the memories full is not lost. It marks the cell's 4 x 4-cell
 group (index ``{y[6:2], x[6:2]}``) in a 1024-bit overflow map, and counts as
-one overflow event. Once the occupancy is below the low mark, a sweep pushes
-every cell of each marked group again at bucket 0 and clears its mark.
+one overflow event. Once the occupancy is at or below the low mark, a sweep
+pushes every cell of each marked group again at bucket 0 and clears its mark.
 
 Lower and raise waves
 ~~~~~~~~~~~~~~~~~~~~~
@@ -598,8 +606,10 @@ Settled map
 
 The block is idle (STATUS bit 5) when the queue, the overflow map and the
 clear table are empty, no command is held and every lane is empty. The map is
-then settled, and stays so until the next command. Every settled map has these
-properties:
+then settled, and stays so until the next command. An insert or clear makes
+bit 5 fall while it is applied, even one that changes no record, so IRQ_STATUS
+bit 2 is set again. A no-operation command leaves the block idle. Every
+settled map has these properties:
 
 1. Invariants 1 and 2 hold, and no record is RAISE.
 2. If the obstacle set is empty, every record is NONE.
@@ -923,7 +933,9 @@ STATUS fields
 ~~~~~~~~~~~~~
 
 STATUS is sampled from the core at each read. Its core fields read as 0 while
-the core is in reset.
+the core is in reset. Bit 2 follows the occupancy by one ``clk`` cycle and bit
+0 follows the core's reset by one ``ctrl_clk`` cycle, so one read can combine
+fields of neighbouring cycles.
 
 .. list-table::
    :header-rows: 1
@@ -950,14 +962,15 @@ the core is in reset.
      - The clear table holds at least one entry.
    * - [5]
      - idle
-     - The map is settled (see Settled map).
+     - The map is settled (see Settled map). Also 1 while the core clears
+       its memories after a reset, before bit 1 is set.
    * - [6]
      - map read done
      - MAP_DATA holds the word of the tile in MAP_ADDR. Cleared by a write
        to MAP_ADDR and by either reset.
    * - [27:16]
      - occupancy
-     - Queue entries in use, 0 to 2048.
+     - Queue entries in use, 0 to 2064 + LANES.
 
 Raw map read
 ~~~~~~~~~~~~
@@ -1003,7 +1016,8 @@ IRQ_STATUS and IRQ_ENABLE is set in both, so it follows them by one
      - A push is diverted to the overflow map.
    * - 1
      - high-water reached
-     - The queue occupancy rises to the high-water mark.
+     - STATUS bit 2 rises, also when a commit lowers the mark to the
+       occupancy or below.
    * - 2
      - became idle
      - The map becomes settled (STATUS bit 5 rises).
@@ -1013,7 +1027,8 @@ IRQ_STATUS and IRQ_ENABLE is set in both, so it follows them by one
        empty and the occupancy is at or below the low mark after an overflow.
 
 Events are collected in the core and handed to the control domain at
-``ctrl_clk`` edges, so every event is recorded once, however short. The
+``ctrl_clk`` edges, so every event is recorded once, however short. An event
+is in IRQ_STATUS within two ``ctrl_clk`` cycles. The
 event of bit 3 is taken at the ``clk`` edge after STATUS bit 3 falls.
 
 A core reset clears the overflow map, so STATUS bit 3 falls with it. That
@@ -1053,15 +1068,17 @@ All counters count in the ``clk`` domain and are cleared by the core reset.
      - Pushes diverted to the overflow map.
 
 A write of 1 to COMMIT bit 1 copies every counter into its snapshot register
-at one ``clk`` edge. That edge follows the write's data handshake by a fixed
-number of cycles, so the difference between two snapshots of the cycle
-counter equals the number of ``clk`` cycles between the two handshakes. A
+at one ``clk`` edge. That edge follows by a fixed number of cycles the last of
+the write's address handshake, its data handshake and the response handshake
+of the write before it, so the difference between two snapshots of the cycle
+counter equals the number of ``clk`` cycles between those edges. A
 count made at the snapshot edge appears in the next snapshot. Counters wrap.
 
 A lane retires at most one pop per cycle. The throughput of lane i over an
 interval is the difference of two POPS_i snapshots divided by the difference
-of the two cycle snapshots. Every enabled lane must reach at least 0.2 pops per
-cycle on the obstacle-churn workload.
+of the two cycle snapshots. At LANES = 2 every enabled lane reaches at least
+0.2 pops per cycle on the obstacle-churn workload. The plan gives the
+estimates for other counts.
 
 
 Concurrent requests

@@ -120,11 +120,11 @@ is recomputed from the coordinates, never stored. After the core reset every
 word is written to zero, eight banks at once, in 512 cycles.
 
 The queue uses the four two-port macros. An entry holds the cell index
-(14 bits) and the next link (9 bits), so the capacity is 2048 entries. Pushes
+(14 bits) and the next link (9 bits), so the memories hold 2048 entries. Pushes
 are spread over the four banks in rotation. The update stream is held at the
 high-water mark (1536 at reset). A lane push into a full queue marks its
 4 x 4-cell group in the overflow map, and the groups are pushed again once
-the occupancy falls below the low mark (1024 at reset). Pushing a cell again
+the occupancy is at or below the low mark (1024 at reset). Pushing a cell again
 is harmless, because a lane acts on the record it reads under its lock and
 never on the queue entry.
 
