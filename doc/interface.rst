@@ -346,11 +346,12 @@ reset. A request presented in the first cycle after it leaves reset is
 accepted and answered normally.
 
 The core keeps running on its own copy of the curve, marks and lane enable
-mask. A control reset never loads that copy. A raw map read in progress
-completes in the core and its data is dropped. Interrupt events that occur
-while the control domain is in reset, or in the four ``clk`` cycles after it
-leaves reset, may or may not be recorded in IRQ_STATUS. Every later event is
-recorded.
+mask. A control reset never loads that copy. It clears STATUS bit 6. A raw
+map read in progress completes in the core and its data is dropped, and bit 6
+stays clear until the read of the next MAP_ADDR write completes. Interrupt
+events that occur while the control domain is in reset, or in the four ``clk``
+cycles after it leaves reset, may or may not be recorded in IRQ_STATUS. Every
+later event is recorded.
 
 MAP_DATA_LO, MAP_DATA_HI and the snapshot registers are core registers and
 keep their values.
@@ -541,6 +542,7 @@ A push that finds the memories full is not lost. It marks the cell's 4 x 4-cell
 group (index ``{y[6:2], x[6:2]}``) in a 1024-bit overflow map, and counts as
 one overflow event. Once the occupancy is at or below the low mark, a sweep
 pushes every cell of each marked group again at bucket 0 and clears its mark.
+It starts a group only when the memories have room for its 16 cells.
 
 Lower and raise waves
 ~~~~~~~~~~~~~~~~~~~~~
@@ -559,8 +561,8 @@ table, one pop does the following.
    * - NONE
      - None (stale entry).
    * - RAISE, or VALID with o in T
-     - Raise. Write s as NONE. For each neighbor n that is VALID and names o
-       or an obstacle in T, write n as RAISE of the same coordinates and push
+     - Raise. Write s as NONE. For each neighbor n that is VALID and names
+       an obstacle in T, write n as RAISE of the same coordinates and push
        n at bucket 0. Push every other VALID or OBSTACLE neighbor at the
        bucket of its own d2, so that it refills the cells around it.
    * - OBSTACLE, or VALID with o not in T
@@ -577,6 +579,10 @@ obstacle, and every lane sees it. While any entry is valid, a sweep visits all
 an obstacle in the table into RAISE of the same coordinates, and pushes that
 cell at bucket 0. An entry retires once a pass that started after the entry
 was made has visited every tile. A pass can take several cycles per tile.
+When an entry retires no VALID record names its obstacle, although RAISE
+records that name it can still be in the map and the queue. A raise therefore
+spreads only to records that name an obstacle in the table, so that such a
+record does not raise the wave of the same cell inserted again.
 
 A lower wave must not overwrite a record that names an obstacle in the table
 with its own candidate, even a better one. The lower wave can run ahead of the
@@ -1140,7 +1146,9 @@ follows. Where the order is free, the testbench must accept either order.
      - Each response uses all old or all new coefficients (see Curve commit).
    * - COMMIT while lanes run
      - New marks and lane enables take effect at the commit edge. A lane
-       that is disabled finishes the pops it holds.
+       that is disabled finishes the pops it holds. An entry that the queue
+       has loaded for a lane that is then disabled is not lost, and the
+       lanes that stay enabled settle the map.
    * - Snapshot and counter event in one cycle
      - The event is in the next snapshot.
    * - IRQ_STATUS clear and event in one cycle
