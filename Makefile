@@ -4,8 +4,8 @@ PYTHON ?= python3
 include tools/tools.mk
 include flow/config.mk
 
-# The flow builds one part at a time. PART=125 builds the revision 1.1 layout, which the
-# 125 MHz part's metal-only changes start from, and PART=150 the 150 MHz grade.
+# The flow builds one part at a time. PART=125 builds the 125 MHz part from the main line's
+# RTL, and PART=150 the 150 MHz grade.
 PART ?= 125
 ifeq ($(PART),150)
 include flow/config_150.mk
@@ -28,19 +28,7 @@ DESIGN_TOP := $(call json_field,$(DESIGN_JSON),top)
 DESIGN_FILES := $(call json_field,$(DESIGN_JSON),files)
 DESIGN_INCLUDES := $(call json_field,$(DESIGN_JSON),inc)
 
-# Revision 1.1's RTL is the main line's with the revision 1.2 change of eco/rtl.patch taken
-# out again, and the 125 MHz flow synthesizes that copy.
-BASE_SOURCE := build/base/source
 MAIN_FILES := $(call json_field,design.json,files)
-BASE_FILES := $(addprefix $(BASE_SOURCE)/,$(MAIN_FILES))
-$(BASE_FILES) build/base/design.json &: design.json $(MAIN_FILES) eco/rtl.patch
-	rm -rf $(BASE_SOURCE)
-	mkdir -p $(BASE_SOURCE)
-	cp -r rtl $(BASE_SOURCE)/
-	patch -R -s -p1 -d $(BASE_SOURCE) < eco/rtl.patch
-	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); \
-		d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; \
-		json.dump(d, open("build/base/design.json", "w"), indent=2)' $(BASE_SOURCE)
 # The 150 MHz grade's RTL is the main line's with the grade's changes of grade/rtl.patch
 # applied. To change it, edit the copy that make grade-source writes and run
 # make grade-patch.
@@ -66,9 +54,7 @@ grade-patch:
 	cd build/part150/diff && { diff -ruN a/rtl b/rtl > patch; [ $$? -le 1 ]; }
 	sed -E 's/^(---|\+\+\+) ([^\t]*)\t.*/\1 \2/' build/part150/diff/patch > grade/rtl.patch
 
-ifeq ($(PART),125)
-DESIGN_FILES := $(BASE_FILES)
-else
+ifeq ($(PART),150)
 DESIGN_FILES := $(GRADE_FILES)
 endif
 
@@ -316,6 +302,3 @@ signoff:
 
 # views for chip integration
 include flow/handoff.mk
-ifeq ($(PART),125)
-include flow/metal_fix.mk
-endif

@@ -70,36 +70,29 @@ hash per stage in ``build/flow/hash`` records.
      - ``final.gds``
      - the kit's cell and SRAM layouts merged in
 
-``make final gds`` runs them all, and ``make signoff`` runs them, the
-metal-only change below, and then the sign-off. ``make handoff`` writes the
+``make final gds`` runs them all, and ``make signoff`` runs them and then
+the sign-off. ``make handoff`` writes the
 views for chip integration.
 
 Revisions and metal-only changes
 --------------------------------
 
-The RTL and bench in ``rtl/`` and ``tb/`` are the main line, revision 1.2
-of the 125 MHz part. The 150 MHz grade has the same bench, and its RTL is
+The RTL and bench in ``rtl/`` and ``tb/`` are the main line, the RTL of
+the 125 MHz part. The 150 MHz grade has the same bench, and its RTL is
 the main line with the grade's timing changes of ``grade/rtl.patch``
 applied. ``make grade-source`` writes that copy into
 ``build/part150/source``, together with ``build/part150/design.json``,
 the grade's design file ``design_150.json`` with the copied paths, which the
 grade's sign-off configuration reads. A change to the grade's RTL is made
-in that copy, and ``make grade-patch`` writes the patch anew from it. The
-main line thus stays exactly the RTL of the 125 MHz part in production.
-Revision 1.1, the taped-out base, is the main line with the revision 1.2
-change of ``eco/rtl.patch`` taken out again: make writes that copy, with
-``patch -R``, into ``build/base/source``, together with
-``build/base/design.json``, and synthesizes it for the base layout in
-``build/flow``. Its netlist and layout are those of release 1.1 exactly, so
-that the metal-only change still applies to them. The bench of revision 1.1
-lives only in its release commit, and the base's sign-off configuration
-``signoff/benitoite_edt.toml`` serves the early checks of the base layout.
-Revision 1.2's configuration ``signoff/benitoite_edt_rev12.toml`` reads
-``design.json``. Revision 1.0 and 1.1 are also built from their commits
-(see the README).
+in that copy, and ``make grade-patch`` writes the patch anew from it. A
+change to the main line is made in ``rtl/`` and carried into the grade's
+copy by hand where the patch no longer applies.
+``signoff/benitoite_edt.toml`` signs off the 125 MHz part and
+``signoff/benitoite_edt_150.toml`` the grade. Earlier releases are built
+from their own commits (see the README).
 
 The flow builds one part at a time, chosen by ``PART``: ``PART=125`` (the
-default) builds the base layout in ``build/flow`` with ``flow/config.mk``
+default) builds the 125 MHz part in ``build/flow`` with ``flow/config.mk``
 and ``constraints/func.sdc``, and ``PART=150`` builds the grade in
 ``build/flow150`` with ``flow/config_150.mk`` on top and the flow's
 constraints ``constraints/flow_150.sdc``. These read the grade's sign-off
@@ -122,7 +115,7 @@ on the flow's own estimates after those stages.
 The grade's floorplan runs the shared one and then moves every signal pin to
 its layer, shape and place in the base floorplan (``PIN_PLAN_DEF``), so that
 the grade keeps the 125 MHz part's pins exactly; sign-off's frozen table
-holds them to the revision 1.2 layout. The grade's post-route clock stage
+holds them to the 125 MHz layout. The grade's post-route clock stage
 is the shared one with ``ECO_SRAM_FEEDS`` set to 0: it keeps each macro
 type to its own window, and trims a lead at the capture registers rather
 than adding a clock feed to the macro. The tree's hand-built nets are
@@ -135,7 +128,12 @@ fails on the extracted wires, by the post-route stage.
 
 A metal-only change keeps every cell of the base where it is and changes
 wires and vias only, with the spare cells (plan, section Spare cells) taking
-the new logic. ``make metal-fix metal-fix-gds`` runs it into ``build/eco``:
+the new logic. Revision 1.2 was made this way from the 1.1 layout, and its
+scripts (``flow/metal_fix.mk``, the ``metal_fix`` stage scripts,
+``eco/rtl.patch`` and ``signoff/benitoite_edt_rev12.toml``) stay in the tree
+outside the build. They run at commit ab5def1, where make includes them and
+the main line is revision 1.2, and a later change starts from them. ``make
+metal-fix metal-fix-gds`` runs it into ``build/eco``:
 
 .. list-table::
    :header-rows: 1

@@ -1,12 +1,11 @@
-# the released layout of the part: revision 1.2, the metal-only change of the 1.1 layout in
-# build/flow, or the 150 MHz grade
+# the layout of the part: the 125 MHz part or the 150 MHz grade
 ifeq ($(PART),150)
 HANDOFF_DIR ?= build/handoff150
 HANDOFF_FROM ?= build/flow150
 HANDOFF_CONSTRAINTS := constraints/func_150.sdc
 else
 HANDOFF_DIR ?= build/handoff
-HANDOFF_FROM ?= build/eco
+HANDOFF_FROM ?= build/flow
 HANDOFF_CONSTRAINTS := constraints/func.sdc
 endif
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
@@ -43,9 +42,6 @@ handoff: $(HANDOFF_VIEWS) scripts/check_handoff.py scripts/compare_abstracts.py
 ifeq ($(PART),150)
 	@$(MAKE) --no-print-directory PART=125 build/handoff/$(DESIGN_TOP).lef
 	$(PYTHON) scripts/compare_abstracts.py --pins-only $(HANDOFF_BASE).lef build/handoff/$(DESIGN_TOP).lef
-else ifneq ($(HANDOFF_FROM),$(FLOW_DIR))
-	@$(MAKE) --no-print-directory $(HANDOFF_DIR)/base/$(DESIGN_TOP).lef HANDOFF_FROM=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR)/base
-	$(PYTHON) scripts/compare_abstracts.py $(HANDOFF_BASE).lef $(HANDOFF_DIR)/base/$(DESIGN_TOP).lef
 endif
 
 $(HANDOFF_BASE).gds: $(HANDOFF_FROM)/final.gds

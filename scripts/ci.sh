@@ -53,8 +53,8 @@ signoff_step() {
 }
 
 cores=$(nproc)
-signoff_step function_rev12 signoff/benitoite_edt_rev12.toml --only lock,design,bench,coverage,mutants -j "$cores" \
-  --out build/ci/signoff_function_rev12
+signoff_step function signoff/benitoite_edt.toml --only lock,design,bench,coverage,mutants -j "$cores" \
+  --out build/ci/signoff_function
 step grade_source make grade-source
 signoff_step function_150 signoff/benitoite_edt_150.toml --only lock,design,bench,coverage,mutants -j "$cores" \
   --out build/ci/signoff_function_150
@@ -66,10 +66,6 @@ step placed_slack python3 scripts/check_slack.py build/flow/reports/place_slack.
 step routed_slack python3 scripts/check_slack.py build/flow/reports/final_slack.txt --stage routed
 step routed_drc python3 scripts/check_route.py --log build/flow/logs/detail_route.log --log build/flow/logs/eco.log \
   --def build/flow/final.def
-step metal_fix make metal-fix
-step metal_fix_slack python3 scripts/check_slack.py build/eco/reports/final_slack.txt --stage routed
-step metal_fix_drc make metal-fix-route-check
-step masks make gds metal-fix-gds masks
 step flow_150 make PART=150 final gds
 step equivalence_150 make PART=150 equivalence
 step routed_drc_150 python3 scripts/check_route.py --log build/flow150/logs/detail_route.log \

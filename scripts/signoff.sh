@@ -1,9 +1,9 @@
 #!/bin/bash
-# builds the revision 1.1 layout, its metal-only change to revision 1.2 and, unless
-# SIGNOFF_PART is 125, the 150 MHz grade to GDS, runs the sign-off command at the release
-# bars on the grade (on revision 1.2 with SIGNOFF_PART=125) and the project's own checks on its layout, keeps going
-# after a failure, and ends with one summary line; extra arguments (such as --record) go
-# to the sign-off command
+# builds the 125 MHz part and, unless SIGNOFF_PART is 125, the 150 MHz grade to GDS, runs
+# the sign-off command at the release bars on the grade (on the 125 MHz part with
+# SIGNOFF_PART=125) and the project's own checks on its layout, keeps going after a
+# failure, and ends with one summary line; extra arguments (such as --record) go to the
+# sign-off command
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -38,23 +38,19 @@ release() {
   [ "$status" -eq 0 ] && tail -n 1 "$out" | grep -q '^SIGNOFF PASS'
 }
 
-# Both parts need the 125 MHz layouts: the grade keeps revision 1.2's pins and outline.
+# The grade keeps the 125 MHz part's pins and outline, so both need its layout.
 step flow make final gds
-step metal_fix make metal-fix metal-fix-gds
-step masks make masks
 
 if [ "${SIGNOFF_PART:-150}" = 125 ]; then
-  # The correlation of estimates with extraction and the stage margins belong to the stages
-  # of the revision 1.1 layout, which the metal-only change does not run again.
-  config=signoff/benitoite_edt_rev12.toml
-  fix=build/eco
+  config=signoff/benitoite_edt.toml
   step release release "$@"
-  step scan_shift make scan-check SCAN_NETLIST=$fix/final.v SCAN_REPORT=$fix/reports/scan_chains.txt CHECK_DIR=$fix/checks
-  step reset_xcheck make xcheck XCHECK_FILES="$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')" \
-    CHECK_DIR=$fix/checks
-  step floorplan make check-floorplan-fix
-  step clock_targets make clock-targets-fix
-  step ir_share make ir-share SIGNOFF_DIR=build/signoff/benitoite_edt-rev12
+  step scan_shift make scan-check CHECK_DIR=build/flow/checks
+  step reset_xcheck make xcheck CHECK_DIR=build/flow/checks
+  step floorplan make check-floorplan
+  step clock_targets make clock-targets
+  step ir_share make ir-share
+  step correlation make correlation
+  step margins make margins
 else
   config=signoff/benitoite_edt_150.toml
   grade=build/flow150

@@ -1,9 +1,6 @@
-# Revision 1.1, the base layout of the 125 MHz part. Its RTL is the main line's with the
-# revision 1.2 change taken out (make build/base/design.json). The bench of the lock is
-# revision 1.2's, so this level serves the early checks of the base layout only, and
-# release 1.1 is signed off from its release commit.
+# The 125 MHz part: the main line's RTL and bench, laid out by the flow into build/flow.
 include = "signoff/benitoite_edt.limits.toml"
-design = "build/base/design.json"
+design = "design.json"
 patience = 10
 
 # the flow's build folder, given another with -D flow=DIR for a trial layout
@@ -95,3 +92,45 @@ reason = "upd_data[31:16] is reserved and ignored, registers are word-aligned so
 [power]
 sources.VDD = [["TopMetal2", 300.0, 138.34], ["TopMetal2", 900.0, 138.34], ["TopMetal2", 1500.0, 138.34], ["TopMetal2", 2100.0, 138.34], ["TopMetal2", 2700.0, 138.34], ["TopMetal2", 3300.0, 138.34], ["TopMetal2", 3900.0, 138.34], ["TopMetal2", 4500.0, 138.34], ["TopMetal2", 300.0, 440.74], ["TopMetal2", 900.0, 440.74], ["TopMetal2", 1500.0, 440.74], ["TopMetal2", 2100.0, 440.74], ["TopMetal2", 2700.0, 440.74], ["TopMetal2", 3300.0, 440.74], ["TopMetal2", 3900.0, 440.74], ["TopMetal2", 4500.0, 440.74], ["TopMetal2", 300.0, 743.14], ["TopMetal2", 900.0, 743.14], ["TopMetal2", 1500.0, 743.14], ["TopMetal2", 2100.0, 743.14], ["TopMetal2", 2700.0, 743.14], ["TopMetal2", 3300.0, 743.14], ["TopMetal2", 3900.0, 743.14], ["TopMetal2", 4500.0, 743.14], ["TopMetal2", 300.0, 1045.54], ["TopMetal2", 900.0, 1045.54], ["TopMetal2", 1500.0, 1045.54], ["TopMetal2", 2100.0, 1045.54], ["TopMetal2", 2700.0, 1045.54], ["TopMetal2", 3300.0, 1045.54], ["TopMetal2", 3900.0, 1045.54], ["TopMetal2", 4500.0, 1045.54]]
 sources.VSS = [["TopMetal2", 300.0, 100.54], ["TopMetal2", 900.0, 100.54], ["TopMetal2", 1500.0, 100.54], ["TopMetal2", 2100.0, 100.54], ["TopMetal2", 2700.0, 100.54], ["TopMetal2", 3300.0, 100.54], ["TopMetal2", 3900.0, 100.54], ["TopMetal2", 4500.0, 100.54], ["TopMetal2", 300.0, 402.94], ["TopMetal2", 900.0, 402.94], ["TopMetal2", 1500.0, 402.94], ["TopMetal2", 2100.0, 402.94], ["TopMetal2", 2700.0, 402.94], ["TopMetal2", 3300.0, 402.94], ["TopMetal2", 3900.0, 402.94], ["TopMetal2", 4500.0, 402.94], ["TopMetal2", 300.0, 705.34], ["TopMetal2", 900.0, 705.34], ["TopMetal2", 1500.0, 705.34], ["TopMetal2", 2100.0, 705.34], ["TopMetal2", 2700.0, 705.34], ["TopMetal2", 3300.0, 705.34], ["TopMetal2", 3900.0, 705.34], ["TopMetal2", 4500.0, 705.34], ["TopMetal2", 300.0, 1007.74], ["TopMetal2", 900.0, 1007.74], ["TopMetal2", 1500.0, 1007.74], ["TopMetal2", 2100.0, 1007.74], ["TopMetal2", 2700.0, 1007.74], ["TopMetal2", 3300.0, 1007.74], ["TopMetal2", 3900.0, 1007.74], ["TopMetal2", 4500.0, 1007.74]]
+
+# Each of these plants one fault of the revision 1.2 logic into the RTL, and the bench must catch it.
+
+# bit 3 set on the rise of STATUS bit 3
+[[fault]]
+patch = "tests/cases/rev12_drain_on_rise.patch"
+fails = "bench"
+
+# a clearing write of bit 3 ignored
+[[fault]]
+patch = "tests/cases/rev12_drain_clear_ignored.patch"
+fails = "bench"
+
+# IRQ_ENABLE bit 3 not masking irq
+[[fault]]
+patch = "tests/cases/rev12_drain_unmasked.patch"
+fails = "bench"
+
+# a drain lost when it meets a clearing write
+[[fault]]
+patch = "tests/cases/rev12_drain_clear_wins.patch"
+fails = "bench"
+
+# ID version left at 0x01
+[[fault]]
+patch = "tests/cases/rev12_id_version.patch"
+fails = "bench"
+
+# the fall of STATUS bit 3 at a core reset taken as a drain
+[[fault]]
+patch = "tests/cases/rev12_drain_on_core_reset.patch"
+fails = "bench"
+
+# IRQ_ENABLE bit 3 never set
+[[fault]]
+patch = "tests/cases/rev12_enable_bit3_lost.patch"
+fails = "bench"
+
+# a drain kept only in a ctrl_phase cycle
+[[fault]]
+patch = "tests/cases/rev12_drain_not_held.patch"
+fails = "bench"

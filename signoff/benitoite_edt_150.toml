@@ -6,10 +6,10 @@ name = "benitoite_edt_150"
 design = "build/part150/design.json"
 patience = 10
 
-# the build folders of the grade and of the revision 1.2 layout
+# the build folders of the grade and of the 125 MHz layout
 [vars]
 flow = "build/flow150"
-part125 = "build/eco"
+part125 = "build/flow"
 
 [files]
 synth = "$flow/synth/benitoite_edt.v"
