@@ -102,7 +102,6 @@ module edt_lane
   logic [NEIGHBORS-1:0][13:0]        eval_current_square_y;
   logic                              eval_center_cleared;
   logic [NEIGHBORS-1:0]              eval_neighbor_cleared;
-  logic [NEIGHBORS-1:0]              eval_neighbor_same;
 
   logic                                    write_stage_valid;
   window_t                                 write_stage_window;
@@ -415,7 +414,6 @@ module edt_lane
         eval_current_square_x[k] <= gap_square(select_x[neighbor_column(k)], neighbor[k].x);
         eval_current_square_y[k] <= gap_square(select_y[neighbor_row(k)], neighbor[k].y);
         eval_neighbor_cleared[k] <= in_clear_table(clear_table, neighbor[k][13:0]);
-        eval_neighbor_same[k] <= neighbor[k][13:0] == obstacle;
       end
     end
   end
@@ -456,8 +454,10 @@ module edt_lane
     for (int k = 0; k < NEIGHBORS; k++) begin
       neighbor_state[k] = eval_neighbor[k].state;
       neighbor_better[k] = neighbor_state[k] == STATE_NONE || candidate_less(d2_candidate[k], eval_obstacle, d2_current[k], eval_neighbor[k][13:0]);
+      // a RAISE record can outlive the table entry of its obstacle, which may have been inserted
+      // again since, so a neighbour is raised only while its obstacle is in the table
       if (eval_in_map[k] && raise_mode) begin
-        if (neighbor_state[k] == STATE_VALID && (eval_neighbor_same[k] || eval_neighbor_cleared[k])) begin
+        if (neighbor_state[k] == STATE_VALID && eval_neighbor_cleared[k]) begin
           new_write[neighbor_row(k)][neighbor_column(k)] = 1'b1;
           new_record[neighbor_row(k)][neighbor_column(k)] = make_record(STATE_RAISE, eval_neighbor[k][13:0]);
           new_push[k] = 1'b1;
