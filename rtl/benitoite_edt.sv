@@ -120,6 +120,7 @@ module benitoite_edt
     .pop_valid        (pop_valid),
     .pop_cell         (pop_cell),
     .pop_ready        (pop_ready),
+    .lane_enable      (lane_enable),
     .lane_push_valid  (lane_push_valid),
     .lane_push_cell   (lane_push_cell),
     .lane_push_bucket (lane_push_bucket),

@@ -48,7 +48,7 @@ module edt_lane
   logic lane_clk;
   logic gate_enable;
 
-  assign gate_enable = lane_busy || (pop_valid && lane_enable);
+  assign gate_enable = lane_busy || pop_valid;
 
   edt_clock_gate u_clock_gate (
     .clk_in      (clk),
@@ -128,7 +128,9 @@ module edt_lane
   cell_t   lock_next_cell;
   window_t lock_next_window;
 
-  assign pop_ready = lane_enable && !hold_valid;
+  // a lane disabled after the queue loaded its pop register still takes that entry and
+  // finishes it, and the queue gives a disabled lane no new one
+  assign pop_ready = (lane_enable || pop_valid) && !hold_valid;
 
   // a pop may take its window while the read stage is still busy, and then
   // waits in the lock stage, so lock refusals overlap with bank reads

@@ -8,6 +8,7 @@ module edt_queue #(
   output logic [LANES-1:0]       pop_valid,
   output logic [LANES-1:0][13:0] pop_cell,
   input  logic [LANES-1:0]       pop_ready,
+  input  logic [LANES-1:0]       lane_enable,
 
   input  logic [LANES-1:0]       lane_push_valid,
   input  logic [LANES-1:0][13:0] lane_push_cell,
@@ -242,6 +243,9 @@ module edt_queue #(
   logic [$clog2(LANES)-1:0] last_lane;
   logic             deliver_first;
   logic             deliver_second;
+  logic [LANES-1:0] pop_open;
+
+  assign pop_open = pop_ready & lane_enable;
 
   function automatic logic [1:0] lower_of(input logic [1:0] first, input logic [1:0] second,
                                           input logic [BANKS-1:0] valid, input logic [BANKS-1:0][6:0] bucket);
@@ -280,10 +284,10 @@ module edt_queue #(
       if (position < 0) begin
         position = position + LANES;
       end
-      if (pop_ready[l] && position < first_position) begin
+      if (pop_open[l] && position < first_position) begin
         second_position = first_position;
         first_position = position;
-      end else if (pop_ready[l] && position < second_position) begin
+      end else if (pop_open[l] && position < second_position) begin
         second_position = position;
       end
     end
