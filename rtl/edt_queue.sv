@@ -32,6 +32,8 @@ module edt_queue #(
 );
 
   localparam int BANKS = 4;
+  localparam int QUEUE_ENTRIES = BANKS * 512;
+  localparam int GROUP_CELLS = 16;
   localparam int REQUESTERS = LANES + 2;
   localparam int UPDATE = LANES;
   localparam int SWEEP = LANES + 1;
@@ -379,6 +381,7 @@ module edt_queue #(
   logic [2:0]  pop_count;
   logic [11:0] occupancy_next;
   logic        at_or_below_low;
+  logic        sweep_room;
 
   always_comb begin
     pop_count = '0;
@@ -395,11 +398,15 @@ module edt_queue #(
       above_high <= 1'b0;
       queue_empty <= 1'b1;
       at_or_below_low <= 1'b1;
+      sweep_room <= 1'b1;
     end else begin
       occupancy <= occupancy_next;
       above_high <= occupancy >= high_mark;
       queue_empty <= grant_count == 0 && occupancy == 12'(pop_count);
       at_or_below_low <= occupancy <= low_mark;
+      // a group starts only with room for its cells, because under a low mark above what the
+      // queue holds its pushes would be diverted and mark the group again
+      sweep_room <= occupancy <= low_mark && occupancy <= 12'(QUEUE_ENTRIES - GROUP_CELLS);
     end
   end
 
@@ -441,7 +448,7 @@ module edt_queue #(
     end
   end
 
-  assign sweep_take = sweep_state == SWEEP_SCAN && word_nonzero[sweep_word] && at_or_below_low;
+  assign sweep_take = sweep_state == SWEEP_SCAN && word_nonzero[sweep_word] && sweep_room;
   assign sweep_push_valid = sweep_state == SWEEP_EMIT;
   assign sweep_push_cell = {sweep_group[9:5], sweep_count[3:2], sweep_group[4:0], sweep_count[1:0]};
 
