@@ -392,17 +392,27 @@ module edt_regs #(
   end
 
   // raw map read
+  logic map_waiting;
+
+  // the port keeps its done flag high after a read and finishes a read in flight at a control
+  // reset, so only a read started since the last control reset may set map_done
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       map_read_start <= 1'b0;
+      map_waiting <= 1'b0;
       map_done <= 1'b0;
       map_word <= '0;
     end else begin
       map_read_start <= map_request && ctrl_phase;
       if (map_request && ctrl_phase) begin
+        map_waiting <= 1'b1;
         map_done <= 1'b0;
-      end else if (map_read_done && !map_read_start) begin
+      end else if (ctrl_in_reset) begin
+        map_waiting <= 1'b0;
+        map_done <= 1'b0;
+      end else if (map_waiting && map_read_done && !map_read_start) begin
         // the port still shows the previous read as done in the start cycle
+        map_waiting <= 1'b0;
         map_done <= 1'b1;
         map_word <= map_read_data;
       end
