@@ -542,7 +542,8 @@ A push that finds the memories full is not lost. It marks the cell's 4 x 4-cell
 group (index ``{y[6:2], x[6:2]}``) in a 1024-bit overflow map, and counts as
 one overflow event. Once the occupancy is at or below the low mark, a sweep
 pushes every cell of each marked group again at bucket 0 and clears its mark.
-It starts a group only when the memories have room for its 16 cells.
+It starts a group only while the occupancy is also at or below 2032, so that
+the memories have room for the group's 16 cells.
 
 Lower and raise waves
 ~~~~~~~~~~~~~~~~~~~~~
@@ -813,8 +814,8 @@ Register map
      - RW
      - 0x0000001F
      - no
-     - [4:0] lane enable mask. A disabled lane takes no pops. Bits for lanes
-       at or above LANES are ignored.
+     - [4:0] lane enable mask. A disabled lane takes no pops beyond those
+       it holds at the commit. Bits for lanes at or above LANES are ignored.
    * - 0x008
      - STATUS
      - RO
@@ -1146,9 +1147,9 @@ follows. Where the order is free, the testbench must accept either order.
      - Each response uses all old or all new coefficients (see Curve commit).
    * - COMMIT while lanes run
      - New marks and lane enables take effect at the commit edge. A lane
-       that is disabled finishes the pops it holds. An entry that the queue
-       has loaded for a lane that is then disabled is not lost, and the
-       lanes that stay enabled settle the map.
+       that is disabled finishes the pops it holds, the entry that the queue
+       has loaded into its pop register included, and its pop counter counts
+       them. The queue loads entries for enabled lanes only.
    * - Snapshot and counter event in one cycle
      - The event is in the next snapshot.
    * - IRQ_STATUS clear and event in one cycle

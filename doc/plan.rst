@@ -124,8 +124,9 @@ The queue uses the four two-port macros. An entry holds the cell index
 are spread over the four banks in rotation. The update stream is held at the
 high-water mark (1536 at reset). A lane push into a full queue marks its
 4 x 4-cell group in the overflow map, and the groups are pushed again once
-the occupancy is at or below the low mark (1024 at reset), each group only when
-the memories have room for its 16 cells. Pushing a cell again
+the occupancy is at or below the low mark (1024 at reset), each group only with
+the occupancy at or below 2032, so that the memories have room for its 16
+cells. Pushing a cell again
 is harmless, because a lane acts on the record it reads under its lock and
 never on the queue entry.
 
