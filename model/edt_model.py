@@ -288,7 +288,10 @@ class EdtModel:
     # overflow map sweep
 
     def overflow_ready(self):
-        return bool(self.overflow_map) and self.queue.count < self.low_mark
+        if not self.overflow_map or self.queue.count > self.low_mark:
+            return False
+        capacity = self.queue.capacity
+        return capacity is None or self.queue.count + 16 <= capacity
 
     def overflow_step(self):
         group = min(self.overflow_map)
@@ -324,19 +327,19 @@ class EdtModel:
         table = self.table
         if rstate == RAISE or (rstate == VALID and (ox, oy) in table):
             self.stats["raise"] += 1
-            self.raise_cell(cell, ox, oy)
+            self.raise_cell(cell)
         else:
             self.stats["lower"] += 1
             self.lower_cell(cell, ox, oy)
 
-    def raise_cell(self, cell, ox, oy):
+    def raise_cell(self, cell):
         self.write(cell, NONE, 0, 0)
         table = self.table
         for n in NEIGHBORS[cell]:
             nstate = self.state[n]
             if nstate == VALID:
                 nxy = (self.ox[n], self.oy[n])
-                if nxy == (ox, oy) or nxy in table:
+                if nxy in table:
                     self.write(n, RAISE, nxy[0], nxy[1])
                     self.push(n, 0)
                     continue
