@@ -2620,6 +2620,9 @@ module edt_tb;
 
   initial begin
     int seed;
+    string test_list;
+    string test_names[$];
+    int first;
     finished = 1'b0;
     model = new();
     rst_n = 1'b0;
@@ -2652,23 +2655,46 @@ module edt_tb;
     core_copy_reset();
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
-    random_state = 32'h9E3779B9 ^ 32'(seed);
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    case (test_name)
-      "workload": run_workload();
-      "planner_b2b": run_planner_b2b();
-      "o3_scene": run_o3_scene();
-      "bank_hog": run_bank_hog();
-      "random": run_random();
-      "regs": run_regs();
-      "reset_core": run_reset_core();
-      "reset_ctrl": run_reset_ctrl();
-      "reset_both": run_reset_both();
-      "reset_in_transfer": run_reset_in_transfer();
-      "curve_commit": run_curve_commit();
-      "review_cases": run_review_cases();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (!$value$plusargs("test=%s", test_list)) test_list = "workload";
+
+    // a comma-separated list runs its tests one after another, each from its own start-up and seed
+    first = 0;
+    for (int i = 0; i <= test_list.len(); i++)
+      if (i == test_list.len() || test_list.getc(i) == ",") begin
+        test_names.push_back(test_list.substr(first, i - 1));
+        first = i + 1;
+      end
+    foreach (test_names[k]) begin
+      // bench settings back to their start values
+      if (k > 0) begin
+        planner_random = 1'b0;
+        planner_drain();
+        planner_gap = 0;
+        planner_bank = -1;
+        planner_check = CHECK_LIVE;
+        axi_write_skew = 0;
+        axi_response_delay = 0;
+        feeding = 1'b0;
+        model.match_exact = 1'b0;
+      end
+      random_state = 32'h9E3779B9 ^ 32'(seed);
+      test_name = test_names[k];
+      case (test_name)
+        "workload": run_workload();
+        "planner_b2b": run_planner_b2b();
+        "o3_scene": run_o3_scene();
+        "bank_hog": run_bank_hog();
+        "random": run_random();
+        "regs": run_regs();
+        "reset_core": run_reset_core();
+        "reset_ctrl": run_reset_ctrl();
+        "reset_both": run_reset_both();
+        "reset_in_transfer": run_reset_in_transfer();
+        "curve_commit": run_curve_commit();
+        "review_cases": run_review_cases();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
     planner_random = 1'b0;
     planner_drain();
     if (planner_responses != 0) $display("FIGURE planner_latency %0d", planner_max_latency);
