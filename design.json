@@ -57,7 +57,7 @@
       "+test=reset_in_transfer",
       "+test=curve_commit",
       "+test=o3_scene",
-      "+test=bank_hog",
+      "+test=bank_hog,reinsert",
       "+test=review_cases",
       "+test=random"
     ],

@@ -25,6 +25,11 @@ module edt_tb;
   localparam int HIDDEN_CLEAR_DELAY = 10000;
   localparam int AXI_TIMEOUT = 64;
 
+  // The insert after a clear of the same cell waits for up to two sweep passes, about 57,000 cycles at
+  // seven cycles a tile, and the waves then settle in some 15,000 more. The bound allows a sweep three
+  // times as slow.
+  localparam int REINSERT_LIMIT = 300000;
+
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
   localparam logic [1:0] RESP_DECERR = 2'b11;
@@ -2601,6 +2606,76 @@ module edt_tb;
     check_map("overflow hold", 48);
   endtask
 
+  // a command that must be taken within limit cycles
+  task automatic stream_send_within(logic [31:0] word, longint limit, string tag);
+    bit taken;
+    longint start;
+    logic [31:0] status;
+    start = cycle;
+    upd_data = word;
+    upd_valid = 1'b1;
+    do begin
+      @(negedge clk);
+      taken = (upd_ready === 1'b1);
+      @(posedge clk);
+      #(drive_ns);
+      if (!taken && cycle - start > limit) begin
+        read_status(status);
+        fail($sformatf("%s: command %h not taken in %0d cycles (STATUS %h)", tag, word, limit, status));
+      end
+    end while (!taken);
+    upd_valid = 1'b0;
+  endtask
+
+  // clear and immediate insert of the last obstacle of a settled scene
+  task automatic reinsert_scene(int xs[$], int ys[$]);
+    logic [31:0] status;
+    logic [63:0] word;
+    longint start;
+    int x;
+    int y;
+    int tile;
+    int held;
+    string tag;
+    start_up();
+    foreach (xs[k]) insert(xs[k], ys[k]);
+    wait_idle("reinsert, scene");
+    x = xs[xs.size() - 1];
+    y = ys[ys.size() - 1];
+    tag = $sformatf("reinsert (%0d,%0d)", x, y);
+
+    start = cycle;
+    clear(x, y);
+    insert(x, y);
+    read_status(status);
+    if (!status[STATUS_SWEEP] || status[STATUS_IDLE])
+      fail($sformatf("%s: STATUS %h after the clear, expected the clear sweep active", tag, status));
+
+    // the next command waits until the insert is applied, and the map must then settle
+    stream_send_within(make_command(2'b00, x, y), REINSERT_LIMIT, {tag, ", stream after the insert"});
+    held = int'(cycle - start);
+    wait_idle(tag, REINSERT_LIMIT - held);
+    note($sformatf("%s: stream resumed %0d cycles after the clear, idle after %0d", tag, held, cycle - start));
+
+    // a no-operation command leaves the settled block idle
+    stream_send_within(make_command(2'b11, x, y), 64, {tag, ", no-operation when idle"});
+    clk_cycles(16);
+    read_status(status);
+    if (status[5:0] !== 6'b100010 || status[27:16] != 0)
+      fail($sformatf("%s: STATUS %h after a no-operation command on the settled map", tag, status));
+
+    tile = (y / 2) * 64 + x / 2;
+    raw_read(tile, word);
+    if (word[16 * ((y % 2) * 2 + x % 2) +: 16] !== make_record(STATE_OBSTACLE, x, y))
+      fail($sformatf("%s: tile %0d reads %h, the cell is not an obstacle", tag, tile, word));
+    check_map(tag, 16);
+  endtask
+
+  task automatic run_reinsert();
+    reinsert_scene('{119, 40, 101, 110, 87}, '{30, 117, 118, 26, 41});
+    reinsert_scene('{72, 104, 10, 117, 55}, '{11, 54, 93, 34, 76});
+  endtask
+
   // both cell columns of one tile column, every row
   task automatic raw_read_column(int x, int cleared_y);
     int tiles[$];
@@ -2692,6 +2767,7 @@ module edt_tb;
         "reset_in_transfer": run_reset_in_transfer();
         "curve_commit": run_curve_commit();
         "review_cases": run_review_cases();
+        "reinsert": run_reinsert();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     end
