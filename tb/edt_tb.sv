@@ -30,6 +30,12 @@ module edt_tb;
   // times as slow.
   localparam int REINSERT_LIMIT = 300000;
 
+  // lane 0 alone has about 16,000 pops left after the commit, 80,000 cycles at 0.2 pops per cycle
+  localparam int DISABLE_LIMIT = 150000;
+
+  // a disabled lane finishes its four pops in flight and the entry already loaded for it
+  localparam int DISABLED_POPS_LIMIT = 5;
+
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
   localparam logic [1:0] RESP_DECERR = 2'b11;
@@ -2676,6 +2682,35 @@ module edt_tb;
     reinsert_scene('{72, 104, 10, 117, 55}, '{11, 54, 93, 34, 76});
   endtask
 
+  task automatic run_lane_disable();
+    snapshot_t after_commit;
+    snapshot_t settled;
+    logic [31:0] status;
+    longint start;
+    start_up();
+    insert_random(20);
+    clk_cycles(1000 + random_below(2001));
+    read_status(status);
+    if (status[STATUS_IDLE] || status[27:16] == 0)
+      fail($sformatf("lane_disable: STATUS %h at the commit, the lanes had no work", status));
+
+    // lane 0 alone settles the map, and the others take no new pops
+    start = cycle;
+    reg_write(ADDR_CTRL, 32'h1);
+    commit();
+    take_snapshot(after_commit);
+    wait_idle("lane_disable", DISABLE_LIMIT - int'(cycle - start));
+    take_snapshot(settled);
+    note($sformatf("lane_disable: idle %0d cycles after the commit, lane 0 popped %0d, lane 1 %0d", cycle - start,
+                   settled.pops[0] - after_commit.pops[0], settled.pops[1] - after_commit.pops[1]));
+    if (settled.pops[0] == after_commit.pops[0]) fail("lane_disable: lane 0 took no pop after the commit");
+    for (int i = 1; i < lanes; i++)
+      if (settled.pops[i] - after_commit.pops[i] > DISABLED_POPS_LIMIT)
+        fail($sformatf("lane_disable: disabled lane %0d finished %0d pops after the commit", i,
+                       settled.pops[i] - after_commit.pops[i]));
+    check_map("lane_disable", 16);
+  endtask
+
   // both cell columns of one tile column, every row
   task automatic raw_read_column(int x, int cleared_y);
     int tiles[$];
@@ -2768,6 +2803,7 @@ module edt_tb;
         "curve_commit": run_curve_commit();
         "review_cases": run_review_cases();
         "reinsert": run_reinsert();
+        "lane_disable": run_lane_disable();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     end
