@@ -56,7 +56,7 @@
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_in_transfer",
       "+test=curve_commit,lane_disable",
-      "+test=o3_scene",
+      "+test=o3_scene,low_mark",
       "+test=bank_hog,reinsert",
       "+test=review_cases",
       "+test=random"

@@ -36,6 +36,15 @@ module edt_tb;
   // a disabled lane finishes its four pops in flight and the entry already loaded for it
   localparam int DISABLED_POPS_LIMIT = 5;
 
+  localparam int LOW_MARK_INSERTS = 2100;
+
+  // with every lane disabled, the queue memories fill after 2,066 inserts of about ten cycles each
+  localparam int FILL_LIMIT = 60000;
+
+  // The drain and the settling of 2,100 obstacles take about 29,000 pops, 72,000 cycles at 0.2 pops per
+  // lane per cycle with two lanes.
+  localparam int LOW_MARK_LIMIT = 300000;
+
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
   localparam logic [1:0] RESP_DECERR = 2'b11;
@@ -2711,6 +2720,66 @@ module edt_tb;
     check_map("lane_disable", 16);
   endtask
 
+  // fill the queue past its memories with every lane off, then drain with a low mark above the capacity
+  task automatic low_mark_drain(logic [31:0] fill_marks, logic [31:0] drain_marks);
+    snapshot_t at_commit;
+    snapshot_t settled;
+    logic [31:0] status;
+    longint start;
+    longint accepted;
+    string tag;
+    tag = $sformatf("low_mark %0d", drain_marks[27:16]);
+    reg_write(ADDR_IRQ_STATUS, 32'hF);
+    reg_write(ADDR_MARKS, fill_marks);
+    reg_write(ADDR_CTRL, 32'h0);
+    commit();
+    accepted = stream_accepts;
+    feeding = 1'b1;
+    fork
+      begin
+        insert_random(LOW_MARK_INSERTS);
+        feeding = 1'b0;
+      end
+    join_none
+
+    start = cycle;
+    do begin
+      read_status(status);
+      if (cycle - start > FILL_LIMIT)
+        fail($sformatf("%s: no overflow in %0d cycles with every lane disabled (STATUS %h)", tag, FILL_LIMIT, status));
+    end while (!status[STATUS_OVERFLOW]);
+    clk_cycles(64);
+    if (!feeding) fail($sformatf("%s: all %0d inserts taken with every lane disabled", tag, LOW_MARK_INSERTS));
+    note($sformatf("%s: stream held after %0d inserts, occupancy %0d", tag, stream_accepts - accepted, status[27:16]));
+
+    start = cycle;
+    reg_write(ADDR_MARKS, drain_marks);
+    reg_write(ADDR_CTRL, 32'h1F);
+    commit();
+    take_snapshot(at_commit);
+    while (feeding) begin
+      clk_drive();
+      if (cycle - start > LOW_MARK_LIMIT) begin
+        read_status(status);
+        fail($sformatf("%s: stream still held %0d cycles after the commit (STATUS %h)", tag, LOW_MARK_LIMIT, status));
+      end
+    end
+    wait_idle(tag, LOW_MARK_LIMIT - int'(cycle - start));
+    take_snapshot(settled);
+    note($sformatf("%s: idle %0d cycles after the commit, %0d pops", tag, cycle - start,
+                   settled.pops[0] + settled.pops[1] - at_commit.pops[0] - at_commit.pops[1]));
+    check_drain_record(tag);
+    check_map(tag, 16);
+  endtask
+
+  task automatic run_low_mark();
+    start_up();
+    low_mark_drain(32'h08340FFF, 32'h08340600);
+    core_reset_pulse();
+    wait_core_ready();
+    low_mark_drain(32'h0FFF0FFF, 32'h0FFF0600);
+  endtask
+
   // both cell columns of one tile column, every row
   task automatic raw_read_column(int x, int cleared_y);
     int tiles[$];
@@ -2804,6 +2873,7 @@ module edt_tb;
         "review_cases": run_review_cases();
         "reinsert": run_reinsert();
         "lane_disable": run_lane_disable();
+        "low_mark": run_low_mark();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     end
