@@ -52,7 +52,7 @@
       "+test=planner_b2b",
       "+test=regs",
       "+test=reset_core",
-      "+test=reset_ctrl",
+      "+test=reset_ctrl,map_read_reset",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_in_transfer",
       "+test=curve_commit,lane_disable",

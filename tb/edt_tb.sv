@@ -2780,6 +2780,99 @@ module edt_tb;
     low_mark_drain(32'h0FFF0FFF, 32'h0FFF0600);
   endtask
 
+  // STATUS bit 6 after a control reset stays clear until the next read completes, which holds its own tile
+  task automatic map_done_after_reset(string tag, int tile);
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [63:0] word;
+    read_status(status);
+    if (status[STATUS_MAP_DONE]) fail($sformatf("%s: STATUS %h in the first access after the control reset", tag, status));
+    reg_check(ADDR_MAP_ADDR);
+    planner_random = 1'b0;
+    planner_drain();
+    for (int k = 0; k < 5; k++) begin
+      clk_cycles(16 * k);
+      read_status(status);
+      if (status[STATUS_MAP_DONE]) fail($sformatf("%s: STATUS %h after the control reset", tag, status));
+    end
+
+    raw_read(tile, word);
+    if (word !== single_obstacle_word(tile))
+      fail($sformatf("%s: tile %0d reads %h, expected %h", tag, tile, word, single_obstacle_word(tile)));
+    read_status(status);
+    reg_read(ADDR_MAP_ADDR, data);
+    if (!status[STATUS_MAP_DONE] || data !== 32'(tile))
+      fail($sformatf("%s: STATUS %h and MAP_ADDR %h after the read of tile %0d", tag, status, data, tile));
+  endtask
+
+  int single_x;
+  int single_y;
+
+  // a settled map with one obstacle, which every other cell names
+  function automatic logic [63:0] single_obstacle_word(int tile);
+    logic [63:0] word;
+    int index;
+    for (int i = 0; i < 4; i++) begin
+      index = tile_cell(tile, i);
+      word[16*i +: 16] = (index == cell_index(single_x, single_y)) ? make_record(STATE_OBSTACLE, single_x, single_y)
+                                                                 : make_record(STATE_VALID, single_x, single_y);
+    end
+    return word;
+  endfunction
+
+  task automatic run_map_read_reset();
+    logic [31:0] status;
+    logic [63:0] word;
+    logic [1:0] response;
+    bit done;
+    int obstacle_tile;
+    int plain_tiles[$];
+    start_up();
+    single_x = 40;
+    single_y = 30;
+    insert(single_x, single_y);
+    wait_idle("map_read_reset, scene");
+    obstacle_tile = (single_y / 2) * 64 + single_x / 2;
+    plain_tiles = '{7 * 64 + 3, 40 * 64 + 60, 63 * 64 + 63};
+
+    // the last read done before the reset
+    raw_read(obstacle_tile, word);
+    if (word !== single_obstacle_word(obstacle_tile))
+      fail($sformatf("map_read_reset: tile %0d reads %h, expected %h", obstacle_tile, word, single_obstacle_word(obstacle_tile)));
+    ctrl_reset_pulse();
+    map_done_after_reset("map_read_reset, read done", plain_tiles[0]);
+
+    // a read that the planner holds off at every edge
+    planner_gap = 0;
+    planner_random = 1'b1;
+    clk_cycles(8);
+    reg_write(ADDR_MAP_ADDR, 32'(plain_tiles[1]));
+    read_status(status);
+    if (status[STATUS_MAP_DONE]) fail("map_read_reset: raw read done while the planner requests at every edge");
+    ctrl_reset_pulse();
+    map_done_after_reset("map_read_reset, read in flight", obstacle_tile);
+
+    // a reset in each cycle of a MAP_ADDR write and its read
+    for (int offset = 0; offset < 24; offset++) begin
+      reset_done = 1'b0;
+      ctrl_align();
+      fork
+        begin
+          clk_cycles(offset);
+          ctrl_reset_pulse();
+          reset_done = 1'b1;
+        end
+      join_none
+      axi_write(ADDR_MAP_ADDR, 32'(offset % 2 == 0 ? obstacle_tile : plain_tiles[2]), 4'hF, response, done);
+      if (done && response !== RESP_OKAY)
+        fail($sformatf("map_read_reset: MAP_ADDR write around a control reset: response %b", response));
+      wait (reset_done);
+      map_done_after_reset($sformatf("map_read_reset, reset %0d cycles into the write", offset),
+                           offset % 2 == 0 ? plain_tiles[0] : obstacle_tile);
+    end
+    note("map_read_reset: STATUS bit 6 clear after 26 control resets until the next read");
+  endtask
+
   // both cell columns of one tile column, every row
   task automatic raw_read_column(int x, int cleared_y);
     int tiles[$];
@@ -2874,6 +2967,7 @@ module edt_tb;
         "reinsert": run_reinsert();
         "lane_disable": run_lane_disable();
         "low_mark": run_low_mark();
+        "map_read_reset": run_map_read_reset();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     end
