@@ -2727,6 +2727,7 @@ module edt_tb;
     logic [31:0] status;
     longint start;
     longint accepted;
+    longint pops;
     string tag;
     tag = $sformatf("low_mark %0d", drain_marks[27:16]);
     reg_write(ADDR_IRQ_STATUS, 32'hF);
@@ -2766,8 +2767,9 @@ module edt_tb;
     end
     wait_idle(tag, LOW_MARK_LIMIT - int'(cycle - start));
     take_snapshot(settled);
-    note($sformatf("%s: idle %0d cycles after the commit, %0d pops", tag, cycle - start,
-                   settled.pops[0] + settled.pops[1] - at_commit.pops[0] - at_commit.pops[1]));
+    pops = 0;
+    for (int i = 0; i < lanes; i++) pops += settled.pops[i] - at_commit.pops[i];
+    note($sformatf("%s: idle %0d cycles after the commit, %0d pops", tag, cycle - start, pops));
     check_drain_record(tag);
     check_map(tag, 16);
   endtask
