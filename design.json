@@ -52,12 +52,12 @@
       "+test=planner_b2b",
       "+test=regs",
       "+test=reset_core",
-      "+test=reset_ctrl",
+      "+test=reset_ctrl,map_read_reset",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_in_transfer",
-      "+test=curve_commit",
-      "+test=o3_scene",
-      "+test=bank_hog",
+      "+test=curve_commit,lane_disable",
+      "+test=o3_scene,low_mark",
+      "+test=bank_hog,reinsert",
       "+test=review_cases",
       "+test=random"
     ],

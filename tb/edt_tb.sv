@@ -25,6 +25,26 @@ module edt_tb;
   localparam int HIDDEN_CLEAR_DELAY = 10000;
   localparam int AXI_TIMEOUT = 64;
 
+  // The insert after a clear of the same cell waits for up to two sweep passes, about 57,000 cycles at
+  // seven cycles a tile, and the waves then settle in some 15,000 more. The bound allows a sweep three
+  // times as slow.
+  localparam int REINSERT_LIMIT = 300000;
+
+  // lane 0 alone has about 16,000 pops left after the commit, 80,000 cycles at 0.2 pops per cycle
+  localparam int DISABLE_LIMIT = 150000;
+
+  // a disabled lane finishes its four pops in flight and the entry already loaded for it
+  localparam int DISABLED_POPS_LIMIT = 5;
+
+  localparam int LOW_MARK_INSERTS = 2100;
+
+  // with every lane disabled, the queue memories fill after 2,066 inserts of about ten cycles each
+  localparam int FILL_LIMIT = 60000;
+
+  // The drain and the settling of 2,100 obstacles take about 29,000 pops, 72,000 cycles at 0.2 pops per
+  // lane per cycle with two lanes.
+  localparam int LOW_MARK_LIMIT = 300000;
+
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
   localparam logic [1:0] RESP_DECERR = 2'b11;
@@ -2601,6 +2621,260 @@ module edt_tb;
     check_map("overflow hold", 48);
   endtask
 
+  // a command that must be taken within limit cycles
+  task automatic stream_send_within(logic [31:0] word, longint limit, string tag);
+    bit taken;
+    longint start;
+    logic [31:0] status;
+    start = cycle;
+    upd_data = word;
+    upd_valid = 1'b1;
+    do begin
+      @(negedge clk);
+      taken = (upd_ready === 1'b1);
+      @(posedge clk);
+      #(drive_ns);
+      if (!taken && cycle - start > limit) begin
+        read_status(status);
+        fail($sformatf("%s: command %h not taken in %0d cycles (STATUS %h)", tag, word, limit, status));
+      end
+    end while (!taken);
+    upd_valid = 1'b0;
+  endtask
+
+  // clear and immediate insert of the last obstacle of a settled scene
+  task automatic reinsert_scene(int xs[$], int ys[$]);
+    logic [31:0] status;
+    logic [63:0] word;
+    longint start;
+    int x;
+    int y;
+    int tile;
+    int held;
+    string tag;
+    start_up();
+    foreach (xs[k]) insert(xs[k], ys[k]);
+    wait_idle("reinsert, scene");
+    x = xs[xs.size() - 1];
+    y = ys[ys.size() - 1];
+    tag = $sformatf("reinsert (%0d,%0d)", x, y);
+
+    start = cycle;
+    clear(x, y);
+    insert(x, y);
+    read_status(status);
+    if (!status[STATUS_SWEEP] || status[STATUS_IDLE])
+      fail($sformatf("%s: STATUS %h after the clear, expected the clear sweep active", tag, status));
+
+    // the next command waits until the insert is applied, and the map must then settle
+    stream_send_within(make_command(2'b00, x, y), REINSERT_LIMIT, {tag, ", stream after the insert"});
+    held = int'(cycle - start);
+    wait_idle(tag, REINSERT_LIMIT - held);
+    note($sformatf("%s: stream resumed %0d cycles after the clear, idle after %0d", tag, held, cycle - start));
+
+    // a no-operation command leaves the settled block idle
+    stream_send_within(make_command(2'b11, x, y), 64, {tag, ", no-operation when idle"});
+    clk_cycles(16);
+    read_status(status);
+    if (status[5:0] !== 6'b100010 || status[27:16] != 0)
+      fail($sformatf("%s: STATUS %h after a no-operation command on the settled map", tag, status));
+
+    tile = (y / 2) * 64 + x / 2;
+    raw_read(tile, word);
+    if (word[16 * ((y % 2) * 2 + x % 2) +: 16] !== make_record(STATE_OBSTACLE, x, y))
+      fail($sformatf("%s: tile %0d reads %h, the cell is not an obstacle", tag, tile, word));
+    check_map(tag, 16);
+  endtask
+
+  task automatic run_reinsert();
+    reinsert_scene('{119, 40, 101, 110, 87}, '{30, 117, 118, 26, 41});
+    reinsert_scene('{72, 104, 10, 117, 55}, '{11, 54, 93, 34, 76});
+  endtask
+
+  task automatic run_lane_disable();
+    snapshot_t after_commit;
+    snapshot_t settled;
+    logic [31:0] status;
+    longint start;
+    start_up();
+    insert_random(20);
+    clk_cycles(1000 + random_below(2001));
+    read_status(status);
+    if (status[STATUS_IDLE] || status[27:16] == 0)
+      fail($sformatf("lane_disable: STATUS %h at the commit, the lanes had no work", status));
+
+    // lane 0 alone settles the map, and the others take no new pops
+    start = cycle;
+    reg_write(ADDR_CTRL, 32'h1);
+    commit();
+    take_snapshot(after_commit);
+    wait_idle("lane_disable", DISABLE_LIMIT - int'(cycle - start));
+    take_snapshot(settled);
+    note($sformatf("lane_disable: idle %0d cycles after the commit, lane 0 popped %0d, lane 1 %0d", cycle - start,
+                   settled.pops[0] - after_commit.pops[0], settled.pops[1] - after_commit.pops[1]));
+    if (settled.pops[0] == after_commit.pops[0]) fail("lane_disable: lane 0 took no pop after the commit");
+    for (int i = 1; i < lanes; i++)
+      if (settled.pops[i] - after_commit.pops[i] > DISABLED_POPS_LIMIT)
+        fail($sformatf("lane_disable: disabled lane %0d finished %0d pops after the commit", i,
+                       settled.pops[i] - after_commit.pops[i]));
+    check_map("lane_disable", 16);
+  endtask
+
+  // fill the queue past its memories with every lane off, then drain with a low mark above the capacity
+  task automatic low_mark_drain(logic [31:0] fill_marks, logic [31:0] drain_marks);
+    snapshot_t at_commit;
+    snapshot_t settled;
+    logic [31:0] status;
+    longint start;
+    longint accepted;
+    longint pops;
+    string tag;
+    tag = $sformatf("low_mark %0d", drain_marks[27:16]);
+    reg_write(ADDR_IRQ_STATUS, 32'hF);
+    reg_write(ADDR_MARKS, fill_marks);
+    reg_write(ADDR_CTRL, 32'h0);
+    commit();
+    accepted = stream_accepts;
+    feeding = 1'b1;
+    fork
+      begin
+        insert_random(LOW_MARK_INSERTS);
+        feeding = 1'b0;
+      end
+    join_none
+
+    start = cycle;
+    do begin
+      read_status(status);
+      if (cycle - start > FILL_LIMIT)
+        fail($sformatf("%s: no overflow in %0d cycles with every lane disabled (STATUS %h)", tag, FILL_LIMIT, status));
+    end while (!status[STATUS_OVERFLOW]);
+    clk_cycles(64);
+    if (!feeding) fail($sformatf("%s: all %0d inserts taken with every lane disabled", tag, LOW_MARK_INSERTS));
+    note($sformatf("%s: stream held after %0d inserts, occupancy %0d", tag, stream_accepts - accepted, status[27:16]));
+
+    start = cycle;
+    reg_write(ADDR_MARKS, drain_marks);
+    reg_write(ADDR_CTRL, 32'h1F);
+    commit();
+    take_snapshot(at_commit);
+    while (feeding) begin
+      clk_drive();
+      if (cycle - start > LOW_MARK_LIMIT) begin
+        read_status(status);
+        fail($sformatf("%s: stream still held %0d cycles after the commit (STATUS %h)", tag, LOW_MARK_LIMIT, status));
+      end
+    end
+    wait_idle(tag, LOW_MARK_LIMIT - int'(cycle - start));
+    take_snapshot(settled);
+    pops = 0;
+    for (int i = 0; i < lanes; i++) pops += settled.pops[i] - at_commit.pops[i];
+    note($sformatf("%s: idle %0d cycles after the commit, %0d pops", tag, cycle - start, pops));
+    check_drain_record(tag);
+    check_map(tag, 16);
+  endtask
+
+  task automatic run_low_mark();
+    start_up();
+    low_mark_drain(32'h08340FFF, 32'h08340600);
+    core_reset_pulse();
+    wait_core_ready();
+    low_mark_drain(32'h0FFF0FFF, 32'h0FFF0600);
+  endtask
+
+  // STATUS bit 6 after a control reset stays clear until the next read completes, which holds its own tile
+  task automatic map_done_after_reset(string tag, int tile);
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [63:0] word;
+    read_status(status);
+    if (status[STATUS_MAP_DONE]) fail($sformatf("%s: STATUS %h in the first access after the control reset", tag, status));
+    reg_check(ADDR_MAP_ADDR);
+    planner_random = 1'b0;
+    planner_drain();
+    for (int k = 0; k < 5; k++) begin
+      clk_cycles(16 * k);
+      read_status(status);
+      if (status[STATUS_MAP_DONE]) fail($sformatf("%s: STATUS %h after the control reset", tag, status));
+    end
+
+    raw_read(tile, word);
+    if (word !== single_obstacle_word(tile))
+      fail($sformatf("%s: tile %0d reads %h, expected %h", tag, tile, word, single_obstacle_word(tile)));
+    read_status(status);
+    reg_read(ADDR_MAP_ADDR, data);
+    if (!status[STATUS_MAP_DONE] || data !== 32'(tile))
+      fail($sformatf("%s: STATUS %h and MAP_ADDR %h after the read of tile %0d", tag, status, data, tile));
+  endtask
+
+  int single_x;
+  int single_y;
+
+  // a settled map with one obstacle, which every other cell names
+  function automatic logic [63:0] single_obstacle_word(int tile);
+    logic [63:0] word;
+    int index;
+    for (int i = 0; i < 4; i++) begin
+      index = tile_cell(tile, i);
+      word[16*i +: 16] = (index == cell_index(single_x, single_y)) ? make_record(STATE_OBSTACLE, single_x, single_y)
+                                                                 : make_record(STATE_VALID, single_x, single_y);
+    end
+    return word;
+  endfunction
+
+  task automatic run_map_read_reset();
+    logic [31:0] status;
+    logic [63:0] word;
+    logic [1:0] response;
+    bit done;
+    int obstacle_tile;
+    int plain_tiles[$];
+    start_up();
+    single_x = 40;
+    single_y = 30;
+    insert(single_x, single_y);
+    wait_idle("map_read_reset, scene");
+    obstacle_tile = (single_y / 2) * 64 + single_x / 2;
+    plain_tiles = '{7 * 64 + 3, 40 * 64 + 60, 63 * 64 + 63};
+
+    // the last read done before the reset
+    raw_read(obstacle_tile, word);
+    if (word !== single_obstacle_word(obstacle_tile))
+      fail($sformatf("map_read_reset: tile %0d reads %h, expected %h", obstacle_tile, word, single_obstacle_word(obstacle_tile)));
+    ctrl_reset_pulse();
+    map_done_after_reset("map_read_reset, read done", plain_tiles[0]);
+
+    // a read that the planner holds off at every edge
+    planner_gap = 0;
+    planner_random = 1'b1;
+    clk_cycles(8);
+    reg_write(ADDR_MAP_ADDR, 32'(plain_tiles[1]));
+    read_status(status);
+    if (status[STATUS_MAP_DONE]) fail("map_read_reset: raw read done while the planner requests at every edge");
+    ctrl_reset_pulse();
+    map_done_after_reset("map_read_reset, read in flight", obstacle_tile);
+
+    // a reset in each cycle of a MAP_ADDR write and its read
+    for (int offset = 0; offset < 24; offset++) begin
+      reset_done = 1'b0;
+      ctrl_align();
+      fork
+        begin
+          clk_cycles(offset);
+          ctrl_reset_pulse();
+          reset_done = 1'b1;
+        end
+      join_none
+      axi_write(ADDR_MAP_ADDR, 32'(offset % 2 == 0 ? obstacle_tile : plain_tiles[2]), 4'hF, response, done);
+      if (done && response !== RESP_OKAY)
+        fail($sformatf("map_read_reset: MAP_ADDR write around a control reset: response %b", response));
+      wait (reset_done);
+      map_done_after_reset($sformatf("map_read_reset, reset %0d cycles into the write", offset),
+                           offset % 2 == 0 ? plain_tiles[0] : obstacle_tile);
+    end
+    note("map_read_reset: STATUS bit 6 clear after 26 control resets until the next read");
+  endtask
+
   // both cell columns of one tile column, every row
   task automatic raw_read_column(int x, int cleared_y);
     int tiles[$];
@@ -2620,6 +2894,9 @@ module edt_tb;
 
   initial begin
     int seed;
+    string test_list;
+    string test_names[$];
+    int first;
     finished = 1'b0;
     model = new();
     rst_n = 1'b0;
@@ -2652,23 +2929,50 @@ module edt_tb;
     core_copy_reset();
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
-    random_state = 32'h9E3779B9 ^ 32'(seed);
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    case (test_name)
-      "workload": run_workload();
-      "planner_b2b": run_planner_b2b();
-      "o3_scene": run_o3_scene();
-      "bank_hog": run_bank_hog();
-      "random": run_random();
-      "regs": run_regs();
-      "reset_core": run_reset_core();
-      "reset_ctrl": run_reset_ctrl();
-      "reset_both": run_reset_both();
-      "reset_in_transfer": run_reset_in_transfer();
-      "curve_commit": run_curve_commit();
-      "review_cases": run_review_cases();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (!$value$plusargs("test=%s", test_list)) test_list = "workload";
+
+    // a comma-separated list runs its tests one after another, each from its own start-up and seed
+    first = 0;
+    for (int i = 0; i <= test_list.len(); i++)
+      if (i == test_list.len() || test_list.getc(i) == ",") begin
+        test_names.push_back(test_list.substr(first, i - 1));
+        first = i + 1;
+      end
+    foreach (test_names[k]) begin
+      // bench settings back to their start values
+      if (k > 0) begin
+        planner_random = 1'b0;
+        planner_drain();
+        planner_gap = 0;
+        planner_bank = -1;
+        planner_check = CHECK_LIVE;
+        axi_write_skew = 0;
+        axi_response_delay = 0;
+        feeding = 1'b0;
+        model.match_exact = 1'b0;
+      end
+      random_state = 32'h9E3779B9 ^ 32'(seed);
+      test_name = test_names[k];
+      case (test_name)
+        "workload": run_workload();
+        "planner_b2b": run_planner_b2b();
+        "o3_scene": run_o3_scene();
+        "bank_hog": run_bank_hog();
+        "random": run_random();
+        "regs": run_regs();
+        "reset_core": run_reset_core();
+        "reset_ctrl": run_reset_ctrl();
+        "reset_both": run_reset_both();
+        "reset_in_transfer": run_reset_in_transfer();
+        "curve_commit": run_curve_commit();
+        "review_cases": run_review_cases();
+        "reinsert": run_reinsert();
+        "lane_disable": run_lane_disable();
+        "low_mark": run_low_mark();
+        "map_read_reset": run_map_read_reset();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
     planner_random = 1'b0;
     planner_drain();
     if (planner_responses != 0) $display("FIGURE planner_latency %0d", planner_max_latency);
