@@ -347,8 +347,9 @@ accepted and answered normally.
 
 The core keeps running on its own copy of the curve, marks and lane enable
 mask. A control reset never loads that copy. It clears STATUS bit 6. A raw
-map read in progress completes in the core and its data is dropped, and bit 6
-stays clear until the read of the next MAP_ADDR write completes. Interrupt
+map read in progress completes in the core and its data is dropped (MAP_DATA
+keeps its value), and bit 6 stays clear until the read of the next MAP_ADDR
+write completes. Interrupt
 events that occur while the control domain is in reset, or in the four ``clk``
 cycles after it leaves reset, may or may not be recorded in IRQ_STATUS. Every
 later event is recorded.

@@ -1366,7 +1366,8 @@ planner's priority.
 Each counterexample they find becomes a testbench case.
 
 The self-checking testbench is written from the Benitoite-EDT interface. Its
-runs are selected with ``+test=NAME``.
+runs are selected with ``+test=NAME``, and a comma-separated list runs several
+tests one after the other in one simulation, each from its own reset.
 
 .. list-table::
    :header-rows: 1
@@ -1411,6 +1412,25 @@ runs are selected with ``+test=NAME``.
        differ from them in one coordinate bit (see below).
    * - ``random``
      - Random commands, planner and register traffic.
+   * - ``reinsert``
+     - An obstacle cleared and inserted again as the next command, in two
+       scenes after four other inserts. The block must settle within
+       300,000 cycles with the cell an obstacle, and the stream resume.
+   * - ``lane_disable``
+     - COMMIT of CTRL = 1 while the lanes work on 20 inserts. The block
+       must settle with occupancy 0 on lane 0 within 150,000 cycles.
+   * - ``low_mark``
+     - Low marks of 2100 and 4095 with the queue filled to overflow, then
+       the marks lowered. The overflow must drain, the stream resume and the
+       block settle within 300,000 cycles.
+   * - ``map_read_reset``
+     - Control resets after a raw read, while the planner holds a read off,
+       and at each of 24 offsets into a read. STATUS bit 6 must read 0 until
+       the next read completes with its own tile's word.
+
+Sign-off runs the bench at most twelve times, so the last four join a run
+each: ``reset_ctrl,map_read_reset``, ``curve_commit,lane_disable``,
+``o3_scene,low_mark`` and ``bank_hog,reinsert``.
 
 In ``review_cases`` the wall gaps are cleared in one burst together with four
 corners (80, 72), (112, 72), (80, 104) and (112, 104), each with live
