@@ -134,3 +134,30 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/rev12_drain_not_held.patch"
 fails = "bench"
+
+# Each of these plants one of the faults that the main line's RTL has been mended of.
+
+# a raise pop raising neighbours that name its own obstacle after the table entry retired
+[[fault]]
+patch = "tests/cases/fault_raise_own_obstacle.patch"
+fails = "bench"
+
+# a lane disabled in traffic leaving the entry of its pop register untaken
+[[fault]]
+patch = "tests/cases/fault_disabled_lane_stranded.patch"
+fails = "bench"
+
+# the overflow sweep starting groups in full queue memories
+[[fault]]
+patch = "tests/cases/fault_sweep_no_room.patch"
+fails = "bench"
+
+# STATUS bit 6 kept through a control reset
+[[fault]]
+patch = "tests/cases/fault_map_done_kept.patch"
+fails = "bench"
+
+# a raw read in flight at a control reset setting STATUS bit 6
+[[fault]]
+patch = "tests/cases/fault_map_read_in_flight.patch"
+fails = "bench"

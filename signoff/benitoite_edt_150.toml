@@ -158,3 +158,35 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/grade_forward_lost.patch"
 fails = "bench"
+
+# Each of these plants one of the faults that the RTL has been mended of, the raise rule in
+# the grade's own lane compare.
+
+# a raise pop raising neighbours that name its own obstacle after the table entry retired
+[[fault]]
+patch = "tests/cases/grade_raise_own_obstacle.patch"
+fails = "bench"
+
+# a lane disabled in traffic leaving the entry of its pop register untaken
+[[fault]]
+build = "make -B grade-source"
+patch = "tests/cases/fault_disabled_lane_stranded.patch"
+fails = "bench"
+
+# the overflow sweep starting groups in full queue memories
+[[fault]]
+build = "make -B grade-source"
+patch = "tests/cases/fault_sweep_no_room.patch"
+fails = "bench"
+
+# STATUS bit 6 kept through a control reset
+[[fault]]
+build = "make -B grade-source"
+patch = "tests/cases/fault_map_done_kept.patch"
+fails = "bench"
+
+# a raw read in flight at a control reset setting STATUS bit 6
+[[fault]]
+build = "make -B grade-source"
+patch = "tests/cases/fault_map_read_in_flight.patch"
+fails = "bench"
