@@ -64,8 +64,6 @@ PART_SCRIPTS := flow/scripts/grade
 CLOCK_TARGETS := flow/clock_targets_150.toml
 PART_VARS := SRAM_LEAD_CELL_STORE SRAM_LEAD_QUEUE CLOCK_GATE_LEAD
 PART_ECO_VARS := ECO_SRAM_FEEDS
-PIN_PLAN_DEF := build/flow/1_floorplan.def
-FLOORPLAN_INPUTS := $(PIN_PLAN_DEF) flow/scripts/floorplan.tcl
 # the grade's clock tree builds to the clock budgets, and has settings of its own
 PART_CTS_FILES := $(FLOW_DIR)/clock_budgets.tcl
 PART_CTS_VARS := CTS_TRUNK_COLUMNS CTS_PORT_BUFFER CTS_REGISTER_MEAN CTS_GATE_LEAD CTS_BRANCH_BUFFER \
@@ -74,8 +72,6 @@ else
 PART_SCRIPTS :=
 CLOCK_TARGETS := flow/clock_targets.toml
 PART_VARS :=
-PIN_PLAN_DEF :=
-FLOORPLAN_INPUTS :=
 PART_CTS_FILES :=
 PART_CTS_VARS :=
 PART_ECO_VARS :=
@@ -95,7 +91,7 @@ export SIGNOFF_SDC_DIR SYNTH_SDC SYNTH_THREADS SYNTH_EFFORT
 export DIE_WIDTH DIE_HEIGHT CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MAX_DIE_AREA MACRO_HALO MACRO_GAP_MIN PIN_WINDOW
 export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
 export RAIL_WIDTH TM1_WIDTH TM1_PITCH TM1_OFFSET TM2_WIDTH TM2_PITCH TM2_OFFSET M5_WIDTH M5_PITCH M5_OFFSET
-export PIN_PLAN_DEF PLACE_DENSITY PLACE_SEED LAYER_ADJUSTMENTS SCAN_CHAINS SCAN_NOT_LAST
+export PIN_PLAN PLACE_DENSITY PLACE_SEED LAYER_ADJUSTMENTS SCAN_CHAINS SCAN_NOT_LAST
 export SPARE_MIX SPARE_PITCH SPARE_REGIONS SPARE_REGION_QUANTILE
 export SRAM_LEAD_CELL_STORE SRAM_LEAD_QUEUE CLOCK_GATE_LEAD
 export SLEW_MARGIN CAP_MARGIN SETUP_MARGIN_PLACE SETUP_MARGIN_CTS SETUP_MARGIN_GLOBAL_ROUTE
@@ -121,7 +117,7 @@ $(HASH_DIR)/$(1): $(2) FORCE
 endef
 
 $(eval $(call stage_hash,synth,$(DESIGN_FILES) $(DESIGN_JSON) tools/synth.tcl $(SYNTH_SDC) $(TECH_FILES),SYNTH_EFFORT DESIGN_TOP $(PART_VARS)))
-$(eval $(call stage_hash,floorplan,$(NETLIST) $(FLOORPLAN_INPUTS) $(call stage_script,floorplan) $(STAGE_COMMON),DIE_WIDTH DIE_HEIGHT CORE_MARGIN MAX_DIE_AREA MACRO_HALO MACRO_GAP_MIN PIN_WINDOW PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL $(PART_VARS)))
+$(eval $(call stage_hash,floorplan,$(NETLIST) $(PIN_PLAN) $(call stage_script,floorplan) $(STAGE_COMMON),DIE_WIDTH DIE_HEIGHT CORE_MARGIN MAX_DIE_AREA MACRO_HALO MACRO_GAP_MIN PIN_WINDOW PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_PLAN $(PART_VARS)))
 $(eval $(call stage_hash,scan_swap,$(FLOW_DIR)/1_floorplan.odb $(call stage_script,scan_swap) $(STAGE_COMMON),$(PART_VARS)))
 $(eval $(call stage_hash,grid,$(FLOW_DIR)/2_scan_swap.odb $(call stage_script,grid) $(STAGE_COMMON),RAIL_WIDTH TM1_WIDTH TM1_PITCH TM1_OFFSET TM2_WIDTH TM2_PITCH TM2_OFFSET M5_WIDTH M5_PITCH M5_OFFSET MACRO_HALO $(PART_VARS)))
 $(eval $(call stage_hash,global_place,$(FLOW_DIR)/3_grid.odb $(call stage_script,global_place) $(STAGE_COMMON),PLACE_DENSITY PLACE_SEED LAYER_ADJUSTMENTS MACRO_HALO $(PART_VARS)))
@@ -153,12 +149,6 @@ $(eval $(call stage,spare_cells,5_spare_cells))
 $(eval $(call stage,detail_place,6_place))
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
-
-# the 150 MHz grade's pins are those of the 125 MHz part's floorplan
-ifeq ($(PART),150)
-$(PIN_PLAN_DEF):
-	$(MAKE) --no-print-directory PART=125 floorplan
-endif
 place: $(FLOW_DIR)/6_place.odb
 
 # picture of the placed block

@@ -112,10 +112,13 @@ its own lead window and a bound on the slew at its clock pins. ``make PART=150
 clock-targets-cts`` and ``make PART=150 clock-targets-global-route`` check them
 on the flow's own estimates after those stages.
 
-The grade's floorplan runs the shared one and then moves every signal pin to
-its layer, shape and place in the base floorplan (``PIN_PLAN_DEF``), so that
-the grade keeps the 125 MHz part's pins exactly; sign-off's frozen table
-holds them to the 125 MHz layout. The grade's post-route clock stage
+The pins are frozen with the outline. Both parts take every signal pin's
+layer, shape and place from the pin plan ``flow/pin_plan.tcl``
+(``PIN_PLAN``), which ``flow/scripts/pin_plan.py`` wrote from the 1.1
+floorplan, so that a new netlist cannot move them and each layout drops into
+the place of releases 1.1 and 1.2. The pin placer, which follows the
+netlist, runs only when ``PIN_PLAN`` is empty. The grade's frozen table in
+sign-off holds its pins to the 125 MHz layout. The grade's post-route clock stage
 is the shared one with ``ECO_SRAM_FEEDS`` set to 0: it keeps each macro
 type to its own window, and trims a lead at the capture registers rather
 than adding a clock feed to the macro. The tree's hand-built nets are

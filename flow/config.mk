@@ -15,6 +15,9 @@ MACRO_GAP_MIN = 10
 PIN_WINDOW = 150
 PIN_LAYER_HORIZONTAL = Metal3
 PIN_LAYER_VERTICAL = Metal2
+# The pins are frozen with the outline: every layout of either part takes them from this
+# plan, written by flow/scripts/pin_plan.py. Left empty, the pin placer places them.
+PIN_PLAN = flow/pin_plan.tcl
 
 # power grid
 # The block's share of the 3% static drop, the rest being the SoC grid's.

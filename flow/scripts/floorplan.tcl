@@ -133,14 +133,40 @@ if {[llength $placed] != [llength $all_pins]} {
     error "[expr {[llength $all_pins] - [llength $placed]}] ports have no edge"
 }
 
-set clock_x [expr {([lindex $window_south 0] + [lindex $window_south 1]) / 2.0}]
-place_pin -pin_name clk -layer $::env(PIN_LAYER_VERTICAL) -location [list $clock_x 0] -force_to_die_boundary
+if {$::env(PIN_PLAN) eq ""} {
+    set clock_x [expr {([lindex $window_south 0] + [lindex $window_south 1]) / 2.0}]
+    place_pin -pin_name clk -layer $::env(PIN_LAYER_VERTICAL) -location [list $clock_x 0] -force_to_die_boundary
 
-set_io_pin_constraint -pin_names [lmap port $update_pins {get_full_name $port}] -region $north_region
-set_io_pin_constraint -pin_names [lmap port $planner_pins {get_full_name $port}] -region $south_region
-set_io_pin_constraint -pin_names [lmap port $west_pins {get_full_name $port}] -region $west_region
-place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) \
-    -exclude right:* -min_distance 2 -min_distance_in_tracks
+    set_io_pin_constraint -pin_names [lmap port $update_pins {get_full_name $port}] -region $north_region
+    set_io_pin_constraint -pin_names [lmap port $planner_pins {get_full_name $port}] -region $south_region
+    set_io_pin_constraint -pin_names [lmap port $west_pins {get_full_name $port}] -region $west_region
+    place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) \
+        -exclude right:* -min_distance 2 -min_distance_in_tracks
+} else {
+    # The pin placer follows the netlist, so a changed netlist would move pins. A part that
+    # is already in the SoC keeps every pin's layer, shape and place from its plan instead.
+    source $::env(PIN_PLAN)
+    set tech [[ord::get_db] getTech]
+    foreach entry $pin_plan {
+        lassign $entry name layer box status
+        set term [$block findBTerm $name]
+        if {$term eq "NULL"} {
+            error "pin $name of $::env(PIN_PLAN) is not a port of the design"
+        }
+        foreach pin [$term getBPins] {
+            odb::dbBPin_destroy $pin
+        }
+        set pin [odb::dbBPin_create $term]
+        lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+        odb::dbBox_create $pin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+        # the database keeps a DEF pin's FIXED as FIRM
+        $pin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : "PLACED"}]
+    }
+    if {[llength $pin_plan] != [llength [$block getBTerms]]} {
+        error "[llength $pin_plan] pins in $::env(PIN_PLAN), but the design has [llength [$block getBTerms]] ports"
+    }
+    puts "floorplan: [llength $pin_plan] pins placed as in $::env(PIN_PLAN)"
+}
 
 # report
 set stats [open $reports/floorplan.txt w]
