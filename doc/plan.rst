@@ -474,9 +474,9 @@ every margin.
      - Margin (ns)
    * - synthesis
      - no wires, ideal clocks
-     - 4.454
+     - 4.814
      - 0.72 and 0.46
-     - 4.50
+     - 5.00
    * - placement
      - placement estimate, ideal clocks
      - 1.436
@@ -506,7 +506,11 @@ with it. The synthesis margin is
 more than half the cycle, because timing without wires cannot see the long
 wires of the lane and update paths. It serves to judge the slack of a
 synthesized netlist (``SETUP_MARGIN_SYNTHESIS``), not as a target for
-synthesis.
+synthesis. It was 4.50 ns until the layout of the mended RTL, where the
+register that samples the idle flag (``u_regs.idle_before``), whose path
+gathers the busy flags of both lanes across the block, dropped 4.814 ns from
+synthesis among the 200 worst logic endpoints (6.273 ns at synthesis, 1.459
+ns at sign-off).
 
 The margins rest on the 200 endpoints that the specification names. An
 endpoint outside them with a larger drop is not covered, and the signed-off

@@ -61,7 +61,7 @@ CAP_MARGIN = 20
 # Each setup margin covers the worst slack drop measured from its stage to sign-off on the
 # 200 worst endpoints (Benitoite-EDT plan, section Stage setup margins). The synthesis
 # margin judges a netlist timed without wires and is no repair target.
-SETUP_MARGIN_SYNTHESIS = 4.5
+SETUP_MARGIN_SYNTHESIS = 5.0
 SETUP_MARGIN_PLACE = 1.45
 SETUP_MARGIN_CTS = 1.2
 SETUP_MARGIN_GLOBAL_ROUTE = 0.6

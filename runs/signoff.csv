@@ -1,18 +1,18 @@
 name,figure,value
 benitoite_edt,bench_lane_throughput,0.2832
 benitoite_edt,bench_planner_latency,7
-benitoite_edt,cell_area_um2,2.13846e+06
+benitoite_edt,cell_area_um2,2.12984e+06
 benitoite_edt,core_area_um2,5.83045e+06
 benitoite_edt,die_area_um2,5.97118e+06
 benitoite_edt,excepted_endpoints,0
 benitoite_edt,exceptions,4
-benitoite_edt,hold_slack_ns,0.07208
+benitoite_edt,hold_slack_ns,0.036194
 benitoite_edt,period_ns,8
-benitoite_edt,power_mw,134.467
-benitoite_edt,setup_slack_ns,0.764143
-benitoite_edt,synth_cells,114839
-benitoite_edt,timed_endpoints,79070
-benitoite_edt,wire_length_um,8.6728e+06
+benitoite_edt,power_mw,133.739
+benitoite_edt,setup_slack_ns,0.802674
+benitoite_edt,synth_cells,114358
+benitoite_edt,timed_endpoints,79042
+benitoite_edt,wire_length_um,8.46192e+06
 benitoite_edt-rev12,bench_lane_throughput,0.2832
 benitoite_edt-rev12,bench_planner_latency,7
 benitoite_edt-rev12,cell_area_um2,2.13846e+06
