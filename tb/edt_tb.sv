@@ -25,6 +25,10 @@ module edt_tb;
   localparam int HIDDEN_CLEAR_DELAY = 10000;
   localparam int AXI_TIMEOUT = 64;
 
+  // commands streamed while the sweep runs with every lane disabled. A and B name about half of each row of
+  // tiles, so as many sweep steps raise and push about twice as many records
+  localparam int SWEEP_TURN_COMMANDS = 64;
+
   // The insert after a clear of the same cell waits for up to two sweep passes, about 57,000 cycles at
   // seven cycles a tile, and the waves then settle in some 15,000 more. The bound allows a sweep three
   // times as slow.
@@ -2513,8 +2517,20 @@ module edt_tb;
     raw_read(10 * 64 + 10, word);
     if (word[15:0] == make_record(STATE_VALID, 32, 25)) fail("hidden clear: cell (20,20) still names the cleared obstacle");
 
+    // With every lane disabled only the sweep raises records and each record it raises stays in the queue.
+    // Stream commands and sweep steps go in turn, so a stream held full must not stop the sweep.
+    reg_write(ADDR_CTRL, 32'h0);
+    commit();
     clear(33, 21);
     clear(31, 27);
+    repeat (SWEEP_TURN_COMMANDS) insert(99, 20);
+    read_status(status);
+    note($sformatf("sweep turns: occupancy %0d after %0d commands", status[27:16], SWEEP_TURN_COMMANDS));
+    if (status[27:16] < SWEEP_TURN_COMMANDS)
+      fail($sformatf("sweep held off by the stream: occupancy %0d after %0d commands with the lanes disabled",
+                     status[27:16], SWEEP_TURN_COMMANDS));
+    reg_write(ADDR_CTRL, 32'h1F);
+    commit();
     check_map("hidden clear, all cleared", 64);
 
     // gaps in a wall, one with a redundant clear below it, one with an insert and a clear, and far from the wall
