@@ -2474,6 +2474,7 @@ module edt_tb;
     int twin_x[$];
     int twin_y[$];
     int watched[$];
+    int diagonal[$];
     int order[$];
     logic [31:0] burst[$];
     int rises;
@@ -2565,12 +2566,18 @@ module edt_tb;
       watched.push_back(((twin_y[k] - 10) / 2) * 64 + twin_x[k] / 2);
       watched.push_back((twin_y[k] / 2) * 64 + (twin_x[k] + 10) / 2);
     end
-    watch_prepare(watched, burst);
+
+    // the lower wave of (104,60) pops cells diagonally below and left of cells that name (112,64), the
+    // y bit 3 twin of corner (112,72), and those cells must keep their records
+    burst.push_back(make_command(OP_INSERT, 104, 60));
+    diagonal = '{30 * 64 + 55, 31 * 64 + 54, 32 * 64 + 54};
+    watch_prepare('{watched, diagonal}, burst);
 
     // the tiles beside the x bit 3 twins are read twice as often, because a record that a sweep step
     // raises there by mistake is refilled within a few tens of cycles
     for (int k = 0; k < watched.size(); k += 3) order = '{order, watched[k + 2], watched[k]};
     for (int k = 0; k < watched.size(); k += 3) order = '{order, watched[k + 2], watched[k + 1]};
+    order = '{order, diagonal, diagonal};
     watch_start(order);
     foreach (burst[k]) stream_send(burst[k]);
     wait_idle("wall gaps, watched");
