@@ -150,3 +150,111 @@ and neither can change an output, by reading the RTL:
 
 No bench change was made for them: the bench is locked, and neither mutant
 can be caught at the ports.
+
+Mended RTL
+----------
+
+The sign-off mutant check on the main line with the four functional mends
+(raise rule, disabled lane, sweep room, map read done after a control reset)
+caught 27 of the 30 mutants over all modules and 16 of the 20 in control
+logic, with the bench that came with the mends. Seven survived::
+
+    19   edt_pkg.sv:188: gen_lane[0].u_lane.clear_table[86] stuck at 0 in
+         'table_entries[i].y == position.y' (gen_lane[1].u_lane.eval_neighbor_cleared)
+    21   edt_queue.sv:119: bit 0 of 's - int'(requester_rotation)' stuck at 1
+         in 'other_position + REQUESTERS'
+    28   edt_queue_bank.sv:197: u_queue.gen_bank[0].u_bank.out_bucket[0] stuck at 1
+    97   edt_pkg.sv:188: 'table_entries[i].y == position.y' inverted
+         (u_update_in.command_runnable)
+    102  edt_lowest_set.sv:22: 'node_found[2 * i] | node_found[2 * i + 1]' stuck
+         at 0 (gen_bank[1].u_bank.u_free_search)
+    103  edt_queue.sv:172: 'requester_rotation == REQUESTER_BITS'(REQUESTERS - 1)'
+         inverted
+    106  edt_update_in.sv:213: the case match for 'if (start_command ||
+         start_sweep)' stuck at 0 (u_update_in.sweep_turn)
+
+Two of them are now caught in ``review_cases``, which stays one run.
+
+Mutant 19 was caught by the 1.2 bench. Bit 86 of the clear table is y bit 3 of
+entry 5, and in the mutated netlist the stuck bit feeds only lane 1's compare
+for neighbour (x + 1, y + 1). In the wall-gap burst corner (112,72) takes
+entry 5, so a lane 1 pop raises that neighbour when it names the live twin
+(112,64). Before the raise rule was mended, such a RAISE record spread to
+every neighbour naming its own obstacle in either lane, and reached the
+watched twin tile at (112,63). Now a raise spreads only through the mutated
+compare, and lane 1 could meet twin cells only at their border with the
+corner, in cells that named the corner before the burst and are not held. The
+burst now ends with an insert at (104,60), whose lower wave pops cells just
+below and left of cells naming (112,64), and tiles 1975, 2038 and 2102 (11
+held cells) join the watch. With the mutant the planner reads 255 at (108,63)
+where 152 is due, 1,478 cycles after the watch starts. A copy of the bench
+that only counted such reads found 15,388 of them in 14 cells, and the settled
+map was still exact.
+
+Mutant 106 is new. ``sweep_turn`` stays 0, so the update unit takes a waiting
+command before a sweep step every time, and a stream that always has a command
+waiting stops the sweep. The interface puts stream commands and sweep steps in
+turn (section Concurrent requests). The hidden-clear scene now disables every
+lane before A and B are cleared and streams 64 inserts of (99,20) back to
+back. Only the sweep can then raise records, and each raise stays in the
+queue, so STATUS shows it in the occupancy. In the RTL the pass starts at
+tile 0 and A and B name 33 tiles of each row, so the occupancy reads 134. The
+bench requires 64, and the mutant leaves 2 (the pushes of the two clears).
+
+The other five change no output that the interface fixes.
+
+- Mutant 28 was also caught by the 1.2 bench. ``out_bucket`` is read only
+  through the prefetch entries of bank 0, and their bucket only by the compare
+  that picks the two lowest prefetch heads, where a tie goes to the lower
+  bank. With bit 0 forced to 1 a bank 0 head of an even bucket b ranks as
+  bucket b + 1. It then loses to another bank's head of bucket b and still
+  beats one of bucket b + 1, so only pops within one bucket are reordered,
+  which the interface leaves free (section Queue and pop order). Its catch on
+  the 1.2 bench must have come from an outcome that depended on pop order and
+  that the mended RTL no longer shows. With the mutant ``o3_scene,low_mark``
+  passes with other figures (2,362 overflow events in ``o3_scene`` against
+  2,321), and ``workload`` measures a lane throughput of 0.2764 against
+  0.2832.
+- Mutant 103 is the change that was 102 in the 1.2 draw. At two lanes there
+  are four requesters, so the inverted compare sends ``requester_rotation`` to
+  0 at every edge, and pushes are ranked in the fixed order lane 0, lane 1,
+  update unit, sweep. The rank decides only which requesters are ready in a
+  cycle with more pushes than open banks, and which push is diverted when the
+  queue is full. A push that is not ready is held by its requester and offered
+  again, so no entry is lost or duplicated, and only the order and timing of
+  pushes move. ``o3_scene,low_mark`` passes with 2,302 overflow events against
+  2,321, and ``workload`` measures 0.2891.
+- Mutants 21, 97 and 102 (101 in the 1.2 draw) are the changes given reasons
+  above, and the mends left the logic around them as it was. In the netlist,
+  97 inverts the y compare of entry 0 and 102 hides free slots 70 and 71 of
+  queue bank 1, as before. Besides a blocked insert that retries while its own
+  entry is 0, mutant 97 also keeps an insert held while entry 0 holds another
+  cell of the same x, which still only lengthens the wait.
+
+Each new check was seen to fail with its mutant switched on in the mutated
+netlist of the sign-off run and to pass without one, and the whole bench
+passes on the RTL. A second sign-off mutant check on the changed bench drew
+the same mutants and gave the figures below (``review_cases`` caught 19 and
+106).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before
+     - After
+     - Bar
+   * - all modules
+     - 27 of 30
+     - 28 of 30 (21 and 28 survive)
+     - 26
+   * - control logic
+     - 16 of 20
+     - 17 of 20 (97, 102 and 103 survive)
+     - 14
+
+``review_cases`` simulates 359,318 cycles against 351,490, of which the sweep
+turns take 1,276 and the rest is the longer settling after them and after the
+insert at (104,60). The twelve runs simulate 1,578,815 cycles. In the sign-off
+bench check under a load average of about 16 they took 68 s in all, 101 s for
+the check.
