@@ -10,8 +10,8 @@ AXI4-Lite on the west edge. The ports and their behavior are specified in the
 Benitoite-EDT interface, and the floorplan and clocking are derived in the
 Benitoite-EDT plan.
 
-The block passes sign-off at the release bars. The views below are built
-from that routed database, and the open items are listed at the end.
+The views below are built from the routed database of each part, and the
+open items are listed at the end.
 
 
 Views
@@ -138,17 +138,17 @@ its clock tree paths.
      - typical
      - fast
    * - Clock tree path, min
-     - 1.421 ns
-     - 0.914 ns
-     - 0.636 ns
+     - 1.492 ns
+     - 0.956 ns
+     - 0.662 ns
    * - Clock tree path, max
-     - 2.067 ns
-     - 1.329 ns
-     - 0.926 ns
+     - 2.168 ns
+     - 1.394 ns
+     - 0.966 ns
    * - Minimum period of the model
-     - 7.259 ns
-     - 4.604 ns
-     - 3.162 ns
+     - 7.261 ns
+     - 4.512 ns
+     - 3.001 ns
 
 
 Resets
@@ -439,7 +439,9 @@ set of make stages that start from the final database of the base, which
 metal-only changes). No stage of the flow runs again, because floorplan,
 scan swap, grid, placement, spare cells, clock tree, the repairs and the
 post-route clock stage each add, move or size cells. Revision 1.2 was made
-this way, in these steps:
+this way from the 1.1 layout, in the steps below. The main line's layouts
+are new layouts, so these stages stay in the tree outside the build and run
+at commit ab5def1.
 
 #. The patched RTL is synthesized with the base's script. Both netlists are
    simulated on the same random values of ports, register outputs and SRAM
@@ -494,8 +496,8 @@ clock tree. The used spare flops are new sinks of the tree and are listed
 under ``except`` by name.
 
 
-Revision 1.2
-~~~~~~~~~~~~
+Revisions
+~~~~~~~~~
 
 Revision 1.2 adds the overflow-drained interrupt, IRQ_STATUS and IRQ_ENABLE
 bit 3, and reads ID version 0x02 (ID 0xED7B0202 at LANES = 2). Nothing else
@@ -516,23 +518,25 @@ Register map and Interrupt). Software tells the revisions apart by ID bits
    * - IRQ_ENABLE (0x018)
      - [3] enables bit 3 onto ``irq``.
 
-The layout is the 1.1 layout with 18 spare gates and 4 spare flops put to
-use. Every cell stands where it stood in 1.1, and the masks below Metal1 and
-from Via3 up are unchanged. The masks that differ, from the two GDS files,
-are Metal1, Via1, Metal2, Via2 and Metal3 (run record Metal-only change).
-The old input net of ``u_regs.irq`` (``u_regs._1782_``), which lost its
-only load, now feeds a spare beside its driver on Metal1 to Metal3, and
-keeps its 1.1 Metal4 and Metal5 wires (a 372 um trunk) as a dead branch,
-joined at its driver by the Via2 that it had in 1.1. It adds that wire's
-load to its driver as in 1.1, and is in the extracted views. ``make
-handoff`` compares the abstract of revision 1.2 with that of 1.1.
+Release 1.2's layout is the 1.1 layout with 18 spare gates and 4 spare
+flops put to use (run record Metal-only change).
+
+The main line is revision 1.2 with four faults mended at the same ports and
+registers: an obstacle cleared and inserted again, a lane disabled by COMMIT
+in traffic and a low mark above what the queue holds no longer keep the
+block from settling, and a control reset clears STATUS bit 6 (Benitoite-EDT
+interface, sections Lower and raise waves, Queue and pop order, Concurrent
+requests and Control reset alone). It reads ID version 0x02 as revision 1.2
+does, so software cannot tell the two apart by the ID. Both parts of the
+main line are new layouts with the outline, pins, pin order and supply
+straps of releases 1.1 and 1.2, which the flow takes from its pin plan.
 
 
 Scan and test
 -------------
 
 The block is full scan in eight chains, ``scan_in[i]`` to ``scan_out[i]``,
-with 2079 or 2080 flops each (16,635 in all). Both ends of every chain are
+with 2078 or 2079 flops each (16,625 in all) on the 125 MHz part. Both ends of every chain are
 on the west edge. The SRAMs are outside the chains and their BIST inputs are
 tied off inside the block.
 
@@ -554,7 +558,7 @@ tied off inside the block.
        bypassed.
 
 The SoC must hold ``scan_en`` and ``scan_mode`` low in functional
-operation. One load of the chains takes 2080 shift cycles (104 us).
+operation. One load of the chains takes 2079 shift cycles (104 us).
 
 
 Timing model
@@ -602,8 +606,10 @@ with the capacitance scaled by 1.12 and 0.88, the spread that sign-off takes
 for this kit. Resistance is the same at every corner. The flow's wire
 estimates overwrite the via resistance in the database, so each cut layer
 takes its resistance from the kit's technology LEF again before extraction.
-Against sign-off's own extraction of the same layout, the typical SPEF has
-1.7% more net capacitance in total and the same resistance within 0.5%.
+Against sign-off's own extraction of the same layout, the typical SPEF of
+the 1.1 layout had 1.7% more net capacitance in total and the same
+resistance within 0.5%. That comparison was not repeated on the present
+layouts.
 
 ``benitoite_edt.sdc`` is the block's functional constraints as written back
 by ``write_sdc`` from a session on the final database, with the slow SPEF
@@ -621,9 +627,9 @@ setup and hold slack.
 The 150 MHz grade is a second layout of the same block, ``benitoite_edt``,
 timed at 6.667 ns. It is a drop-in for the 125 MHz part: outline, ports, pin
 layers, shapes, positions and order, supply straps and feed points are those
-of revision 1.2, and ``make PART=150 handoff`` compares its abstract with
-revision 1.2's pin by pin. Its views are built into ``build/handoff150``
-under the same file names. The registers and ID read as in revision 1.2
+of the 125 MHz part, and ``make PART=150 handoff`` compares its abstract with
+that part's pin by pin. Its views are built into ``build/handoff150``
+under the same file names. The registers and ID read as in the 125 MHz part
 (ID 0xED7B0202), so software cannot tell the two parts apart. The grade
 carries its own spare cells, placed by the same rules.
 
@@ -634,13 +640,13 @@ Clocks
 ``ctrl_phase`` is unchanged, so the SoC's control clock for this block runs
 at 75 MHz.
 
-The block's registers are clocked later than in revision 1.2 and its SRAMs
-earlier, since the grade's tree feeds each SRAM about 1.1 to 1.35 ns ahead
+The block's registers are clocked later than in the 125 MHz part and its SRAMs
+earlier, since the grade's tree feeds each SRAM about 1.1 to 1.4 ns ahead
 of the registers that capture its reads. The SoC tree must reach the ``clk``
 pin ahead of the SoC's registers on the other side of the ports by the
 block's register insertion, which the table gives from sign-off's clock
-arrival (mean over the block's registers, record run of the grade) and from
-the timing model.
+arrival (mean over the block's registers on the record run's parasitics, by
+``make PART=150 clock-targets``) and from the timing model.
 
 .. list-table::
    :header-rows: 1
@@ -651,32 +657,32 @@ the timing model.
      - typical
      - fast
    * - Mean register arrival, grade
-     - 2.283 ns
-     - 1.463 ns
-     - 1.005 ns
+     - 2.308 ns
+     - not measured
+     - 1.014 ns
    * - Clock tree path, min, grade
-     - 0.915 ns
-     - 0.601 ns
-     - 0.425 ns
+     - 0.857 ns
+     - 0.558 ns
+     - 0.386 ns
    * - Clock tree path, max, grade
-     - 2.339 ns
-     - 1.509 ns
-     - 1.051 ns
+     - 2.311 ns
+     - 1.505 ns
+     - 1.050 ns
    * - Minimum period of the model, grade
-     - 6.466 ns
-     - 4.016 ns
-     - 2.701 ns
-   * - Clock tree path, min and max, revision 1.2
-     - 1.421, 2.067 ns
-     - 0.914, 1.329 ns
-     - 0.636, 0.926 ns
+     - 6.489 ns
+     - 3.977 ns
+     - 2.682 ns
+   * - Clock tree path, min and max, 125 MHz part
+     - 1.492, 2.168 ns
+     - 0.956, 1.394 ns
+     - 0.662, 0.966 ns
 
 The clock tree paths are those of the timing model at zero input slew.
 
 Port timing
 ~~~~~~~~~~~
 
-The port budgets are the same delays in nanoseconds as for revision 1.2
+The port budgets are the same delays in nanoseconds as for the 125 MHz part
 (section Port budgets), counted from the mean register arrival, so the SoC
 keeps the same time outside the block: 3.6 ns on ``upd_*``, 3.2 ns on
 ``pl_*`` and 8.0 ns on the control ports. The block's side of each path
@@ -691,14 +697,14 @@ Power
    :widths: 40 30 30
 
    * - Figure, on the workload at the typical corner
-     - Revision 1.2, 125 MHz
+     - 125 MHz part
      - Grade, 150 MHz
    * - Total power
-     - 134.5 mW
-     - 171.1 mW
+     - 133.7 mW
+     - 173.9 mW
    * - Static IR drop, VDD and VSS
-     - 0.29%, 0.29%
-     - 0.37%, 0.36%
+     - 0.29%, 0.28%
+     - 0.34%, 0.35%
 
 The SoC's grid must allow for the grade's higher current at the same feed
 points.
@@ -714,5 +720,12 @@ Open items
    * - Item
      - State
    * - Metal density
-     - Neither the release run's DRC nor the extra-rule DRC of revision 1.2
-       checked density, as their notes say (run record Release 1.2).
+     - No DRC run of the present layouts checks density, as the sign-off
+       configuration leaves the kit's density rules out.
+   * - Revision in the ID
+     - The main line reads ID version 0x02 as revision 1.2 does, although it
+       mends four faults, so software cannot tell the two apart.
+   * - 150 MHz grade
+     - Not signed off. Its clock tree misses the register skew and one
+       queue macro's lead window, and its bench catches too few mutants
+       (README, section What is open).

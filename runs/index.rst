@@ -4,8 +4,10 @@ Runs
 The RTL is frozen at commit 2c837a3, the RTL of the whole sign-off run. A
 later RTL change needs a reason from a report, a review row or a failing test.
 Release 1.0 is commit 829e7eb, release 1.1 is commit 4e448a0, and release
-1.2, a metal-only change of the 1.1 layout, is commit 1250899. The 150 MHz
-grade is the 1.2 RTL with the grade's timing changes, timed at 6.667 ns.
+1.2, a metal-only change of the 1.1 layout, is commit 1250899. The main line
+is the 1.2 RTL with four faults mended (run record Four functional faults),
+and both parts are laid out from it. The 150 MHz grade is that RTL with the
+grade's timing changes, timed at 6.667 ns.
 
 One row for each run that decided something. Slack figures are at the slow
 corner for setup and the fast corner for hold. "Estimated" figures come from
@@ -356,3 +358,63 @@ command on the routed layout.
      - 0
      - 5.97 die
      - grade_150
+   * - 125 MHz part, 1.2 RTL laid out by the flow
+     - ca33939
+     - GDS, sign-off timing only
+     - +0.790, sign-off
+     - 0
+     - +0.064, sign-off
+     - 2
+     - 0
+     - 5.97 die
+     - mended_layouts
+   * - 150 MHz grade, 1.2 RTL, the same flow
+     - ca33939
+     - GDS, sign-off timing only
+     - +0.191, sign-off
+     - 0
+     - +0.081, sign-off
+     - 18
+     - 0
+     - 5.97 die
+     - mended_layouts
+   * - 125 MHz part, mended RTL, pins from the pin placer
+     - 1c2e329
+     - GDS, flow timing only
+     - +0.728, estimated
+     - 0
+     - +0.004, estimated
+     - 2
+     - 0
+     - 5.97 die
+     - mended_layouts
+   * - 125 MHz part, mended RTL, pin plan
+     - 1f72859
+     - sign-off record
+     - +0.803, sign-off
+     - 0
+     - +0.036, sign-off
+     - 1
+     - 0
+     - 5.97 die, 2.13 cells
+     - mended_layouts
+   * - 150 MHz grade, mended RTL, pin plan
+     - 1f72859
+     - sign-off record
+     - +0.205, sign-off
+     - 0
+     - +0.070, sign-off
+     - 36
+     - 0
+     - 5.97 die, 2.27 cells
+     - mended_layouts
+   * - 150 MHz grade, the same, planned mean register arrival 2.55 ns
+     - 1f72859
+     - GDS, sign-off timing only
+     - +0.186, sign-off
+     - 0
+     - +0.103, sign-off
+     -
+     - 0
+     - 5.97 die
+     - mended_layouts
