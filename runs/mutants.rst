@@ -151,6 +151,83 @@ and neither can change an output, by reading the RTL:
 No bench change was made for them: the bench is locked, and neither mutant
 can be caught at the ports.
 
+Grade on the mended RTL
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off mutant check of the grade rebuilt on the mended main line, with
+the bench of the (104,60) watch in ``review_cases``, caught 26 of the 30
+mutants over all modules (bar 26, with mutant 14 set aside and redrawn by the
+check) and 17 of the 20 in control logic (bar 14). Lane 1's clear table
+compare (mutant 18 of this draw, 19 on the 125 MHz part) is caught in
+``review_cases``. Four mutants survived over all modules::
+
+    2    edt_queue_bank.sv:252: gen_bank[1].u_bank.captured_forward is never reset
+    21   edt_queue.sv:116: bit 0 of 's - int'(requester_rotation)' stuck at 1
+         in 'other_position + REQUESTERS'
+    23   edt_queue_bank.sv:101: gen_bank[1].u_bank.head[207] inverted in
+         'head[b] & {9{candidate_select[b]}}'
+    30   edt_lane.sv:502: bit 6 of a constant inverted in
+         'if (neighbor_state[k] == STATE_VALID && eval_neighbor_cleared[k])'
+         (gen_lane[1].u_lane.new_bucket)
+
+In control logic, 97, 102 and 103 survived. They are the changes of those
+numbers in section Mended RTL, which gives their reasons. Mutants 2 and 23 act
+on the grade's queue bank, which the mends left as it was, and 21 on the same
+push rank as before, so the reasons above stand.
+
+Mutant 30 changes only the order and timing of pops. In the mutated netlist
+the inverted constant is the bucket of lane 1's neighbour k = 1, the cell
+(x, y - 1), when the raise branch is not taken. A lower pop keeps that value
+for a neighbour that it raises. With the mutant, such a neighbour (VALID,
+naming an obstacle in the clear table) is still written as RAISE of the same
+coordinates and pushed once, but at bucket 64 instead of bucket 0. Raise pops,
+lower writes, the other seven neighbours and lane 0 are unchanged. Nothing
+that the interface fixes depends on that bucket:
+
+- The push is made exactly as before, so the occupancy, the overflow events
+  and ``upd_ready`` see the same pushes. A diverted push is pushed again at
+  bucket 0 by the overflow sweep in either case.
+- The interface guarantees no order across buckets, and a lane acts on the
+  record that it reads under its lock (section Queue and pop order). Popping
+  the RAISE record later is therefore an allowed pop order. Until then it
+  reads cost 255, as every pending raise does, and lower pops leave it alone.
+- The clear table entry retires by the sweep pass, not by the queue. A RAISE
+  record that outlives its entry, also after its obstacle is inserted again,
+  is the case that section Lower and raise waves describes. Its pop writes
+  the cell as NONE and pushes its neighbours, which refill it.
+
+With the mutant switched on in the mutated netlist of the check, all twelve
+runs of the bench pass. Eleven give the same log as without it, line for line
+apart from wall time (``workload`` measures 0.2832 in both, and
+``o3_scene,low_mark`` counts 2,321, 10,766 and 10,623 overflow events in
+both). Only the second scene of ``reinsert`` moved. It clears (55,76) on a
+settled map and inserts it again at once, so the lower waves that refill the
+raised cells meet cells that still name it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reinsert of (55,76)
+     - Without mutant
+     - Mutant 30
+   * - Stream resumed after the clear
+     - 63,779 cycles
+     - 55,667 cycles
+   * - Idle after the stream resumed
+     - 3,013 cycles
+     - 7,337 cycles
+   * - Idle after the clear
+     - 66,792 cycles
+     - 63,004 cycles
+   * - Settled map (5 obstacles, planner sweep, 80 tiles raw)
+     - passed
+     - passed
+
+The longer settling after the insert fits raises that waited at bucket 64 and
+popped after it. Seeds 2 to 4 of ``bank_hog,reinsert``, ``random``,
+``review_cases`` and ``curve_commit,lane_disable`` gave the same result, with
+the same figures. No bench change was made for mutant 30.
+
 Mended RTL
 ----------
 
