@@ -727,4 +727,5 @@ Open items
        mends four faults, so software cannot tell the two apart.
    * - 150 MHz grade
      - Not signed off. Its clock tree misses the register skew and one
-       queue macro's lead window (README, section What is open).
+       queue macro's lead window, and its bench catches too few mutants
+       (README, section What is open).

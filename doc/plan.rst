@@ -1446,12 +1446,7 @@ obstacle, which the burst neither clears nor beats, keeps its record until the
 map settles. The planner reads twelve tiles beside those neighbors at every
 edge through the burst and compares each such cell with that one cost. A clear
 table compare that loses one of those bits raises a cell of a live obstacle
-and shows there as 255 or 0. The burst ends with an insert at (104, 60), whose
-lower wave passes the cells that name (112, 64), so that a compare that raises
-them in one lane only is seen too. With every lane disabled, 64 commands
-streamed back to back must then leave at least 64 entries that the sweep has
-raised, because stream commands and sweep steps take the update unit in
-turn.
+and shows there as 255 or 0.
 
 A short four-state simulation checks that no control output is unknown after
 reset. Sign-off runs the testbench on the RTL and the netlists.

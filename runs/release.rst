@@ -1,3 +1,62 @@
+125 MHz part of the mended RTL
+==============================
+
+The 125 MHz part of the mended RTL (run record Four functional faults) is laid
+out by the flow (final DEF sha1 48fc796d, run record Layouts of the mended
+RTL). ``make signoff SIGNOFF_PART=125`` and then ``make handoff`` ran on a
+clean checkout of commit a4300a6, with an empty ``build``, on 2026-12-25 from
+16:10 to 16:55, beside the grade's record run. The flow built the layout in
+290 s with the DEF of the record run. The sign-off command at the release
+bars::
+
+    PASS  bench        15 of 15 items passed, 135 s
+    PASS  slack        42 of 42 items passed, 406 s
+    PASS  mutants      2 of 2 items passed, 1605 s
+    PASS  lvs          11 of 11 items passed, 1894 s
+    PASS  drc          3 of 3 items passed, 1970 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  faults       13 of 13 items passed, 310 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: ... power_mw=133.74 period_ns=8 setup_slack_ns=0.80267 hold_slack_ns=0.036194 ...
+    SIGNOFF PASS benitoite_edt: 31 passed; not applicable: frozen, rebuilt, levels
+
+The project's own checks that ``make signoff`` runs after it all passed::
+
+    scan shift: PASS, 8 chains, 16625 flops, at least 64 bits through each chain in 2143 shift cycles
+    xcheck: PASS, no unknown control output, core checked in 806 cycles and control in 803, ready at clk edge 519
+    21 passed, 0 failed
+    check_clocks: PASS
+    ir_share: PASS, 2 nets within 0.5%
+    Arrivals at the 200 worst setup endpoints: 200 within 5%, error worst +3.28%, mean +1.62% ...
+    margins: every drop is within its stage's margin
+    signoff: 9 passed, 0 failed
+
+``make handoff`` built every view and its check passed::
+
+    check_handoff: supply pins on TopMetal2: VDD 16 straps, VSS 16 straps, all offered, 64 feed points on them
+    check_handoff: PASS
+
+The same steps on a clean checkout of commit 676eb65, which added two checks
+to ``review_cases``, failed on one planted fault, as section Mended RTL of the
+run record Mutants describes, and the checks were taken out again::
+
+    FAIL  faults       12 of 13 items passed, 274 s
+            fail rev12_drain_clear_wins: no item of bench went from pass to fail
+    SIGNOFF FAIL benitoite_edt (not signed off): 30 passed; failed: faults; not applicable: frozen, rebuilt, levels
+
+The extra-rule DRC of this layout (``signoff run signoff/benitoite_edt.toml
+--only drc``) did not finish. Of its six extra-rule parts, parts 1, 2 and 5
+completed with no marker, for example::
+
+    Number of DRC errors for maximum rule set: 0
+    KLayout DRC run for maximum ruleSet completed in 1389.96 seconds
+
+Part 0 was ended by the kernel for want of memory while the release and CI
+runs ran beside it, and parts 3 and 4 were stopped with the run. An earlier
+attempt beside the two record runs was ended the same way.
+
+
 Release 1.2
 ===========
 

@@ -25,10 +25,6 @@ module edt_tb;
   localparam int HIDDEN_CLEAR_DELAY = 10000;
   localparam int AXI_TIMEOUT = 64;
 
-  // commands streamed while the sweep runs with every lane disabled. A and B name about half of each row of
-  // tiles, so as many sweep steps raise and push about twice as many records
-  localparam int SWEEP_TURN_COMMANDS = 64;
-
   // The insert after a clear of the same cell waits for up to two sweep passes, about 57,000 cycles at
   // seven cycles a tile, and the waves then settle in some 15,000 more. The bound allows a sweep three
   // times as slow.
@@ -2474,7 +2470,6 @@ module edt_tb;
     int twin_x[$];
     int twin_y[$];
     int watched[$];
-    int diagonal[$];
     int order[$];
     logic [31:0] burst[$];
     int rises;
@@ -2518,20 +2513,8 @@ module edt_tb;
     raw_read(10 * 64 + 10, word);
     if (word[15:0] == make_record(STATE_VALID, 32, 25)) fail("hidden clear: cell (20,20) still names the cleared obstacle");
 
-    // With every lane disabled only the sweep raises records and each record it raises stays in the queue.
-    // Stream commands and sweep steps go in turn, so a stream held full must not stop the sweep.
-    reg_write(ADDR_CTRL, 32'h0);
-    commit();
     clear(33, 21);
     clear(31, 27);
-    repeat (SWEEP_TURN_COMMANDS) insert(99, 20);
-    read_status(status);
-    note($sformatf("sweep turns: occupancy %0d after %0d commands", status[27:16], SWEEP_TURN_COMMANDS));
-    if (status[27:16] < SWEEP_TURN_COMMANDS)
-      fail($sformatf("sweep held off by the stream: occupancy %0d after %0d commands with the lanes disabled",
-                     status[27:16], SWEEP_TURN_COMMANDS));
-    reg_write(ADDR_CTRL, 32'h1F);
-    commit();
     check_map("hidden clear, all cleared", 64);
 
     // gaps in a wall, one with a redundant clear below it, one with an insert and a clear, and far from the wall
@@ -2566,18 +2549,12 @@ module edt_tb;
       watched.push_back(((twin_y[k] - 10) / 2) * 64 + twin_x[k] / 2);
       watched.push_back((twin_y[k] / 2) * 64 + (twin_x[k] + 10) / 2);
     end
-
-    // the lower wave of (104,60) pops cells diagonally below and left of cells that name (112,64), the
-    // y bit 3 twin of corner (112,72), and those cells must keep their records
-    burst.push_back(make_command(OP_INSERT, 104, 60));
-    diagonal = '{30 * 64 + 55, 31 * 64 + 54, 32 * 64 + 54};
-    watch_prepare('{watched, diagonal}, burst);
+    watch_prepare(watched, burst);
 
     // the tiles beside the x bit 3 twins are read twice as often, because a record that a sweep step
     // raises there by mistake is refilled within a few tens of cycles
     for (int k = 0; k < watched.size(); k += 3) order = '{order, watched[k + 2], watched[k]};
     for (int k = 0; k < watched.size(); k += 3) order = '{order, watched[k + 2], watched[k + 1]};
-    order = '{order, diagonal, diagonal};
     watch_start(order);
     foreach (burst[k]) stream_send(burst[k]);
     wait_idle("wall gaps, watched");
