@@ -418,3 +418,23 @@ command on the routed layout.
      - 0
      - 5.97 die
      - mended_layouts
+   * - 125 MHz part, mended RTL, release run (SIGNOFF PASS, 31 checks)
+     - a4300a6
+     - sign-off at the release bars
+     - +0.803, sign-off
+     - 0
+     - +0.036, sign-off
+     - 1
+     - 0
+     - 5.97 die, 2.13 cells
+     - release
+   * - 125 MHz part, the same with two more review_cases checks (faults 12 of 13)
+     - 676eb65
+     - sign-off at the release bars
+     - +0.803, sign-off
+     - 0
+     - +0.036, sign-off
+     - 1
+     - 0
+     - 5.97 die, 2.13 cells
+     - release
