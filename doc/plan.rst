@@ -856,13 +856,20 @@ sinks a leaf.
 A column with few registers gets a shallower tree than the others. The stage
 trims it with buffers after its last trunk buffer, one a round, until its mean
 register arrival lies within half a trim buffer of the middle of the columns,
-or of the planned mean insertion ``CTS_REGISTER_MEAN`` (2.45 ns) where that
+or of the planned mean insertion ``CTS_REGISTER_MEAN`` (2.55 ns) where that
 is later (see below). A trim buffer adds 0.10 to 0.23 ns, depending on the wire that
 the column tree's first buffers hang on, so each column's next trim is judged
 by what its last one added. A column is also trimmed while it holds capture
 registers of a macro that lie less than the low end of the macro's window,
 and the branch margin, behind the earliest arrival that the macro's own
 branch can reach.
+
+A branch's delay is predicted from two stage delays, one for each run buffer
+with its wire and one for each short stage, fitted to every built branch.
+The long branches to the north queue macros came out about 0.2 ns faster
+than the shared fit, which held them off the root and trimmed their columns
+later than needed, so each built branch scales the fitted delay by its own
+measured delay before its taps are compared.
 
 The lane clock gates and the control clock gate are moved to the middle of
 their registers before the tree is built, so that the trees behind them are
@@ -971,9 +978,12 @@ Insertion and skew
 
 The north queue macros lie about 3 mm of wire from the clock pin, and no
 branch reaches them before about 1.25 ns at the slow corner. Their capture
-registers must then lie at 2.5 ns or later, and the registers of the other
-columns within the 0.25 ns skew budget of them, so the tree's mean is
-planned at 2.45 ns (``CTS_REGISTER_MEAN``). The insertion budget of 2.5 ns
+registers must then lie 1.22 ns plus the branch margin later, at 2.55 ns or
+later, and the registers of the other columns within the 0.25 ns skew budget
+of them, so the tree's mean is planned at 2.55 ns (``CTS_REGISTER_MEAN``).
+With a mean of 2.45 ns the columns that hold those capture registers were
+trimmed about 0.2 ns later than the rest, and the register skew came to
+0.318 ns at sign-off. The insertion budget of 2.5 ns
 bounds the derate loss of a register pair at 10% of the clock path that the
 two do not share. Every register's clock passes through the root buffer and
 the first part of the trunk, where no pair can lose anything, so the grade's
@@ -1010,6 +1020,12 @@ measured as well, and each margin covers the largest drop of both sets on
 both layouts (Benitoite-EDT runs, section 150 MHz grade). ``make margins``
 fails where a drop exceeds its stage's margin.
 
+The placement margin was raised from 0.9 to 1.2 ns once the tree was planned
+at 2.55 ns. On the first layout with that tree the update stream's input
+path to ``u_update_in.command_clear`` took a 0.64 ns hold delay cell in the
+tree stage and dropped 1.176 ns from placement to sign-off, where its slack
+was +0.374 ns.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 25 25 20
@@ -1024,8 +1040,8 @@ fails where a drop exceeds its stage's margin.
      - 3.7
    * - placement
      - 0.325, 0.404
-     - 0.854, 0.664
-     - 0.9
+     - 0.854, 0.664, 1.176
+     - 1.2
    * - clock tree
      - -0.095, -0.072
      - 0.784, 0.649

@@ -1,6 +1,6 @@
 # The 150 MHz grade keeps the settings of the 125 MHz part but where set here. Each setup
 # margin covers the worst slack drop from its stage to sign-off measured on the grade's
-# first routed layouts (Benitoite-EDT plan, section 150 MHz grade).
+# routed layouts (Benitoite-EDT plan, section Grade stage margins).
 
 # synthesis
 SYNTH_SDC = constraints/flow_150.sdc
@@ -15,7 +15,7 @@ SRAM_LEAD_QUEUE = 1.30
 # Lead of the clock gates' clock pins over the registers, modelled the same way: the
 # control gate's on the fifth grade layout, the least of the three gates.
 CLOCK_GATE_LEAD = 1.0
-SETUP_MARGIN_PLACE = 0.9
+SETUP_MARGIN_PLACE = 1.2
 
 # clock tree
 # A binary trunk along the channel feeds this many columns, each with a tree of its own.
@@ -23,7 +23,7 @@ CTS_TRUNK_COLUMNS = 8
 CTS_PORT_BUFFER = sg13g2_buf_8
 # Every column is trimmed up to this mean register arrival (ns), and the columns that
 # hold queue capture registers further as their macros' leads need.
-CTS_REGISTER_MEAN = 2.45
+CTS_REGISTER_MEAN = 2.55
 # The registers behind a clock gate are aimed this far (ns) ahead of the others, since
 # the wide trees behind the lane gates came out about that much slower at global route.
 CTS_GATE_LEAD = 0.06

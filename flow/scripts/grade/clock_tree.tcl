@@ -510,8 +510,12 @@ proc capture_floors {} {
     dict for {key branch} $branches {
         dict with branch {}
         if {$kind ne "sram"} continue
+        set scale [branch_scale $branch]
+        set current [lindex $ladder $step]
         set earliest [tcl::mathfunc::min {*}[lmap candidate $ladder {
-            expr {[driver_arrival [$block findNet $candidate]] + [branch_delay $candidate $pins 0 $offset]}
+            set net [$block findNet $candidate]
+            if {$candidate ne $current && [tap_loads $net] >= 8} continue
+            expr {[driver_arrival $net] + $scale * [branch_delay $candidate $pins 0 $offset]}
         }]]
         set floor [expr {$earliest + [lindex $window 0] + $::env(CTS_SRAM_MARGIN)}]
         foreach cell $members {
@@ -594,6 +598,31 @@ proc branch_delay {tap pins extra offset} {
     return [expr {$::long_stage * [branch_runs $tap $pins $offset] + $::short_stage * (1 + $extra)}]
 }
 
+# The fitted stages are shared by every branch, so each built branch scales them by
+# its own measured delay. Without this the long branches to the queue macros read
+# about 0.2 ns slower than built, which held them off the root and trimmed their
+# columns late.
+proc branch_scale {branch} {
+    dict with branch {}
+    if {!$built} {
+        return 1.0
+    }
+    set tap [lindex $ladder $step]
+    set predicted [branch_delay $tap $pins $extra $offset]
+    set measured [expr {[pin_arrival [lindex $pins 0]] - [driver_arrival [$::block findNet $tap]]}]
+    if {$predicted <= 0.0 || $measured <= 0.0} {
+        return 1.0
+    }
+    return [expr {$measured / $predicted}]
+}
+
+proc tap_loads {net} {
+    return [llength [lmap iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set iterm
+    }]]
+}
+
 proc fit_stages {samples} {
     set nn 0.0
     set ns 0.0
@@ -662,18 +691,15 @@ proc branch_round {round} {
         set best [expr {$built ? $margin + 0.01 : -1e9}]
         set choice ""
         set index 0
+        set scale [branch_scale $branch]
         foreach candidate $ladder {
             set net [$block findNet $candidate]
-            set loads [llength [lmap iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} continue
-                set iterm
-            }]]
-            if {$loads >= 8} {
+            if {[tap_loads $net] >= 8} {
                 incr index
                 continue
             }
             for {set added 0} {$added <= 3} {incr added} {
-                set predicted [expr {[driver_arrival $net] + [branch_delay $candidate $pins $added $offset]}]
+                set predicted [expr {[driver_arrival $net] + $scale * [branch_delay $candidate $pins $added $offset]}]
                 set trial [branch_margin $kind $window $times $pin_now $predicted]
                 if {$trial > $best} {
                     set best $trial
