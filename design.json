@@ -49,7 +49,7 @@
     "data": [],
     "plusargs": [
       "+test=workload",
-      "+test=planner_b2b",
+      "+test=planner_b2b,clear_twin",
       "+test=regs",
       "+test=reset_core",
       "+test=reset_ctrl,map_read_reset",

@@ -1447,10 +1447,19 @@ tests one after the other in one simulation, each from its own reset.
      - Control resets after a raw read, while the planner holds a read off,
        and at each of 24 offsets into a read. STATUS bit 6 must read 0 until
        the next read completes with its own tile's word.
+   * - ``clear_twin``
+     - Obstacle (6, 14), boxed in by four others, cleared into entry 5 of
+       the clear table after five cells of a strip on the top edge, with
+       only lane 1 enabled. The lower wave of an insert at (2, 2) then pops
+       cells beside cells that name (6, 6), which differs from (6, 14) in y
+       bit 3 alone. The planner reads four tiles of those cells at every
+       edge until the queue stays empty, and each of their held cells must
+       keep its cost.
 
-Sign-off runs the bench at most twelve times, so the last four join a run
-each: ``reset_ctrl,map_read_reset``, ``curve_commit,lane_disable``,
-``o3_scene,low_mark`` and ``bank_hog,reinsert``.
+Sign-off runs the bench at most twelve times, so the last five join a run
+each: ``planner_b2b,clear_twin``, ``reset_ctrl,map_read_reset``,
+``curve_commit,lane_disable``, ``o3_scene,low_mark`` and
+``bank_hog,reinsert``.
 
 In ``review_cases`` the wall gaps are cleared in one burst together with four
 corners (80, 72), (112, 72), (80, 104) and (112, 104), each with live

@@ -2875,6 +2875,60 @@ module edt_tb;
     note("map_read_reset: STATUS bit 6 clear after 26 control resets until the next read");
   endtask
 
+  // A lower wave passes cells that name a live obstacle whose y differs from a cleared one in bit 3 only.
+  // Lane 1 alone is enabled for the burst, so that every pop of the scene goes through its compare.
+  task automatic run_clear_twin();
+    logic [31:0] burst[$];
+    logic [31:0] status;
+    logic [63:0] word;
+    int watched[$];
+    int quiet;
+    longint start;
+    start_up();
+
+    // twin (6,6) of (6,14), which is boxed in by four obstacles, and a strip on the top edge whose
+    // inner cells of row 0 fill entries 0 to 4 of the clear table
+    insert(6, 6);
+    insert(6, 14);
+    insert(6, 13);
+    insert(5, 14);
+    insert(7, 14);
+    insert(6, 15);
+    for (int x = 10; x <= 16; x++) begin
+      insert(x, 0);
+      insert(x, 1);
+    end
+    wait_idle("clear_twin, scene");
+    reg_write(ADDR_CTRL, 32'h2);
+    commit();
+
+    // (6,14) takes entry 5, and the wave of (2,2) then pops cells beside cells that keep naming (6,6)
+    for (int x = 11; x <= 15; x++) burst.push_back(make_command(OP_CLEAR, x, 0));
+    burst.push_back(make_command(OP_CLEAR, 6, 14));
+    burst.push_back(make_command(OP_INSERT, 2, 2));
+    watched = '{1 * 64 + 3, 2 * 64 + 2, 3 * 64 + 1, 3 * 64 + 3};
+    watch_prepare(watched, burst);
+    watch_start(watched);
+    start = cycle;
+    foreach (burst[k]) stream_send(burst[k]);
+
+    // the waves are over once the queue stays empty, long before the table entries retire
+    quiet = 0;
+    while (quiet < 3) begin
+      clk_cycles(32);
+      read_status(status);
+      if (status[27:16] == 0) quiet++;
+      else quiet = 0;
+      if (cycle - start > SETTLE_TIMEOUT) fail($sformatf("clear_twin: queue not empty after %0d cycles", SETTLE_TIMEOUT));
+    end
+    watch_stop();
+    note($sformatf("clear_twin: queue empty %0d cycles after the burst began", cycle - start));
+
+    raw_read(2 * 64 + 2, word);
+    if (word[15:0] !== make_record(STATE_VALID, 2, 2))
+      fail($sformatf("clear_twin: cell (4,4) holds %h, expected VALID (2,2)", word[15:0]));
+  endtask
+
   // both cell columns of one tile column, every row
   task automatic raw_read_column(int x, int cleared_y);
     int tiles[$];
@@ -2970,6 +3024,7 @@ module edt_tb;
         "lane_disable": run_lane_disable();
         "low_mark": run_low_mark();
         "map_read_reset": run_map_read_reset();
+        "clear_twin": run_clear_twin();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     end
