@@ -50,7 +50,7 @@
     "plusargs": [
       "+test=workload",
       "+test=planner_b2b,clear_twin",
-      "+test=regs",
+      "+test=regs,sweep_turn",
       "+test=reset_core",
       "+test=reset_ctrl,map_read_reset",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",

@@ -1455,11 +1455,17 @@ tests one after the other in one simulation, each from its own reset.
        bit 3 alone. The planner reads four tiles of those cells at every
        edge until the queue stays empty, and each of their held cells must
        keep its cost.
+   * - ``sweep_turn``
+     - A settled map with one obstacle, which is then cleared with every
+       lane disabled and followed by 64 commands that change no record,
+       offered at every edge. Stream commands and sweep steps go in turn,
+       and each step raises and pushes the three or four records of its
+       tile, so the occupancy must then be at least 3 x 62.
 
-Sign-off runs the bench at most twelve times, so the last five join a run
-each: ``planner_b2b,clear_twin``, ``reset_ctrl,map_read_reset``,
-``curve_commit,lane_disable``, ``o3_scene,low_mark`` and
-``bank_hog,reinsert``.
+Sign-off runs the bench at most twelve times, so the last six join a run
+each: ``planner_b2b,clear_twin``, ``regs,sweep_turn``,
+``reset_ctrl,map_read_reset``, ``curve_commit,lane_disable``,
+``o3_scene,low_mark`` and ``bank_hog,reinsert``.
 
 In ``review_cases`` the wall gaps are cleared in one burst together with four
 corners (80, 72), (112, 72), (80, 104) and (112, 104), each with live

@@ -38,6 +38,8 @@ module edt_tb;
 
   localparam int LOW_MARK_INSERTS = 2100;
 
+  localparam int SWEEP_TURN_COMMANDS = 64;
+
   // with every lane disabled, the queue memories fill after 2,066 inserts of about ten cycles each
   localparam int FILL_LIMIT = 60000;
 
@@ -2929,6 +2931,30 @@ module edt_tb;
       fail($sformatf("clear_twin: cell (4,4) holds %h, expected VALID (2,2)", word[15:0]));
   endtask
 
+  // With every lane disabled the queue only gains entries, and each sweep step pushes the three or four
+  // records of its tile, which all name the cleared obstacle. Stream commands and sweep steps go in
+  // turn, so a stream that is offered a command at every edge still leaves the sweep one step per
+  // command.
+  task automatic run_sweep_turn();
+    logic [31:0] status;
+    int occupancy;
+    start_up();
+    insert(64, 64);
+    wait_idle("sweep_turn, scene");
+    reg_write(ADDR_CTRL, 32'h0);
+    commit();
+
+    // commands that change no record: clears of a cell that is not an obstacle
+    clear(64, 64);
+    for (int k = 0; k < SWEEP_TURN_COMMANDS; k++) clear(k, 0);
+    read_status(status);
+    occupancy = int'(status[27:16]);
+    note($sformatf("sweep_turn: occupancy %0d after %0d commands", occupancy, SWEEP_TURN_COMMANDS));
+    if (occupancy < 3 * (SWEEP_TURN_COMMANDS - 2))
+      fail($sformatf("sweep_turn: occupancy %0d after %0d commands streamed back to back, so the sweep did not take its turns",
+                     occupancy, SWEEP_TURN_COMMANDS));
+  endtask
+
   // both cell columns of one tile column, every row
   task automatic raw_read_column(int x, int cleared_y);
     int tiles[$];
@@ -3025,6 +3051,7 @@ module edt_tb;
         "low_mark": run_low_mark();
         "map_read_reset": run_map_read_reset();
         "clear_twin": run_clear_twin();
+        "sweep_turn": run_sweep_turn();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     end
