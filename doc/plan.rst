@@ -1442,7 +1442,10 @@ tests one after the other in one simulation, each from its own reset.
    * - ``low_mark``
      - Low marks of 2100 and 4095 with the queue filled to overflow, then
        the marks lowered. The overflow must drain, the stream resume and the
-       block settle within 300,000 cycles.
+       block settle within 300,000 cycles. IRQ_STATUS bit 3 is cleared at
+       every second ``ctrl_clk`` edge until STATUS shows the drain, with
+       every other batch of writes one cycle later, and ``irq``, enabled
+       for bit 3 alone, must rise exactly once.
    * - ``map_read_reset``
      - Control resets after a raw read, while the planner holds a read off,
        and at each of 24 offsets into a read. STATUS bit 6 must read 0 until

@@ -1810,16 +1810,50 @@ module edt_tb;
     reg_write(ADDR_IRQ_ENABLE, 32'h0);
   endtask
 
-  // on a settled map without resets since start-up, bits 0 and 3 are set exactly when a push overflowed
-  task automatic check_drain_record(string tag);
+  // on a settled map without resets since start-up, bits 0 and 3 are set exactly when a push overflowed;
+  // a drain already seen through irq under clearing writes may have had bit 3 cleared again
+  task automatic check_drain_record(string tag, bit drain_seen = 1'b0);
     snapshot_t counters;
     logic [31:0] flags;
     wait_idle(tag);
     take_snapshot(counters);
     reg_read(ADDR_IRQ_STATUS, flags);
     note($sformatf("%s: %0d overflow events, IRQ_STATUS %h", tag, counters.overflow, flags));
-    if (flags[IRQ_OVERFLOW] != (counters.overflow != 0) || flags[IRQ_DRAINED] != (counters.overflow != 0))
+    if (flags[IRQ_OVERFLOW] != (counters.overflow != 0) || (drain_seen && counters.overflow == 0) ||
+        (!drain_seen && flags[IRQ_DRAINED] != (counters.overflow != 0)))
       fail($sformatf("%s: %0d overflow events but IRQ_STATUS %h", tag, counters.overflow, flags));
+  endtask
+
+  // IRQ_STATUS bit 3 is cleared at every second ctrl_clk edge between STATUS reads until STATUS shows
+  // the overflow drained, so that the drain can meet a clearing write; irq, enabled for bit 3 alone,
+  // must then have risen exactly once. Every other batch of writes is moved by one ctrl_clk cycle,
+  // because the slave takes a write at every second edge at most and the drain can come at either.
+  task automatic drain_under_clears(string tag, int limit);
+    logic [31:0] status;
+    logic [31:0] flags;
+    longint start;
+    int rises;
+    int batches;
+    reg_write(ADDR_IRQ_ENABLE, 32'h8);
+    rises = irq_rises;
+    batches = 0;
+    start = cycle;
+    forever begin
+      read_status(status);
+      if (!status[STATUS_OVERFLOW]) break;
+      if (batches % 2 == 1) ctrl_cycles(1);
+      axi_write_repeat(ADDR_IRQ_STATUS, 32'h8, 16);
+      batches++;
+      if (cycle - start > limit) fail($sformatf("%s: overflow still pending %0d cycles after the clearing writes began", tag, limit));
+    end
+    if (batches == 0) fail($sformatf("%s: STATUS %h, no overflow pending when the clearing writes began", tag, status));
+    clk_cycles(DRAIN_EVENT_LIMIT);
+    reg_read(ADDR_IRQ_STATUS, flags);
+    if (irq_rises != rises + 1)
+      fail($sformatf("%s: irq rose %0d times for one drain under clearing writes, IRQ_STATUS %h", tag, irq_rises - rises, flags));
+    note($sformatf("%s: drain seen %0d cycles after the clearing writes began, irq high from %0d", tag, cycle - start,
+                   irq_last_rise));
+    reg_write(ADDR_IRQ_ENABLE, 32'h0);
   endtask
 
   task automatic wait_overflow_pending(string tag);
@@ -2760,6 +2794,7 @@ module edt_tb;
     reg_write(ADDR_CTRL, 32'h1F);
     commit();
     take_snapshot(at_commit);
+    drain_under_clears(tag, LOW_MARK_LIMIT);
     while (feeding) begin
       clk_drive();
       if (cycle - start > LOW_MARK_LIMIT) begin
@@ -2772,7 +2807,7 @@ module edt_tb;
     pops = 0;
     for (int i = 0; i < lanes; i++) pops += settled.pops[i] - at_commit.pops[i];
     note($sformatf("%s: idle %0d cycles after the commit, %0d pops", tag, cycle - start, pops));
-    check_drain_record(tag);
+    check_drain_record(tag, 1'b1);
     check_map(tag, 16);
   endtask
 
