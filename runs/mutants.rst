@@ -322,3 +322,77 @@ The other five change no output that the interface fixes.
 With the checks in, a second sign-off mutant check drew the same mutants and
 caught 28 of 30 and 17 of 20. On the bench as it stands the figures are those
 of the record run, 27 of 30 and 16 of 20, which meet the bars of 26 and 14.
+
+Clear table twin and sweep turn
+-------------------------------
+
+Two standalone tests now catch the survivors of section Mended RTL, without
+touching the scenes of ``review_cases``. ``clear_twin`` (joined to the
+``planner_b2b`` run) clears (6,14) into entry 5 of the clear table with only
+lane 1 enabled, and the lower wave of an insert at (2,2) then pops cells
+beside cells that keep naming (6,6). ``sweep_turn`` (joined to ``regs``)
+clears the only obstacle of a settled map with every lane disabled and offers
+64 commands that change no record at every edge, after which the occupancy
+must be at least 3 x 62. On hand copies of the RTL the first read 255 at
+(5,4) where 188 was due (lane 1 taking y bit 3 of entry 5 as 0 for every
+neighbour) and at (4,5) (for neighbour (x + 1, y + 1) alone), and the second
+read an occupancy of 1 where the RTL gives 253.
+
+The sign-off mutant check (``--only mutants``, folders ``build/so_mut125_a``
+and ``build/so_mut150_a``) drew the same mutants as before::
+
+    125 MHz  19   caught in test=planner_b2b,clear_twin
+    125 MHz  106  caught in test=regs,sweep_turn
+    grade    18   caught in test=planner_b2b,clear_twin
+    grade    107  caught in test=regs,sweep_turn
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before
+     - After
+     - Bar
+   * - 125 MHz, all modules
+     - 27 of 30
+     - 28 of 30 (21 and 28 survive)
+     - 26
+   * - 125 MHz, control logic
+     - 16 of 20
+     - 17 of 20 (97, 102 and 103 survive)
+     - 14
+   * - grade, all modules
+     - 25 of 30
+     - 26 of 30 (2, 21, 23 and 30 survive)
+     - 26
+   * - grade, control logic
+     - 16 of 20
+     - 17 of 20 (97, 102 and 103 survive)
+     - 14
+
+No mutant that was caught before survives. The grade's check still fails,
+only on its pending row, under which nothing fails any more.
+
+The two tests add 31,942 and 29,684 cycles, 1.1 s and 1.0 s of simulation
+on this machine alone. Most of each is the first flood of the map, about
+28,000 cycles. The twelve runs of the 125 MHz part now simulate 1,632,625
+cycles, from 1,570,999.
+
+``low_mark`` now also clears IRQ_STATUS bit 3 at every second ``ctrl_clk``
+edge through both of its drains, with every other batch of writes one cycle
+later, and requires one rise of ``irq`` with only bit 3 enabled. The slave
+takes a write at every second edge at most, and the drain's edge is not known
+beforehand, so a drain meets a write only by its timing. With the planted
+fault ``rev12_drain_clear_wins`` the bench fails in two runs on both parts,
+where it failed in one: ``review_cases`` (overflow hold, irq rose 0 times)
+and ``o3_scene,low_mark`` (drain of low mark 4095). The sign-off fault check
+(``--only bench,faults``, folders ``build/so_f125`` and ``build/so_f150``)
+passed 13 of 13 and 14 of 14, and its run of that fault failed in the same
+two runs::
+
+    caught by bench:run/test=o3_scene,low_mark: BENCH FAIL low_mark 4095:
+    irq rose 0 times for one drain under clearing writes, IRQ_STATUS 00000003
+
+The drain of low mark 2100 meets no write. The control reset drain of
+``reset_ctrl`` keeps its IRQ_STATUS reads, since a clearing loop there would
+have to drop the check that bit 3 shows the drain within 16 cycles.
