@@ -338,8 +338,8 @@ must be at least 3 x 62. On hand copies of the RTL the first read 255 at
 neighbour) and at (4,5) (for neighbour (x + 1, y + 1) alone), and the second
 read an occupancy of 1 where the RTL gives 253.
 
-The sign-off mutant check (``--only mutants``, folders ``build/so_mut125_a``
-and ``build/so_mut150_a``) drew the same mutants as before::
+The sign-off mutant check (``--only mutants``, on both parts, with the bench
+of commit def5f11) drew the same mutants as before::
 
     125 MHz  19   caught in test=planner_b2b,clear_twin
     125 MHz  106  caught in test=regs,sweep_turn
@@ -370,8 +370,8 @@ and ``build/so_mut150_a``) drew the same mutants as before::
      - 17 of 20 (97, 102 and 103 survive)
      - 14
 
-No mutant that was caught before survives. The grade's check still fails,
-only on its pending row, under which nothing fails any more.
+No mutant that was caught before survives. The grade's draw now meets its
+bar, and its pending row was removed.
 
 The two tests add 31,942 and 29,684 cycles, 1.1 s and 1.0 s of simulation
 on this machine alone. Most of each is the first flood of the map, about
@@ -386,7 +386,7 @@ beforehand, so a drain meets a write only by its timing. With the planted
 fault ``rev12_drain_clear_wins`` the bench fails in two runs on both parts,
 where it failed in one: ``review_cases`` (overflow hold, irq rose 0 times)
 and ``o3_scene,low_mark`` (drain of low mark 4095). The sign-off fault check
-(``--only bench,faults``, folders ``build/so_f125`` and ``build/so_f150``)
+(``--only bench,faults`` on both parts, with the bench of commit 7ad04d0)
 passed 13 of 13 and 14 of 14, and its run of that fault failed in the same
 two runs::
 

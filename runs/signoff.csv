@@ -29,15 +29,15 @@ benitoite_edt-rev12,timed_endpoints,79094
 benitoite_edt-rev12,wire_length_um,8.68794e+06
 benitoite_edt_150,bench_lane_throughput,0.2832
 benitoite_edt_150,bench_planner_latency,7
-benitoite_edt_150,cell_area_um2,2.27122e+06
+benitoite_edt_150,cell_area_um2,2.26299e+06
 benitoite_edt_150,core_area_um2,5.83045e+06
 benitoite_edt_150,die_area_um2,5.97118e+06
 benitoite_edt_150,excepted_endpoints,0
 benitoite_edt_150,exceptions,4
-benitoite_edt_150,hold_slack_ns,0.069674
+benitoite_edt_150,hold_slack_ns,0.090816
 benitoite_edt_150,period_ns,6.667
-benitoite_edt_150,power_mw,173.878
-benitoite_edt_150,setup_slack_ns,0.205032
+benitoite_edt_150,power_mw,172.658
+benitoite_edt_150,setup_slack_ns,0.244411
 benitoite_edt_150,synth_cells,121746
 benitoite_edt_150,timed_endpoints,83704
-benitoite_edt_150,wire_length_um,9.05925e+06
+benitoite_edt_150,wire_length_um,9.06676e+06
