@@ -40,7 +40,7 @@ handoff: $(HANDOFF_VIEWS) scripts/check_handoff.py scripts/compare_abstracts.py
 	$(PYTHON) scripts/check_handoff.py --dir $(HANDOFF_DIR) --top $(DESIGN_TOP) --def $(HANDOFF_FROM)/final.def \
 		--corners $(HANDOFF_CORNERS) --clearance $(STRAP_CLEARANCE) --feeds $(SIGNOFF_CONFIG)
 ifeq ($(PART),150)
-	@$(MAKE) --no-print-directory PART=125 build/handoff/$(DESIGN_TOP).lef
+	@$(MAKE) --no-print-directory PART=125 HANDOFF_DIR=build/handoff HANDOFF_FROM=build/flow build/handoff/$(DESIGN_TOP).lef
 	$(PYTHON) scripts/compare_abstracts.py --pins-only $(HANDOFF_BASE).lef build/handoff/$(DESIGN_TOP).lef
 endif
 
