@@ -657,21 +657,21 @@ arrival (mean over the block's registers on the record run's parasitics, by
      - typical
      - fast
    * - Mean register arrival, grade
-     - 2.308 ns
+     - 2.452 ns
      - not measured
-     - 1.014 ns
+     - 1.084 ns
    * - Clock tree path, min, grade
-     - 0.857 ns
-     - 0.558 ns
-     - 0.386 ns
+     - 0.948 ns
+     - 0.621 ns
+     - 0.438 ns
    * - Clock tree path, max, grade
-     - 2.311 ns
-     - 1.505 ns
-     - 1.050 ns
+     - 2.416 ns
+     - 1.557 ns
+     - 1.077 ns
    * - Minimum period of the model, grade
-     - 6.489 ns
-     - 3.977 ns
-     - 2.682 ns
+     - 6.446 ns
+     - 4.060 ns
+     - 2.742 ns
    * - Clock tree path, min and max, 125 MHz part
      - 1.492, 2.168 ns
      - 0.956, 1.394 ns
@@ -701,10 +701,10 @@ Power
      - Grade, 150 MHz
    * - Total power
      - 133.7 mW
-     - 173.9 mW
+     - 172.7 mW
    * - Static IR drop, VDD and VSS
      - 0.29%, 0.28%
-     - 0.34%, 0.35%
+     - 0.40%, 0.36%
 
 The SoC's grid must allow for the grade's higher current at the same feed
 points.

@@ -42,36 +42,43 @@ Runs
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - Figure
      - 125 MHz part
-     - Grade, planned mean 2.45 ns
+     - Grade, mean 2.45 ns
      - Grade, trial at 2.55 ns
+     - Grade, scaled branches
    * - Final DEF sha1
      - 48fc796d
      - c51c25a2
      - not kept
+     - b1d684ba
    * - Setup, hold at sign-off (ns)
      - +0.803, +0.036
      - +0.205, +0.070
      - +0.186, +0.103
+     - +0.244, +0.091
    * - Global-route overflow (tracks)
      - 1
      - 36
      -
+     - 38
    * - Register skew, slow (ns)
      - 0.225
      - 0.318, over 0.25
      - 0.162
+     - 0.190
    * - Lead of ``u_queue.gen_bank[3]`` B_CLK, slow (ns)
      -
      - 1.209 to 1.228, under 1.22
      - 1.205 to 1.225, under 1.22
+     - 1.258 to 1.366
    * - Stage margins
      - met (synthesis margin 5.0 ns)
      - met
      - failed, logic set
+     - met (placement margin 1.2 ns)
 
 The 125 MHz part met every own check. Its stage margin check first failed on
 the synthesis margin: the register that samples the idle flag
@@ -96,5 +103,36 @@ Raising the planned mean to 2.55 ns brought the other columns up (skew
 0.162 ns), but the lead stayed at 1.205 ns and the 200 worst logic endpoints
 dropped 1.313 ns at placement, at
 ``gen_lane[1].u_lane.eval_neighbor_cleared[6]``, against the 0.9 ns margin.
-That trial was not kept, and the clock tree targets of the grade stand in the
-pending list.
+That trial was not kept.
+
+The lead stayed short because queue bank 3 could not reach the root. The
+tree predicts each branch's delay from two stage delays fitted to all built
+branches, and the long branches to the queue macros came out about 0.2 ns
+faster than that fit. Bank 3's branch from the root was then predicted to
+arrive too late for its window and was moved down the trunk, and the capture
+floors that trim the end columns were set about 0.2 ns too late. Each built
+branch now scales the fitted delay by its own measured delay. With the mean
+at 2.55 ns every queue macro is fed from the root, bank 3 with two delay
+buffers::
+
+    u_queue.gen_bank\[3\].u_bank.u_sram.u_macro: back to clock_trunk_root with 2 delay buffers,
+        measured margin 0.063 against -0.047
+
+On the first layout of this form the stage margins failed once more, at the
+placement stage of the logic set. The update stream's path from ``upd_valid``
+to ``u_update_in.command_clear`` took a 0.64 ns hold delay cell in the tree
+stage and dropped 1.176 ns against the 0.9 ns margin, with +0.374 ns left at
+sign-off. The placement margin was raised to 1.2 ns (plan, section Grade
+stage margins), and on the layout built with it (commit 3747aab, final DEF
+b1d684ba) every own check passed::
+
+    slow   clk registers   17275   2.386   2.576   2.452   0.190  insertion 2.500 below 0.181, skew 0.250 ok
+    slow   u_queue.gen_bank[3].u_bank.u_sram.u_macro/B_CLK   24   1.181   1.258   1.321   1.366  ok
+    check_clocks: PASS
+    margins: every drop is within its stage's margin
+
+The record run on a clean checkout of 3747aab built the same final DEF and
+passed 29 checks with DRC not run. Its mutant check was still open on the
+bench before ``clear_twin`` (run record Mutants, section Clear table twin and
+sweep turn). Power on the workload came to 172.7 mW, and the static IR drop
+to 0.40% on VDD and 0.36% on VSS.
