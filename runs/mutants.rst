@@ -371,7 +371,8 @@ of commit def5f11) drew the same mutants as before::
      - 14
 
 No mutant that was caught before survives. The grade's draw now meets its
-bar, and its pending row was removed.
+bar, and its pending row was removed. ``clear_twin`` enables lane 1 alone, so
+the same change in lane 0's compare would be caught only by chance.
 
 The two tests add 31,942 and 29,684 cycles, 1.1 s and 1.0 s of simulation
 on this machine alone. Most of each is the first flood of the map, about
