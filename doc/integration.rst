@@ -725,7 +725,6 @@ Open items
    * - Revision in the ID
      - The main line reads ID version 0x02 as revision 1.2 does, although it
        mends four faults, so software cannot tell the two apart.
-   * - 150 MHz grade
-     - Not signed off. Its clock tree misses the register skew and one
-       queue macro's lead window, and its bench catches too few mutants
-       (README, section What is open).
+   * - Extra DRC rules
+     - Not run on the grade's layout, and three of six parts run on the
+       125 MHz layout, with no marker.

@@ -438,3 +438,43 @@ command on the routed layout.
      - 0
      - 5.97 die, 2.13 cells
      - release
+   * - 150 MHz grade, branch delays scaled, mean 2.55 ns, placement margin 0.9 ns
+     - working tree after bf4ea34
+     - GDS, sign-off timing only
+     - +0.238, sign-off
+     - 0
+     - +0.094, sign-off
+     -
+     - 0
+     - 5.97 die
+     - mended_layouts
+   * - 150 MHz grade, the same with placement margin 1.2 ns
+     - 3747aab
+     - sign-off record
+     - +0.244, sign-off
+     - 0
+     - +0.091, sign-off
+     - 38
+     - 0
+     - 5.97 die, 2.26 cells
+     - mended_layouts
+   * - 150 MHz grade, release run (SIGNOFF PASS, 32 checks)
+     - 4fb1d5c
+     - sign-off at the release bars
+     - +0.244, sign-off
+     - 0
+     - +0.091, sign-off
+     - 38
+     - 0
+     - 5.97 die, 2.26 cells
+     - release
+   * - 125 MHz part, release run with clear_twin and sweep_turn (SIGNOFF PASS, 31 checks)
+     - 8744d1a
+     - sign-off at the release bars
+     - +0.803, sign-off
+     - 0
+     - +0.036, sign-off
+     - 1
+     - 0
+     - 5.97 die, 2.13 cells
+     - release

@@ -1,5 +1,80 @@
+150 MHz grade of the mended RTL
+===============================
+
+The grade is laid out from the mended RTL with its patch and the clock tree
+of section Grade clock tree of the plan, with scaled branch delays (final
+DEF sha1 b1d684ba, run record Layouts of the mended RTL). ``make signoff``
+ran on a clean checkout of commit 4fb1d5c, with an empty ``build``, on
+2026-12-25 from 19:57 to 20:39. The flow built the 125 MHz part in 333 s and
+the grade in 312 s, each with the final DEF of its record run. The sign-off
+command at the release bars::
+
+    PASS  bench        15 of 15 items passed, 99 s
+            note: the runs took 66 s in all; over 40 s makes gatesim and mutants slow
+    PASS  equiv        6 of 6 items passed, 208 s
+    PASS  slack        42 of 42 items passed, 233 s
+    PASS  gatesim      24 of 24 items passed, 893 s
+    PASS  drc          3 of 3 items passed, 1266 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  lvs          11 of 11 items passed, 1318 s
+    PASS  mutants      2 of 2 items passed, 1346 s
+    PASS  faults       14 of 14 items passed, 453 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: ... power_mw=172.66 period_ns=6.667 setup_slack_ns=0.24441 hold_slack_ns=0.090816 ...
+    SIGNOFF PASS benitoite_edt_150: 32 passed; not applicable: rebuilt, levels
+
+The project's own checks that ``make signoff`` runs after it all passed::
+
+    scan shift: PASS, 8 chains, 17524 flops, at least 64 bits through each chain in 2255 shift cycles
+    xcheck: PASS, no unknown control output, core checked in 806 cycles and control in 803, ready at clk edge 519
+    21 passed, 0 failed
+    check_clocks: PASS
+    ir_share: PASS, 2 nets within 0.5%
+    Arrivals at the 200 worst setup endpoints: 200 within 5%, error worst +1.89%, mean +1.65% ...
+    margins: every drop is within its stage's margin
+    signoff: 10 passed, 0 failed
+
+``make PART=150 handoff`` ran on the record run's checkout of the same layout,
+with the hand-off make file of commit 680827b, and its check and the
+abstract comparison with the 125 MHz part passed::
+
+    check_handoff: PASS
+    compare_abstracts: 212 pins, their shapes and the header are those of the base
+
+The mutant check of this run caught 26 of 30 over all modules and 17 of 20 in
+control logic (run record Mutants). The extra-rule DRC was not run on this
+layout.
+
+
 125 MHz part of the mended RTL
 ==============================
+
+``make signoff SIGNOFF_PART=125`` and then ``make handoff`` ran again on a
+clean checkout of commit 8744d1a, whose bench adds ``clear_twin`` and
+``sweep_turn`` and the clearing writes of ``low_mark`` (run record Mutants,
+section Clear table twin and sweep turn), on 2026-12-25 from 20:41 to 21:29,
+beside the CI rehearsal. The flow built the same layout (final DEF sha1
+48fc796d) in 301 s. The sign-off command at the release bars::
+
+    PASS  bench        15 of 15 items passed, 317 s
+            note: the runs took 77 s in all; over 40 s makes gatesim and mutants slow
+    PASS  slack        42 of 42 items passed, 481 s
+    PASS  lvs          11 of 11 items passed, 1684 s
+    PASS  drc          3 of 3 items passed, 1821 s
+    PASS  gatesim      24 of 24 items passed, 1827 s
+    PASS  mutants      2 of 2 items passed, 2083 s
+    PASS  faults       13 of 13 items passed, 440 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS benitoite_edt: 31 passed; not applicable: frozen, rebuilt, levels
+
+The mutant check caught 28 of 30 over all modules (21 and 28 survive) and 17
+of 20 in control logic (97, 102 and 103 survive). The own checks passed as in
+the run below (``signoff: 9 passed, 0 failed``, correlation worst +3.28%),
+and ``make handoff`` ended with ``check_handoff: PASS``.
+
+The first release run of this layout, on commit a4300a6 with the bench
+before those tests, follows.
 
 The 125 MHz part of the mended RTL (run record Four functional faults) is laid
 out by the flow (final DEF sha1 48fc796d, run record Layouts of the mended
